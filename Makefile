@@ -18,10 +18,11 @@ LEVELS := tsa_ingress canary_tsa
 tsa_ingress_SDC ?= constraints/tsa_ingress.func.sdc
 canary_tsa_SDC  ?= constraints/canary_tsa.func.sdc
 
-# The top reads the partition's views; before the partition is routed they
-# can be written from an earlier checkpoint (4_place.odb, 5_cts.odb).
-ABSTRACT_SOURCE ?= 7_final.odb
-export ABSTRACT_SOURCE
+# The top reads the partition's views, written from its ECO database, the
+# one that the partition is signed off on; before the partition is routed
+# they can be written from an earlier checkpoint (4_place.odb, 5_cts.odb).
+tsa_ingress_ABSTRACT_SOURCE ?= 8_eco.odb
+canary_tsa_ABSTRACT_SOURCE  ?= 7_final.odb
 
 PARTITION_VIEWS := $(addprefix $(BUILD)/tsa_ingress/views/, \
                      tsa_ingress.lef tsa_ingress_slow.lib tsa_ingress_fast.lib tsa_ingress_typ.lib)
@@ -33,16 +34,17 @@ rtl_files = $(shell echo 'source flow/kit.tcl; source flow/$(1).tcl; puts $$rtl_
 
 # The top also reads the partition's views, and its GDS at the end.
 macro_views = $(if $(filter canary_tsa,$(1)),$(PARTITION_VIEWS))
-macro_gds   = $(if $(filter canary_tsa,$(1)),$(BUILD)/tsa_ingress/final.gds)
+macro_gds   = $(if $(filter canary_tsa,$(1)),$(BUILD)/tsa_ingress/views/tsa_ingress.gds)
 
 synth_inputs     = $(call rtl_files,$(1))
 floorplan_inputs = $(BUILD)/$(1)/1_synth.v $($(1)_SDC) $(macro_views)
 pdn_inputs       = $(BUILD)/$(1)/2_floorplan.odb
 place_inputs     = $(BUILD)/$(1)/3_pdn.odb $($(1)_SDC) $(macro_views)
 cts_inputs       = $(BUILD)/$(1)/4_place.odb $($(1)_SDC) $(macro_views)
-route_inputs     = $(BUILD)/$(1)/5_cts.odb $($(1)_SDC) $(macro_views)
+groute_inputs    = $(BUILD)/$(1)/5_cts.odb $($(1)_SDC) $(macro_views)
+route_inputs     = $(BUILD)/$(1)/6_groute.odb $($(1)_SDC) $(macro_views)
 final_inputs     = $(BUILD)/$(1)/6_route.odb $($(1)_SDC) $(macro_views) $(macro_gds) flow/stream.py
-views_inputs     = $(BUILD)/$(1)/$(ABSTRACT_SOURCE) $($(1)_SDC)
+views_inputs     = $(BUILD)/$(1)/$($(1)_ABSTRACT_SOURCE) $($(1)_SDC)
 eco_inputs       = $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/6_route_slow.spef $(BUILD)/$(1)/6_route_fast.spef \
                    $($(1)_SDC) $(macro_views) $(macro_gds) flow/stream.py
 
@@ -51,6 +53,7 @@ floorplan_tool = $(OPENROAD)
 pdn_tool       = $(OPENROAD)
 place_tool     = $(OPENROAD)
 cts_tool       = $(OPENROAD)
+groute_tool    = $(OPENROAD)
 route_tool     = $(OPENROAD)
 final_tool     = $(OPENROAD)
 views_tool     = $(OPENROAD)
@@ -61,12 +64,13 @@ floorplan_output = 2_floorplan.odb
 pdn_output       = 3_pdn.odb
 place_output     = 4_place.odb
 cts_output       = 5_cts.odb
+groute_output    = 6_groute.odb
 route_output     = 6_route.odb
 final_output     = 7_final.odb
 views_output     = views/$(1).lef
 eco_output       = 8_eco.odb
 
-STAGES := synth floorplan pdn place cts route final views
+STAGES := synth floorplan pdn place cts groute route final views
 
 # Each stage runs flow/STAGE.tcl, except the last layout stage.
 script = flow/$(if $(filter final,$(1)),finish,$(1)).tcl
@@ -86,7 +90,7 @@ $(BUILD)/$(1)/$(call $(2)_output,$(1)): $(BUILD)/$(1)/stamps/$(2).md5
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/views
 	@echo "[$(1)] $(2)"
 	@/usr/bin/time -f "$(2) %e s %M kB" -a -o $(BUILD)/$(1)/reports/runtime.txt \
-	    env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) \
+	    env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) ABSTRACT_SOURCE=$($(1)_ABSTRACT_SOURCE) \
 	    $($(2)_tool) $(call script,$(2)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 	@touch $$@
@@ -99,6 +103,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(l
 
 $(filter %.lib,$(PARTITION_VIEWS)): $(BUILD)/tsa_ingress/views/tsa_ingress.lef
 $(BUILD)/tsa_ingress/final.gds: $(BUILD)/tsa_ingress/7_final.odb
+$(BUILD)/tsa_ingress/views/tsa_ingress.gds: $(BUILD)/tsa_ingress/views/tsa_ingress.lef
 
 # ----------------------------------------------------------------------------
 # ECO stage

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global route, repair, antennas, detailed route, fill, extraction
+# route.tcl : antennas, detailed route, fill, extraction
 # ============================================================================
 
 source flow/kit.tcl
@@ -7,14 +7,14 @@ source flow/$::env(LEVEL).tcl
 set build_dir  $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 
-read_db $build_dir/5_cts.odb
+read_db $build_dir/6_groute.odb
 read_timing_views
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_session_defaults
 
-set summary [open $report_dir/route_timing.txt w]
+set summary [open $report_dir/route_timing.txt a]
 proc record {label} {
     global summary
     puts $summary [format "%-34s setup WNS %7.3f  TNS %9.3f  hold WNS %7.3f ns" $label \
@@ -23,97 +23,6 @@ proc record {label} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     flush $summary
 }
-
-# ----------------------------------------------------------------------------
-# Diodes at hardened blocks
-# ----------------------------------------------------------------------------
-# The abstract of a hardened block has no antenna values, so neither the
-# gates behind its inputs nor the drivers behind its outputs are seen here.
-# A diode goes beside each input pin of such a block and beside each gate
-# that the block drives.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes
-    set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr diodes
-}
-
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $antenna_guarded_masters} continue
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-        if {[$iterm getIoType] eq "INPUT"} {
-            # Just outside the block edge that holds the pin
-            set pin [$iterm getBBox]
-            set x [expr {[$pin xMin] <= [$box xMin] ? [$box xMin] - [$diode_master getWidth] : [$box xMax]}]
-            add_diode $net $x [$pin yMin]
-            continue
-        }
-        foreach load [$net getITerms] {
-            if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
-            lassign [[$load getInst] getLocation] x y
-            add_diode $net $x $y
-        }
-    }
-}
-if {$diodes} {
-    puts "Diodes at hardened blocks: $diodes"
-    global_connect
-    detailed_placement
-    check_placement -verbose
-}
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-# Crowded Metal2 slows the detailed router most, so it keeps the most room.
-# Without -allow_congestion the stage stops on any overflow.
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock [join $clock_route_layers -]
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-record "global route"
-
-# ----------------------------------------------------------------------------
-# Repair on global routes
-# ----------------------------------------------------------------------------
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-
-estimate_parasitics -global_routing
-record "global route, repaired"
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $report_dir/groute_setup_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 \
-    -format full_clock_expanded > $report_dir/groute_hold_paths.txt
-
-# Detailed routing takes most of the stage, so it starts only with timing
-# nearly met.
-set groute_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$groute_wns < $route_gate_wns} {
-    close $summary
-    write_db $build_dir/6_groute.odb
-    error "setup WNS $groute_wns ns on global routes is below $route_gate_wns ns; not routing"
-}
-
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed route and antenna rounds

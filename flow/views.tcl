@@ -25,11 +25,14 @@ if {[info exists ::env(VIEW_CORNER)]} {
     }
     source $platform_dir/setRC.tcl
 
-    set spef $build_dir/6_route_$corner.spef
+    # A routed source comes with its extraction: the route stage's for the
+    # final database, the ECO's own for the ECO database.
+    set stem [expr {[string match 8_* $::env(ABSTRACT_SOURCE)] ? "8_eco" : "6_route"}]
+    set spef $build_dir/${stem}_$corner.spef
     if {$corner eq "typ"} {
-        set spef $build_dir/6_route.spef
+        set spef $build_dir/$stem.spef
     }
-    if {[file exists $spef] && [string match 7_* $::env(ABSTRACT_SOURCE)]} {
+    if {[file exists $spef] && [string match {[78]_*} $::env(ABSTRACT_SOURCE)]} {
         read_spef $spef
     } else {
         estimate_parasitics -placement
@@ -63,6 +66,8 @@ foreach corner {slow fast typ} {
 }
 write_verilog $view_dir/$design.v
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-if {[file exists $build_dir/final.gds] && [string match 7_* $::env(ABSTRACT_SOURCE)]} {
-    file copy -force $build_dir/final.gds $view_dir/$design.gds
+# The layout that goes with the abstract: the ECO's GDS for the ECO database
+set gds [expr {[string match 8_* $::env(ABSTRACT_SOURCE)] ? "eco.gds" : "final.gds"}]
+if {[file exists $build_dir/$gds] && [string match {[78]_*} $::env(ABSTRACT_SOURCE)]} {
+    file copy -force $build_dir/$gds $view_dir/$design.gds
 }

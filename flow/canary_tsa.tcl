@@ -18,7 +18,7 @@ foreach file [lsort [glob rtl/*.v]] {
 # ----------------------------------------------------------------------------
 set partition_views build/tsa_ingress/views
 set macro_lef       [list $partition_views/tsa_ingress.lef]
-set macro_gds       [list build/tsa_ingress/final.gds]
+set macro_gds       [list $partition_views/tsa_ingress.gds]
 foreach corner {slow fast typ} {
     set macro_lib($corner) [list $partition_views/tsa_ingress_$corner.lib]
 }
@@ -70,18 +70,23 @@ set pin_layers_vertical   {Metal2 Metal4}
 # Snapshot stations in the channels at a quarter, half and three quarters of
 # the width: bits 63:0 between partitions 0 and 1, bits 127:64 between 2
 # and 3. The third stage drives the module port, so it takes that name.
-set fences {}
+# Each station is 64 registers in 8 rows of 8, 240 um wide.
+set fences   {}
+set stations {}
 foreach stage {1 2 3} register {snap_stage1 snap_stage2 snap_out} fraction {0.25 0.50 0.75} {
-    lappend fences [list name snap_low_$stage pattern "u_snapshot.$register\\\[*\\\]_reg" \
-        bits {0 63} between {u_ingress0 u_ingress1} at $fraction width 240]
-    lappend fences [list name snap_high_$stage pattern "u_snapshot.$register\\\[*\\\]_reg" \
-        bits {64 127} between {u_ingress2 u_ingress3} at $fraction width 240]
+    lappend stations [list name snap_low_$stage pattern "u_snapshot.$register\\\[*\\\]_reg" \
+        bits {0 63} between {u_ingress0 u_ingress1} at $fraction width 240 columns 8]
+    lappend stations [list name snap_high_$stage pattern "u_snapshot.$register\\\[*\\\]_reg" \
+        bits {64 127} between {u_ingress2 u_ingress3} at $fraction width 240 columns 8]
 }
 
-# Rows in the channels are kept whole. Cut down to the snapshot fences, they
-# left no legal site for the buffers that repair adds beside the fenced
-# registers (DPL-0036), so the channels are still open to top logic.
-set channel_blocks {}
+# Top logic stays out of the channels but for 60 um either side of each
+# station, so the channels carry only the snapshot bus and its buffers.
+set channel_windows {
+    {between {u_ingress0 u_ingress1} margin 60}
+    {between {u_ingress1 u_ingress2} margin 60}
+    {between {u_ingress2 u_ingress3} margin 60}
+}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -108,9 +113,10 @@ set macro_grids {
 # Placement and scan
 # ----------------------------------------------------------------------------
 set place_density       0.60
-# Timing-driven global placement stopped in its own repair on this netlist
-# (RSZ-2008), so placement is plain and timing is repaired after it.
-set timing_driven       0
+# Timing-driven global placement keeps the matcher's long paths short:
+# plain placement spread one grant path over 700 um of the strip. (With the
+# channels open to top logic it stopped in its own repair, RSZ-2008.)
+set timing_driven       1
 set place_repair_timing 1
 set capture_masters     {}
 
@@ -152,7 +158,9 @@ set early_clock_pins        {}
 set min_route_layer     Metal2
 set max_route_layer     TopMetal1
 set clock_route_layers  {Metal3 TopMetal1}
-set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The strip is denser than the partition, so it keeps more of Metal2 and
+# Metal3 than the partition's settings for a fast detailed route.
+set routing_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10 TopMetal1 0.10}
 set route_gate_wns      -0.25
 
 # The partitions' abstracts carry no antenna values, so diodes guard their

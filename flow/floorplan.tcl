@@ -297,45 +297,113 @@ foreach fence $fences {
 }
 
 # ----------------------------------------------------------------------------
-# Channel rows
+# Stations
 # ----------------------------------------------------------------------------
-# A channel between two stacked instances keeps rows only inside its fences,
-# so no other cell is placed there and its few horizontal tracks stay for
-# the buses that it carries.
-foreach channel $channel_blocks {
-    lassign $channel upper_name lower_name
-    set y0 [[[$block findInst $lower_name] getBBox] yMax]
-    set y1 [[[$block findInst $upper_name] getBBox] yMin]
-    set spans {}
-    foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-            if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
-                lappend spans [list [$box xMin] [$box xMax]]
-            }
-        }
+# A station lays the named register bits out in a block of rows at its
+# place in the channel between two instances, lowest bit at the south-west
+# corner, and holds them (FIRM) through global placement, so that each stage
+# of a pipeline stays at its fraction of the width. flow/place.tcl releases
+# them for legalization.
+proc channel_span {upper_name lower_name} {
+    global block
+    set upper [[$block findInst $upper_name] getBBox]
+    set lower [[$block findInst $lower_name] getBBox]
+    return [list [$lower yMax] [$upper yMin] \
+        [expr {max([$upper xMin], [$lower xMin])}] [expr {min([$upper xMax], [$lower xMax])}]]
+}
+
+set station_boxes {}
+if {![info exists stations]} {
+    set stations {}
+}
+foreach station $stations {
+    lassign [channel_span {*}[dict get $station between]] channel_y0 channel_y1
+    lassign [dict get $station bits] low high
+    set members {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![string match [dict get $station pattern] $name]} continue
+        if {![regexp {\[(\d+)\][^\[]*$} $name -> bit] || $bit < $low || $bit > $high} continue
+        lappend members [list $bit $inst]
     }
+    set members [lsort -integer -index 0 $members]
+    if {[llength $members] != $high - $low + 1} {
+        error "station [dict get $station name]: [llength $members] registers for bits $low to $high"
+    }
+
+    # Rows of the channel that lie clear of the halos, the middle ones first
+    set free_rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
-        set name   [$row getName]
-        set site   [$row getSite]
-        set orient [$row getOrient]
-        set pitch  [$row getSpacing]
-        set row_y  [$box yMin]
-        set row_x0 [$box xMin]
-        set row_x1 [$box xMax]
-        odb::dbRow_destroy $row
-        set piece 0
-        foreach span $spans {
-            lassign $span span_x0 span_x1
-            set x0 [expr {max($row_x0, $row_x0 + (($span_x0 - $row_x0 + $pitch - 1) / $pitch) * $pitch)}]
-            set x1 [expr {min($row_x1, $span_x1)}]
-            if {$x1 - $x0 < $pitch} continue
-            odb::dbRow_create $block "${name}_fence$piece" $site $x0 $row_y $orient HORIZONTAL \
-                [expr {($x1 - $x0) / $pitch}] $pitch
-            incr piece
+        if {[$box yMin] >= $channel_y0 && [$box yMax] <= $channel_y1} {
+            lappend free_rows [list [$box yMin] [$row getOrient]]
         }
     }
+    set free_rows [lsort -integer -index 0 -unique $free_rows]
+    set columns [dict get $station columns]
+    set needed  [expr {([llength $members] + $columns - 1) / $columns}]
+    if {[llength $free_rows] < $needed} {
+        error "station [dict get $station name]: $needed rows needed, [llength $free_rows] in the channel"
+    }
+    set first_row [expr {([llength $free_rows] - $needed) / 2}]
+
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set centre [expr {[dict get $station at] * $die_width * $dbu}]
+    set width  [expr {[dict get $station width] * $dbu}]
+    set x0     [expr {int($centre - $width / 2)}]
+    set pitch  [expr {$width / $columns}]
+    foreach member $members {
+        lassign $member bit inst
+        set index  [expr {$bit - $low}]
+        lassign [lindex $free_rows [expr {$first_row + $index / $columns}]] y orient
+        set x [expr {$x0 + ($index % $columns) * $pitch}]
+        set x [expr {($x / $site_width) * $site_width}]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+    lappend station_boxes [list [dict get $station between] $x0 [expr {$x0 + $width}]]
+    puts "Station [dict get $station name]: [llength $members] registers in $needed rows"
+}
+
+# ----------------------------------------------------------------------------
+# Channel blockages
+# ----------------------------------------------------------------------------
+# Inside the listed channels a soft placement blockage covers everything but
+# the window around each station, so the global placer keeps other logic in
+# the strip and the channel's tracks stay free for the buses that run along
+# it. The rows stay whole: repair and clock buffers on those buses may still
+# be legalized there.
+if {![info exists channel_windows]} {
+    set channel_windows {}
+}
+foreach channel $channel_windows {
+    lassign [channel_span {*}[dict get $channel between]] y0 y1 x0 x1
+    set margin [expr {int([dict get $channel margin] * $dbu)}]
+    set windows {}
+    foreach box $station_boxes {
+        lassign $box between box_x0 box_x1
+        if {$between eq [dict get $channel between]} {
+            lappend windows [list [expr {$box_x0 - $margin}] [expr {$box_x1 + $margin}]]
+        }
+    }
+    set start $x0
+    set blocked 0
+    foreach window [lsort -integer -index 0 $windows] {
+        lassign $window window_x0 window_x1
+        if {$window_x0 > $start} {
+            set blockage [odb::dbBlockage_create $block $start $y0 $window_x0 $y1]
+            $blockage setSoft
+            incr blocked
+        }
+        set start [expr {max($start, $window_x1)}]
+    }
+    if {$x1 > $start} {
+        set blockage [odb::dbBlockage_create $block $start $y0 $x1 $y1]
+        $blockage setSoft
+        incr blocked
+    }
+    puts "Channel [dict get $channel between]: $blocked soft blockages around [llength $windows] windows"
 }
 
 # ----------------------------------------------------------------------------

@@ -74,6 +74,22 @@ if {[info exists anchors] && [llength $anchors]} {
 }
 
 # ----------------------------------------------------------------------------
+# Stations
+# ----------------------------------------------------------------------------
+# The floorplan held each station's registers in place; they are released
+# for legalization and repair.
+if {[info exists stations] && [llength $stations]} {
+    set released 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+            incr released
+        }
+    }
+    puts "Station registers released: $released"
+}
+
+# ----------------------------------------------------------------------------
 # Macro output registers
 # ----------------------------------------------------------------------------
 # A register fed straight by a macro output goes under that pin, on the

@@ -54,8 +54,7 @@ set pin_sides {
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical   {Metal2 Metal4}
 
-set fences         {}
-set channel_blocks {}
+set fences {}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -2,7 +2,7 @@
 # power_sources.tcl : IR-drop feed points for both sign-off configurations
 # ============================================================================
 
-# Prints the sources lines of the [power] tables in signoff/canary_tsa.toml
+# Writes the sources lines of the [power] tables in signoff/canary_tsa.toml
 # and signoff/tsa_ingress.toml from the top's power grid:
 #   openroad -no_init -no_splash -exit scripts/power_sources.tcl
 # The top is fed at both ends of every TopMetal2 strap, on the west and east
@@ -12,13 +12,30 @@ set source_odb build/canary_tsa/3_pdn.odb
 if {[info exists ::env(SOURCE_ODB)]} {
     set source_odb $::env(SOURCE_ODB)
 }
+set source_report build/canary_tsa/reports/power_sources.txt
+if {[info exists ::env(SOURCE_REPORT)]} {
+    set source_report $::env(SOURCE_REPORT)
+}
 read_db $source_odb
 set block [ord::get_db_block]
+set channel [open $source_report w]
 set dbu   [$block getDbUnitsPerMicron]
 
 proc um {value} {
     global dbu
     return [format "%.2f" [expr {double($value) / $dbu}]]
+}
+
+# A TOML array of points, four to a line
+proc print_sources {net_name points} {
+    set lines {}
+    for {set index 0} {$index < [llength $points]} {incr index 4} {
+        lappend lines "    [join [lrange $points $index [expr {$index + 3}]] {, }]"
+    }
+    global channel
+    puts $channel "sources.$net_name = \["
+    puts $channel [join $lines ",\n"]
+    puts $channel "\]"
 }
 
 # ----------------------------------------------------------------------------
@@ -35,7 +52,7 @@ foreach net_name {VDD VSS} {
     set straps($net_name) [lsort -integer -index 1 $straps($net_name)]
 }
 
-puts "# signoff/canary_tsa.toml"
+puts $channel "# signoff/canary_tsa.toml"
 foreach net_name {VDD VSS} {
     set points {}
     foreach strap $straps($net_name) {
@@ -45,7 +62,7 @@ foreach net_name {VDD VSS} {
         lappend points "\[\"TopMetal2\", [um [expr {$x0 + $half}]], [um $y]\]"
         lappend points "\[\"TopMetal2\", [um [expr {$x1 - $half}]], [um $y]\]"
     }
-    puts "sources.$net_name = \[[join $points {, }]\]"
+    print_sources $net_name $points
 }
 
 # ----------------------------------------------------------------------------
@@ -55,7 +72,7 @@ set instance [$block findInst u_ingress0]
 set origin   [$instance getBBox]
 set master   [$instance getMaster]
 
-puts "# signoff/tsa_ingress.toml"
+puts $channel "# signoff/tsa_ingress.toml"
 foreach net_name {VDD VSS} {
     set points {}
     foreach mpin [[$master findMTerm $net_name] getMPins] {
@@ -70,5 +87,7 @@ foreach net_name {VDD VSS} {
             }
         }
     }
-    puts "sources.$net_name = \[[join $points {, }]\]"
+    print_sources $net_name $points
 }
+close $channel
+puts "Feed points written to $source_report"

@@ -106,3 +106,45 @@ reason = "the response stays stable from the acknowledge until the next request,
 
 [power]
 workload = "test=workload"
+# Feed points at both ends of every TopMetal2 strap, on the west and east
+# die edges (scripts/power_sources.tcl)
+sources.VDD = [
+    ["TopMetal2", 4.00, 43.78], ["TopMetal2", 3540.32, 43.78], ["TopMetal2", 4.00, 103.78], ["TopMetal2", 3540.32, 103.78],
+    ["TopMetal2", 4.00, 163.78], ["TopMetal2", 3540.32, 163.78], ["TopMetal2", 4.00, 223.78], ["TopMetal2", 3540.32, 223.78],
+    ["TopMetal2", 4.00, 283.78], ["TopMetal2", 3540.32, 283.78], ["TopMetal2", 4.00, 343.78], ["TopMetal2", 3540.32, 343.78],
+    ["TopMetal2", 4.00, 403.78], ["TopMetal2", 3540.32, 403.78], ["TopMetal2", 4.00, 463.78], ["TopMetal2", 3540.32, 463.78],
+    ["TopMetal2", 4.00, 523.78], ["TopMetal2", 3540.32, 523.78], ["TopMetal2", 4.00, 583.78], ["TopMetal2", 3540.32, 583.78],
+    ["TopMetal2", 4.00, 643.78], ["TopMetal2", 3540.32, 643.78], ["TopMetal2", 4.00, 703.78], ["TopMetal2", 3540.32, 703.78],
+    ["TopMetal2", 4.00, 763.78], ["TopMetal2", 3540.32, 763.78], ["TopMetal2", 4.00, 823.78], ["TopMetal2", 3540.32, 823.78],
+    ["TopMetal2", 4.00, 883.78], ["TopMetal2", 3540.32, 883.78], ["TopMetal2", 4.00, 943.78], ["TopMetal2", 3540.32, 943.78],
+    ["TopMetal2", 4.00, 1003.78], ["TopMetal2", 3540.32, 1003.78], ["TopMetal2", 4.00, 1063.78], ["TopMetal2", 3540.32, 1063.78],
+    ["TopMetal2", 4.00, 1123.78], ["TopMetal2", 3540.32, 1123.78], ["TopMetal2", 4.00, 1183.78], ["TopMetal2", 3540.32, 1183.78],
+    ["TopMetal2", 4.00, 1243.78], ["TopMetal2", 3540.32, 1243.78], ["TopMetal2", 4.00, 1303.78], ["TopMetal2", 3540.32, 1303.78],
+    ["TopMetal2", 4.00, 1363.78], ["TopMetal2", 3540.32, 1363.78], ["TopMetal2", 4.00, 1423.78], ["TopMetal2", 3540.32, 1423.78],
+    ["TopMetal2", 4.00, 1483.78], ["TopMetal2", 3540.32, 1483.78], ["TopMetal2", 4.00, 1543.78], ["TopMetal2", 3540.32, 1543.78],
+    ["TopMetal2", 4.00, 1603.78], ["TopMetal2", 3540.32, 1603.78], ["TopMetal2", 4.00, 1663.78], ["TopMetal2", 3540.32, 1663.78],
+    ["TopMetal2", 4.00, 1723.78], ["TopMetal2", 3540.32, 1723.78], ["TopMetal2", 4.00, 1783.78], ["TopMetal2", 3540.32, 1783.78],
+    ["TopMetal2", 4.00, 1843.78], ["TopMetal2", 3540.32, 1843.78], ["TopMetal2", 4.00, 1903.78], ["TopMetal2", 3540.32, 1903.78],
+    ["TopMetal2", 4.00, 1963.78], ["TopMetal2", 3540.32, 1963.78], ["TopMetal2", 4.00, 2023.78], ["TopMetal2", 3540.32, 2023.78],
+    ["TopMetal2", 4.00, 2083.78], ["TopMetal2", 3540.32, 2083.78]
+]
+sources.VSS = [
+    ["TopMetal2", 4.00, 13.78], ["TopMetal2", 3540.32, 13.78], ["TopMetal2", 4.00, 73.78], ["TopMetal2", 3540.32, 73.78],
+    ["TopMetal2", 4.00, 133.78], ["TopMetal2", 3540.32, 133.78], ["TopMetal2", 4.00, 193.78], ["TopMetal2", 3540.32, 193.78],
+    ["TopMetal2", 4.00, 253.78], ["TopMetal2", 3540.32, 253.78], ["TopMetal2", 4.00, 313.78], ["TopMetal2", 3540.32, 313.78],
+    ["TopMetal2", 4.00, 373.78], ["TopMetal2", 3540.32, 373.78], ["TopMetal2", 4.00, 433.78], ["TopMetal2", 3540.32, 433.78],
+    ["TopMetal2", 4.00, 493.78], ["TopMetal2", 3540.32, 493.78], ["TopMetal2", 15.70, 510.00], ["TopMetal2", 3169.90, 510.00],
+    ["TopMetal2", 4.00, 553.78], ["TopMetal2", 3540.32, 553.78], ["TopMetal2", 4.00, 613.78], ["TopMetal2", 3540.32, 613.78],
+    ["TopMetal2", 4.00, 673.78], ["TopMetal2", 3540.32, 673.78], ["TopMetal2", 4.00, 733.78], ["TopMetal2", 3540.32, 733.78],
+    ["TopMetal2", 4.00, 793.78], ["TopMetal2", 3540.32, 793.78], ["TopMetal2", 4.00, 853.78], ["TopMetal2", 3540.32, 853.78],
+    ["TopMetal2", 4.00, 913.78], ["TopMetal2", 3540.32, 913.78], ["TopMetal2", 4.00, 973.78], ["TopMetal2", 3540.32, 973.78],
+    ["TopMetal2", 4.00, 1033.78], ["TopMetal2", 3540.32, 1033.78], ["TopMetal2", 4.00, 1093.78], ["TopMetal2", 3540.32, 1093.78],
+    ["TopMetal2", 4.00, 1153.78], ["TopMetal2", 3540.32, 1153.78], ["TopMetal2", 4.00, 1213.78], ["TopMetal2", 3540.32, 1213.78],
+    ["TopMetal2", 4.00, 1273.78], ["TopMetal2", 3540.32, 1273.78], ["TopMetal2", 4.00, 1333.78], ["TopMetal2", 3540.32, 1333.78],
+    ["TopMetal2", 4.00, 1393.78], ["TopMetal2", 3540.32, 1393.78], ["TopMetal2", 4.00, 1453.78], ["TopMetal2", 3540.32, 1453.78],
+    ["TopMetal2", 4.00, 1513.78], ["TopMetal2", 3540.32, 1513.78], ["TopMetal2", 4.00, 1573.78], ["TopMetal2", 3540.32, 1573.78],
+    ["TopMetal2", 4.00, 1633.78], ["TopMetal2", 3540.32, 1633.78], ["TopMetal2", 4.00, 1693.78], ["TopMetal2", 3540.32, 1693.78],
+    ["TopMetal2", 4.00, 1753.78], ["TopMetal2", 3540.32, 1753.78], ["TopMetal2", 4.00, 1813.78], ["TopMetal2", 3540.32, 1813.78],
+    ["TopMetal2", 4.00, 1873.78], ["TopMetal2", 3540.32, 1873.78], ["TopMetal2", 4.00, 1933.78], ["TopMetal2", 3540.32, 1933.78],
+    ["TopMetal2", 4.00, 1993.78], ["TopMetal2", 3540.32, 1993.78], ["TopMetal2", 4.00, 2053.78], ["TopMetal2", 3540.32, 2053.78]
+]

@@ -22,7 +22,7 @@ canary_tsa_SDC  ?= constraints/canary_tsa.func.sdc
 # one that the partition is signed off on; before the partition is routed
 # they can be written from an earlier checkpoint (4_place.odb, 5_cts.odb).
 tsa_ingress_ABSTRACT_SOURCE ?= 8_eco.odb
-canary_tsa_ABSTRACT_SOURCE  ?= 7_final.odb
+canary_tsa_ABSTRACT_SOURCE  ?= 8_eco.odb
 
 PARTITION_VIEWS := $(addprefix $(BUILD)/tsa_ingress/views/, \
                      tsa_ingress.lef tsa_ingress_slow.lib tsa_ingress_fast.lib tsa_ingress_typ.lib)
@@ -36,6 +36,9 @@ rtl_files = $(shell echo 'source flow/kit.tcl; source flow/$(1).tcl; puts $$rtl_
 macro_views = $(if $(filter canary_tsa,$(1)),$(PARTITION_VIEWS))
 macro_gds   = $(if $(filter canary_tsa,$(1)),$(BUILD)/tsa_ingress/views/tsa_ingress.gds)
 
+# The views stage copies the layout that belongs to its source database.
+view_gds = $(BUILD)/$(1)/$(if $(filter 8_%,$($(1)_ABSTRACT_SOURCE)),eco.gds,final.gds)
+
 synth_inputs     = $(call rtl_files,$(1))
 floorplan_inputs = $(BUILD)/$(1)/1_synth.v $($(1)_SDC) $(macro_views)
 pdn_inputs       = $(BUILD)/$(1)/2_floorplan.odb
@@ -44,8 +47,8 @@ cts_inputs       = $(BUILD)/$(1)/4_place.odb $($(1)_SDC) $(macro_views)
 groute_inputs    = $(BUILD)/$(1)/5_cts.odb $($(1)_SDC) $(macro_views)
 route_inputs     = $(BUILD)/$(1)/6_groute.odb $($(1)_SDC) $(macro_views)
 final_inputs     = $(BUILD)/$(1)/6_route.odb $($(1)_SDC) $(macro_views) $(macro_gds) flow/stream.py
-views_inputs     = $(BUILD)/$(1)/$($(1)_ABSTRACT_SOURCE) $($(1)_SDC)
-eco_inputs       = $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/6_route_slow.spef $(BUILD)/$(1)/6_route_fast.spef \
+views_inputs     = $(BUILD)/$(1)/$($(1)_ABSTRACT_SOURCE) $($(1)_SDC) $(call view_gds,$(1))
+eco_inputs       = $(wildcard flow/$(1)_eco.tcl) $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/6_route_slow.spef $(BUILD)/$(1)/6_route_fast.spef \
                    $($(1)_SDC) $(macro_views) $(macro_gds) flow/stream.py
 
 synth_tool     = $(YOSYS) -c
@@ -103,17 +106,22 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(l
 
 $(filter %.lib,$(PARTITION_VIEWS)): $(BUILD)/tsa_ingress/views/tsa_ingress.lef
 $(BUILD)/tsa_ingress/final.gds: $(BUILD)/tsa_ingress/7_final.odb
+$(BUILD)/canary_tsa/final.gds: $(BUILD)/canary_tsa/7_final.odb
 $(BUILD)/tsa_ingress/views/tsa_ingress.gds: $(BUILD)/tsa_ingress/views/tsa_ingress.lef
 
 # ----------------------------------------------------------------------------
 # ECO stage
 # ----------------------------------------------------------------------------
-# The partition's electrical repair runs on its routed database and the
-# route stage's extraction of it, and leaves 7_final.odb as it was.
-$(eval $(call stage_rule,tsa_ingress,eco))
+# Each level's closing repair runs on its routed database and the route
+# stage's extraction of it, and leaves 7_final.odb as it was: electrical
+# misses at both levels, and timing misses where the level sets eco_timing.
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),eco)))
 
-$(BUILD)/tsa_ingress/6_route_slow.spef $(BUILD)/tsa_ingress/6_route_fast.spef: $(BUILD)/tsa_ingress/6_route.odb
-$(BUILD)/tsa_ingress/eco.gds: $(BUILD)/tsa_ingress/8_eco.odb
+define eco_files
+$(BUILD)/$(1)/6_route_slow.spef $(BUILD)/$(1)/6_route_fast.spef: $(BUILD)/$(1)/6_route.odb
+$(BUILD)/$(1)/eco.gds: $(BUILD)/$(1)/8_eco.odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_files,$(level))))
 
 # ----------------------------------------------------------------------------
 # Whole levels
@@ -162,12 +170,12 @@ test: $(addprefix test-,$(TEST_STEPS))
 # checks on the final netlists. Every step runs, and any failure fails.
 FINAL_NETLISTS = $(BUILD)/signoff/canary_tsa/layout/final.v $(BUILD)/signoff/tsa_ingress/layout/final.v
 
-signoff: canary_tsa-final tsa_ingress-eco canary_tsa
+signoff: canary_tsa-eco tsa_ingress-eco canary_tsa
 	@status=0; \
 	 signoff run signoff/tsa_ingress.toml || status=1; \
 	 signoff run signoff/canary_tsa.toml || status=1; \
 	 tests/scan/run.sh tsa_ingress $(BUILD)/tsa_ingress/8_eco.odb || status=1; \
-	 tests/scan/run.sh canary_tsa $(BUILD)/canary_tsa/7_final.odb $(BUILD)/tsa_ingress/7_final.odb || status=1; \
+	 tests/scan/run.sh canary_tsa $(BUILD)/canary_tsa/8_eco.odb $(BUILD)/tsa_ingress/8_eco.odb || status=1; \
 	 NETLIST="$(FINAL_NETLISTS)" tests/latency/run.sh || status=1; \
 	 NETLIST="$(FINAL_NETLISTS)" tests/reset_x/run.sh || status=1; \
 	 scripts/flat_timing.sh || status=1; \

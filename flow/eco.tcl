@@ -1,9 +1,12 @@
 # ============================================================================
-# eco.tcl : electrical repair on the routed partition
+# eco.tcl : electrical and timing repair on a routed level
 # ============================================================================
 
 source flow/kit.tcl
 source flow/$::env(LEVEL).tcl
+if {[file exists flow/$::env(LEVEL)_eco.tcl]} {
+    source flow/$::env(LEVEL)_eco.tcl
+}
 set build_dir  $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 set eco_start  [clock seconds]
@@ -193,6 +196,32 @@ if {$hold_changed < 0} {
 }
 flush $summary
 unset_dont_touch $held_nets
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted parasitics
+# ----------------------------------------------------------------------------
+# A level that sets eco_timing also repairs the hold and setup misses of its
+# extraction. The route stage's parasitics are read again so that repair
+# sees the routed wires, clock nets included; a net that the repair above
+# created has none, and counts with its pin loads only, which the margins
+# cover.
+if {[info exists eco_timing] && $eco_timing} {
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/6_route_$corner.spef
+    }
+    puts $summary [format "%-16s setup WNS %7.3f  TNS %8.3f  hold WNS %7.3f ns" "timing before" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    puts $summary [format "%-16s setup WNS %7.3f  TNS %8.3f  hold WNS %7.3f ns, extracted and new nets bare" \
+        "timing repaired" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    flush $summary
+}
 
 # ----------------------------------------------------------------------------
 # Changed cells and nets

@@ -41,4 +41,7 @@ for name in sorted(abstracts - replaced):
 for cell in [cell for cell in layout.top_cells() if cell.name != design]:
     cell.prune_cell()
 
-layout.write(out_file)
+# No time stamps, so the same database always streams the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)

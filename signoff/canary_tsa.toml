@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/canary_tsa/1_synth.v"
-odb   = "build/canary_tsa/7_final.odb"
-gds   = "build/canary_tsa/final.gds"
+odb   = "build/canary_tsa/8_eco.odb"
+gds   = "build/canary_tsa/eco.gds"
 
 # ============================================================================
 # Modes

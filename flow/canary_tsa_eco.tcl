@@ -1,0 +1,12 @@
+# ============================================================================
+# canary_tsa_eco.tcl : settings of the top's closing ECO
+# ============================================================================
+# flow/eco.tcl sources this file after the level's own settings, so that a
+# change here reruns the ECO stage alone.
+
+# The closing ECO also repairs the timing that extraction shows: clock
+# branches to the far snapshot stations and to the partitions read
+# differently once routed, which the estimates before it cannot see.
+set eco_timing       1
+set eco_hold_margin  0.05
+set eco_setup_margin 0.0

@@ -4,6 +4,9 @@
 
 include = "signoff/canary_tsa.limits.toml"
 design  = "design.json"
+# The top's layout holds the four partitions' layouts, so its decks take
+# several times as long as the partition's.
+patience = 4
 
 [files]
 synth = "build/canary_tsa/1_synth.v"
@@ -34,6 +37,15 @@ name = "tsa_ingress"
 lef  = "build/tsa_ingress/views/tsa_ingress.lef"
 gds  = "build/tsa_ingress/views/tsa_ingress.gds"
 lib  = { slow = "build/tsa_ingress/views/tsa_ingress_slow.lib", typical = "build/tsa_ingress/views/tsa_ingress_typ.lib", fast = "build/tsa_ingress/views/tsa_ingress_fast.lib" }
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the bridge decodes apb_paddr[11:2] and the two byte-address bits stay on the port list for a standard APB slave"
 
 # ============================================================================
 # Scan

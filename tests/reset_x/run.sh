@@ -11,10 +11,15 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 work=build/reset_x
 mkdir -p $work
 
-# Icarus cannot read the kit's specify blocks, so it gets a copy without them
+# Icarus cannot read the kit's specify blocks, so it gets a copy without them.
+# Flops get 0.1 ns from clock to output in that copy: with a clock tree of
+# zero-delay buffers a register behind more buffers would otherwise sample
+# its neighbour's new value in the same time step.
 sed -e '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' \
     -e '/^[[:space:]]*wire delayed_/d' \
     -e 's/delayed_//g' \
+    -e 's/^\([[:space:]]*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' \
+    -e 's/^\([[:space:]]*\)not (int_fwire_IQN, int_fwire_IQ);/\1not #0.1 (int_fwire_IQN, int_fwire_IQ);/' \
     $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v > $work/sg13g2_cells.v
 
 design=${NETLIST:-$(ls rtl/*.v)}

@@ -611,20 +611,52 @@ average cell area measured                         25.2 um2
 =================================================  ===========================
 
 The measured area is well below what the first outline holds, so the partition
-shrinks rather than grows. The outline that the flow uses now is listed
-below. It is the outline before RTL freeze and will be set again from the
-synthesized area at 52% when the RTL is frozen.
+shrinks rather than grows.
+
+12.2.1 Outline at RTL freeze
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is frozen (README, section RTL freeze). The outline below is derived
+from the frozen RTL by the floorplan stage of the flow (flow/floorplan.tcl with
+the settings of flow/tsa_ingress.tcl and flow/canary_tsa.tcl): the partition
+core holds the standard-cell area at the floorplan, scan flops in place, at a
+utilization of 52%, plus the macro row with its halo, in the aspect of the
+first plan (6.45 to 1). Widths snap to the 0.48 um track pitch and heights to
+the 3.78 um row pitch. The figures are those of the floorplan reports of the
+build that the sign-off runs of run record 09 read.
 
 =================================================  ===========================
-Item, before RTL freeze                            Value
+Quantity                                           Value
 =================================================  ===========================
-die                                                3090.24 x 487.62 um
-core                                               3080.64 x 480.06 um
-standard-cell area                                 417,972 um2
-macro area                                         602,601 um2
-cells over free core, at floorplan                 47.7%
+partition standard-cell area at floorplan (A)      419,934 um2
+macro row with its halo (H)                        (4 x 685.49 + 3 x 6 + 2 x 12)
+                                                   x (219.77 + 20)
+                                                   = 667,510 um2
+partition core area                                A / 0.52 + H = 1,475,075 um2
+partition core width                               sqrt(1,475,075 x 6.45)
+                                                   = 3,084.5, snapped 3,084.96 um
+partition core height                              1,475,075 / 3,084.96
+                                                   = 478.2, snapped 480.06 um
+partition die                                      3,094.56 x 487.62 um (margins
+                                                   4.80 um west and east, 3.78 um
+                                                   south and north)
+cells over free core, at floorplan                 47.8%
 cells and macros over core                         69.0%
+channel between partitions                         49.14 um (three of them)
+west margin of the top                             40.32 um, ingress buses
+top strip                                          399.84 um wide, full core height
+top core                                           3,534.72 x 2,101.68 um
+                                                   (40.32 + 3,094.56 + 399.84
+                                                   wide, 3.78 + 4 x 487.62 +
+                                                   3 x 49.14 tall)
+top die                                            3,544.32 x 2,109.24 um
+aspect of the top die                              1.68 to 1
 =================================================  ===========================
+
+The die is smaller than the first plan's 4.05 x 2.46 mm because the measured
+cell area is smaller than the plan's estimate, as the table above shows. Later
+RTL changes need a reason from a report, a review or a failing test, and a
+change of the cell area moves this outline through the same derivation.
 
 12.3 Partition layout
 ---------------------
@@ -819,6 +851,27 @@ The strip is 0.40 mm wide, which gives 833 tracks on Metal4 at its pitch of
 buses for partition 3 and egress 3 only, about 330 nets. At mid height the request,
 data and egress data buses end in the matcher and crossbar, and about 105
 other nets cross. The top global route must show no overflow at these cuts.
+
+The routed top of run record 10 was counted by ``scripts/strip_cuts.tcl``,
+which takes a net as crossing a cut where one of its routed wires spans the
+cut inside the strip. Those counts include the local nets of the matcher,
+crossbar and egress units, which the port lists above leave out, so they are
+higher than the plan's. The global route of that run ended with no overflow.
+
+===========  ======  ======  ======  =========  ==========================
+Cut          Nets    Metal2  Metal4  TopMetal1  Tracks Metal2 / 4 / TopMetal1
+===========  ======  ======  ======  =========  ==========================
+mid 0        239     141     89      10         832 / 832 / 155
+channel 0/1  514     197     305     22         832 / 832 / 155
+mid 1        795     288     466     36         832 / 832 / 155
+channel 1/2  869     297     536     40         832 / 832 / 155
+mid 2        952     309     602     44         832 / 832 / 155
+channel 2/3  751     278     432     40         832 / 832 / 155
+mid 3        390     219     152     19         832 / 832 / 155
+===========  ======  ======  ======  =========  ==========================
+
+The busiest cut, the middle of partition 2 just south of the matcher, uses
+72% of the Metal4 tracks and 37% of Metal2.
 
 14 Partition budgets
 ====================

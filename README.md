@@ -13,34 +13,56 @@ The design has two levels: the hardened ingress partition `tsa_ingress`,
 placed four times (`u_ingress0` to `u_ingress3`, four 512x32 two-port SRAM
 macros each), and the top `canary_tsa`.
 
-![canary_tsa placed](runs/05_canary_tsa_place.png)
+![canary_tsa routed](runs/10_canary_tsa_route.png)
 
-**The design is not signed off.** The partition passed every check of its
-whole sign-off run on the ECO database (run 07). That run still ended in
-SIGNOFF FAIL, only because two pending rows had become stale during it (the
-electrical row, cleared by the ECO, and the record row, written by the run),
-and both are now removed. The top is placed but does not yet route, so it has
-no GDS and no sign-off run. The open items stand in `signoff/pending` and in
-the table below.
+**The design is not signed off.** The partition is signed off: its whole
+sign-off run ends in SIGNOFF PASS (run 09). The top is routed, with a GDS
+that holds the four partitions' layouts, and its whole sign-off run is
+listed in run 10 with every miss in `signoff/pending`. The open items stand
+in `signoff/pending` and in the table below.
+
+## RTL freeze
+
+The RTL is frozen as of commit 05bb047. The outline that it gives at 52%
+partition utilization is derived in the specification, section 12.2.1:
+partition core 3,084.96 x 480.06 um, partition die 3,094.56 x 487.62 um,
+three channels of 49.14 um, a top strip of 399.84 um and a top die of
+3,544.32 x 2,109.24 um. Later RTL changes need a reason from a report, a
+review or a failing test, named in their commit.
 
 ## Targets and results
 
-Each figure names the run that made it. The records are in `runs/`.
+Each figure names the run that made it. The records are in `runs/`, and the
+commit of each run is named in its record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns, WNS >= 0 | partition +0.321 ns at sign-off after the ECO; top -0.035 ns placed, -0.019 ns after its clock tree | runs 07 (commit 5ff8cdd), 05 (commit 44e38c4) |
-| Hold at fast corner | >= 0 | partition +0.007 ns at sign-off after the ECO; top +0.050 ns after its clock tree | runs 07, 05 |
-| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (RTL bench); 3.815 (reference model) | `signoff --only bench`, commit 25cd2dd; `model/throughput.py` |
-| Uncontended grant loop | <= 8 cycles | 4 or 5 (RTL) | `tests/latency/run.sh`, commit 25cd2dd |
-| Data path, grant to egress | <= 10 cycles | 7, or 8 with a start delay (RTL) | `tests/latency/run.sh`, commit 25cd2dd |
+| Core clock, setup at slow corner | 8.695 ns, WNS >= 0 | partition +0.321 ns at sign-off; top +0.625 ns at sign-off | run 09 (commit 05bb047), run 10 |
+| Hold at fast corner | >= 0 | partition +0.007 ns at sign-off; top +0.039 ns at sign-off | runs 09, 10 |
+| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (RTL bench, and the partition's sign-off bench); 3.815 (reference model) | run 09; `model/throughput.py` |
+| Uncontended grant loop | <= 8 cycles | 4 or 5 (RTL and final netlists of both levels) | `tests/latency/run.sh`, run 10 |
+| Data path, grant to egress | <= 10 cycles | 7, or 8 with a start delay (RTL); 7 on the final netlists | `tests/latency/run.sh`, run 10 |
 | Snapshot bus | exactly 3 cycles | 3, every cycle, across core resets (RTL) | `test=snapshot` |
 | Partition starting utilization | 52% | 51.6% of the free core | `scripts/check_floorplan.tcl`, run 04 |
-| Channels between partitions | <= 60 um | 49.1 um | run 05 |
-| Static IR drop, partition share | 1.5% | 0.11% | run 06 |
-| Static IR drop, top share | 1.5% | not measured, the top is not routed | |
-| Flat timing, both levels, both modes | met | not run on final netlists, the top is not routed | |
-| Latencies on the final netlists | 8 and 10 cycles | not run, the top is not routed | |
+| Channels between partitions | <= 60 um | 49.14 um | run 10 |
+| Top global route | no overflow | 0 after 33 of 50 iterations | run 10 |
+| Static IR drop, partition share | 1.5% | 0.111% | run 09 |
+| Static IR drop, top share | 1.5% | 0.415% (4.98 mV), fed at both ends of every TopMetal2 strap | run 10 |
+| Port register skew, top, slow corner | 0.5 ns | 1.159 ns, open: the first snapshot station clocks late | run 10 |
+| Flat timing, both levels, both modes | met | PASS in both modes at slow, typical and fast: setup +0.321 ns, hold +0.007 ns, both inside the partition | run 10 |
+
+## Known weaknesses
+
+- `cfg_wdata[31:3]` reach the partitions but are not read there (listed
+  under `[[allow]]` with the reason).
+- The bench cannot watch the SRAM same-word rule or the egress header FIFO
+  depth; the reference model checks both.
+- Three mutants survive at the partition and top: a bit of a 2^23 counter,
+  a reservation count bit that cannot show once the count stops at 8, and
+  the lost reset of the one-cycle flag `u_framer.event_crc_drop`.
+- The top's clock tree reaches the snapshot stations, far west in the
+  channels, over long branches; hold there is closed by the closing ECO on
+  the extraction, not by the tree (run 10).
 
 ## Building and testing
 
@@ -51,7 +73,7 @@ sign-off and judges every level. `build/` holds all results.
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: bench and mutants at both levels, the partition flow through placement with its gate, `signoff --early` on both levels, the floorplan and scan check, the latency bench and the four-state reset check (`.ci/run` calls it) |
-| `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final`, `views`) |
+| `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `views`) |
 | `make canary_tsa` | the top with its views, after the partition |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
 | `python3 model/throughput.py` | the reference model's throughput figures |

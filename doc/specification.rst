@@ -852,7 +852,7 @@ buses for partition 3 and egress 3 only, about 330 nets. At mid height the reque
 data and egress data buses end in the matcher and crossbar, and about 105
 other nets cross. The top global route must show no overflow at these cuts.
 
-The routed top of run record 10 was counted by ``scripts/strip_cuts.tcl``,
+The routed top of run record 12 was counted by ``scripts/strip_cuts.tcl``,
 which takes a net as crossing a cut where one of its routed wires spans the
 cut inside the strip. Those counts include the local nets of the matcher,
 crossbar and egress units, which the port lists above leave out, so they are
@@ -861,17 +861,17 @@ higher than the plan's. The global route of that run ended with no overflow.
 ===========  ======  ======  ======  =========  ==========================
 Cut          Nets    Metal2  Metal4  TopMetal1  Tracks Metal2 / 4 / TopMetal1
 ===========  ======  ======  ======  =========  ==========================
-mid 0        239     141     89      10         832 / 832 / 155
-channel 0/1  514     197     305     22         832 / 832 / 155
-mid 1        795     288     466     36         832 / 832 / 155
-channel 1/2  869     297     536     40         832 / 832 / 155
-mid 2        952     309     602     44         832 / 832 / 155
-channel 2/3  751     278     432     40         832 / 832 / 155
-mid 3        390     219     152     19         832 / 832 / 155
+mid 0        241     146     87      9          832 / 832 / 155
+channel 0/1  504     188     301     18         832 / 832 / 155
+mid 1        776     296     447     32         832 / 832 / 155
+channel 1/2  854     297     516     47         832 / 832 / 155
+mid 2        949     288     613     51         832 / 832 / 155
+channel 2/3  750     268     439     44         832 / 832 / 155
+mid 3        382     214     150     20         832 / 832 / 155
 ===========  ======  ======  ======  =========  ==========================
 
 The busiest cut, the middle of partition 2 just south of the matcher, uses
-72% of the Metal4 tracks and 37% of Metal2.
+74% of the Metal4 tracks and 35% of Metal2.
 
 14 Partition budgets
 ====================

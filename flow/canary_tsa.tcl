@@ -157,7 +157,11 @@ set early_clock_pins        {}
 # ----------------------------------------------------------------------------
 set min_route_layer     Metal2
 set max_route_layer     TopMetal1
-set clock_route_layers  {Metal3 TopMetal1}
+# Clock nets route on Metal4 and up, horizontally on Metal5 (0.68 ohm/um
+# against Metal3's 1.54), as the tree was estimated. On Metal3 the branch to
+# the first snapshot station came out 2 kohm on one net, and that station
+# clocked 1.16 ns after the mean of the port registers (run 10).
+set clock_route_layers  {Metal4 TopMetal1}
 # The strip is denser than the partition, so it keeps more of Metal2 and
 # Metal3 than the partition's settings for a fast detailed route.
 set routing_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10 TopMetal1 0.10}

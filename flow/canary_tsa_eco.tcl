@@ -10,3 +10,8 @@
 set eco_timing       1
 set eco_hold_margin  0.05
 set eco_setup_margin 0.0
+
+# Drivers of the long buses (configuration data, crossbar outputs) have a
+# Liberty limit of 0.6 pF. Sign-off read 600.8 fF on one of them where the
+# route stage's extraction read less (run 12), so the ECO searches at 0.57 pF.
+set eco_max_capacitance 0.57

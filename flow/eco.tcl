@@ -62,6 +62,11 @@ proc record {label} {
 foreach corner $corners {
     read_spef -corner $corner $build_dir/6_route_$corner.spef
 }
+# A level may search with a tighter capacitance limit than Liberty's, since
+# sign-off's extraction can read a little more than the route stage's.
+if {[info exists eco_max_capacitance]} {
+    set_max_capacitance $eco_max_capacitance [current_design]
+}
 set start_violators [record "before"]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/eco_before_electrical.txt

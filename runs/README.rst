@@ -11,27 +11,32 @@ uncertainty, and hold at the fast corner. Placed figures use ideal clocks and
 placement parasitics. The record of each run is in the file named in the
 first column.
 
-===================================  ============  ========  ========  ======  ========  ===  ===============
-Record                               Stage         WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Cell area (um2)
-===================================  ============  ========  ========  ======  ========  ===  ===============
-``01_tsa_ingress_trial.rst``         placed        -0.055    -0.433    ideal   n/a       n/a  417,972
-``01_tsa_ingress_trial.rst``         clock tree    -0.642    -27.35    +0.049  n/a       n/a  n/a
-``01_tsa_ingress_trial.rst``         routed        -0.899    -27.42    -0.032  0         0    n/a
-``02_canary_tsa_trial.rst``          placed        -0.492    -0.801    ideal   n/a       n/a  428,209
-``03_tsa_ingress_signoff1.rst``      sign-off      -1.638    -56.49    -0.007  n/a       n/a  n/a
-``04_tsa_ingress_closure.rst``       placed        -0.086    -0.233    ideal   n/a       n/a  419,934
-``04_tsa_ingress_closure.rst``       routed        +0.316    0         +0.008  0         0    n/a
-``05_canary_tsa_route_trial.rst``    placed        -0.035    -0.115    ideal   n/a       n/a  414,454
-``05_canary_tsa_route_trial.rst``    global route  n/a       n/a       n/a     stopped   n/a  n/a
-``06_tsa_ingress_signoff2.rst``      sign-off      +0.316    0         +0.008  n/a       0    507,870
-``07_tsa_ingress_eco.rst``           ECO           +0.321    0         +0.007  0         0    n/a
-``05_canary_tsa_route_trial.rst``    placed (a)    -0.035    -0.115    ideal   n/a       n/a  n/a
-``08_canary_tsa_groute.rst``         global route  -7.80     -417      -0.81   17,210    n/a  n/a
-``09_tsa_ingress_signoff_pass.rst``  sign-off      +0.321    0         +0.007  0         0    507,970
-``10_canary_tsa_first_signoff.rst``  placed        +0.953    0         ideal   n/a       n/a  n/a
-``10_canary_tsa_first_signoff.rst``  global route  +0.200    0         -0.564  0         n/a  n/a
-``10_canary_tsa_first_signoff.rst``  sign-off      +0.625    0         +0.039  0         0    517,100
-===================================  ============  ========  ========  ======  ========  ===  ===============
+======================================  ============  ========  ========  ======  ========  ===  ===============
+Record                                  Stage         WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Cell area (um2)
+======================================  ============  ========  ========  ======  ========  ===  ===============
+``01_tsa_ingress_trial.rst``            placed        -0.055    -0.433    ideal   n/a       n/a  417,972
+``01_tsa_ingress_trial.rst``            clock tree    -0.642    -27.35    +0.049  n/a       n/a  n/a
+``01_tsa_ingress_trial.rst``            routed        -0.899    -27.42    -0.032  0         0    n/a
+``02_canary_tsa_trial.rst``             placed        -0.492    -0.801    ideal   n/a       n/a  428,209
+``03_tsa_ingress_signoff1.rst``         sign-off      -1.638    -56.49    -0.007  n/a       n/a  n/a
+``04_tsa_ingress_closure.rst``          placed        -0.086    -0.233    ideal   n/a       n/a  419,934
+``04_tsa_ingress_closure.rst``          routed        +0.316    0         +0.008  0         0    n/a
+``05_canary_tsa_route_trial.rst``       placed        -0.035    -0.115    ideal   n/a       n/a  414,454
+``05_canary_tsa_route_trial.rst``       global route  n/a       n/a       n/a     stopped   n/a  n/a
+``06_tsa_ingress_signoff2.rst``         sign-off      +0.316    0         +0.008  n/a       0    507,870
+``07_tsa_ingress_eco.rst``              ECO           +0.321    0         +0.007  0         0    n/a
+``05_canary_tsa_route_trial.rst``       placed (a)    -0.035    -0.115    ideal   n/a       n/a  n/a
+``08_canary_tsa_groute.rst``            global route  -7.80     -417      -0.81   17,210    n/a  n/a
+``09_tsa_ingress_signoff_pass.rst``     sign-off      +0.321    0         +0.007  0         0    507,970
+``10_canary_tsa_first_signoff.rst``     placed        +0.953    0         ideal   n/a       n/a  n/a
+``10_canary_tsa_first_signoff.rst``     global route  +0.200    0         -0.564  0         n/a  n/a
+``10_canary_tsa_first_signoff.rst``     sign-off      +0.625    0         +0.039  0         0    517,100
+``11_canary_tsa_channel_eviction.rst``  global route  n/a       n/a       n/a     29,218    n/a  n/a
+``12_canary_tsa_clock_layers.rst``      global route  +0.193    0         -0.060  0         n/a  n/a
+``12_canary_tsa_clock_layers.rst``      sign-off      +0.698    0         +0.017  0         0    509,855
+``13_canary_tsa_eco_margins.rst``       sign-off      +0.741    0         -0.019  0         0    510,610
+``13_canary_tsa_eco_margins.rst``       ECO (run 14)  +0.659    0         -0.025  0         0    n/a
+======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which
 repeats the settings of run 05, and gave the same figures.

@@ -13,13 +13,17 @@ The design has two levels: the hardened ingress partition `tsa_ingress`,
 placed four times (`u_ingress0` to `u_ingress3`, four 512x32 two-port SRAM
 macros each), and the top `canary_tsa`.
 
-![canary_tsa routed](runs/10_canary_tsa_route.png)
+![canary_tsa routed](runs/12_canary_tsa_route.png)
 
 **The design is not signed off.** The partition is signed off: its whole
 sign-off run ends in SIGNOFF PASS (run 09). The top is routed, with a GDS
-that holds the four partitions' layouts, and its whole sign-off run is
-listed in run 10 with every miss in `signoff/pending`. The open items stand
-in `signoff/pending` and in the table below.
+that holds the four partitions' layouts, and its latest whole sign-off run
+(run 13) passes 27 checks, DRC, LVS, IR, levels, equivalence and gate-level
+simulation among them. It misses two: `slack`, hold -0.019 ns on one scan
+path, and `clocks`, the port skew to the first snapshot station (1.04 ns
+against 0.5) and the clock slew at three registers left in a channel. Both
+stand in `signoff/pending` with their cause, with the project's own flat
+timing, which sees the same hold path.
 
 ## RTL freeze
 
@@ -33,23 +37,25 @@ review or a failing test, named in their commit.
 ## Targets and results
 
 Each figure names the run that made it. The records are in `runs/`, and the
-commit of each run is named in its record.
+commit of each run is named in its record; `runs/signoff.csv` holds the
+figures that the sign-off runs wrote (partition run 09, top run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns, WNS >= 0 | partition +0.321 ns at sign-off; top +0.625 ns at sign-off | run 09 (commit 05bb047), run 10 |
-| Hold at fast corner | >= 0 | partition +0.007 ns at sign-off; top +0.039 ns at sign-off | runs 09, 10 |
-| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (RTL bench, and the partition's sign-off bench); 3.815 (reference model) | run 09; `model/throughput.py` |
-| Uncontended grant loop | <= 8 cycles | 4 or 5 (RTL and final netlists of both levels) | `tests/latency/run.sh`, run 10 |
-| Data path, grant to egress | <= 10 cycles | 7, or 8 with a start delay (RTL); 7 on the final netlists | `tests/latency/run.sh`, run 10 |
+| Core clock, setup at slow corner | 8.695 ns, WNS >= 0 | partition +0.321 ns, top +0.741 ns, at sign-off | runs 09, 13 |
+| Hold at fast corner | >= 0 | partition +0.007 ns at sign-off; top -0.019 ns at sign-off on one scan path, open | runs 09, 13 |
+| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (RTL bench, and the sign-off benches of both levels); 3.815 (reference model) | runs 09, 13; `model/throughput.py` |
+| Uncontended grant loop | <= 8 cycles | 4 or 5 (RTL and the final netlists of both levels) | `tests/latency/run.sh`, run 13 |
+| Data path, grant to egress | <= 10 cycles | 7, or 8 with a start delay (RTL); 7 on the final netlists | `tests/latency/run.sh`, run 13 |
 | Snapshot bus | exactly 3 cycles | 3, every cycle, across core resets (RTL) | `test=snapshot` |
 | Partition starting utilization | 52% | 51.6% of the free core | `scripts/check_floorplan.tcl`, run 04 |
 | Channels between partitions | <= 60 um | 49.14 um | run 10 |
-| Top global route | no overflow | 0 after 33 of 50 iterations | run 10 |
+| Top global route | no overflow | 0 after 20 of 50 iterations | run 12 |
 | Static IR drop, partition share | 1.5% | 0.111% | run 09 |
-| Static IR drop, top share | 1.5% | 0.415% (4.98 mV), fed at both ends of every TopMetal2 strap | run 10 |
-| Port register skew, top, slow corner | 0.5 ns | 1.159 ns, open: the first snapshot station clocks late | run 10 |
-| Flat timing, both levels, both modes | met | PASS in both modes at slow, typical and fast: setup +0.321 ns, hold +0.007 ns, both inside the partition | run 10 |
+| Static IR drop, top share | 1.5% | 0.395%, fed at both ends of every TopMetal2 strap | run 13 |
+| Port register skew, top, slow corner | 0.5 ns | 1.04 ns, open: the first snapshot station clocks late | run 13 |
+| Flat timing, both levels, both modes | met | setup met everywhere (+0.321 ns); hold -0.021 ns at fast on the scan path of the top's hold miss, open | run 13 |
+| Scan flush, four-state reset check | pass | pass on the final databases and netlists of both levels | run 13 |
 
 ## Known weaknesses
 
@@ -57,12 +63,21 @@ commit of each run is named in its record.
   under `[[allow]]` with the reason).
 - The bench cannot watch the SRAM same-word rule or the egress header FIFO
   depth; the reference model checks both.
-- Three mutants survive at the partition and top: a bit of a 2^23 counter,
-  a reservation count bit that cannot show once the count stops at 8, and
-  the lost reset of the one-cycle flag `u_framer.event_crc_drop`.
-- The top's clock tree reaches the snapshot stations, far west in the
-  channels, over long branches; hold there is closed by the closing ECO on
-  the extraction, not by the tree (run 10).
+- Mutants survive that the sign-off runs name: a bit of a 2^23 counter, a
+  reservation count bit that cannot show once the count stops at 8, and the
+  lost reset of the one-cycle flag `u_framer.event_crc_drop`.
+- The top's clock tree builder places branch buffers in the channels as if
+  a branch could cross a partition; the router takes such a branch round
+  through the strip (2.75 mm for 1.03 mm), which makes the first snapshot
+  station late (run 12). A clock trunk along each channel is not built yet.
+- The placer leaves some strip logic in the channel windows beside the
+  stations (egress 0 registers with their clock gate, 550 um from the
+  strip); moving it out after placement overflowed global routing (run 11).
+- The closing ECO reroutes every net that it touches, and the reroute moves
+  hold by up to 0.07 ns on neighbouring paths (runs 13 and 14).
+- `scan_out` is unknown after reset on chain 16, which ends on a register
+  without a functional reset; the four-state check counts it but does not
+  judge it.
 
 ## Building and testing
 
@@ -75,7 +90,7 @@ sign-off and judges every level. `build/` holds all results.
 | `make test` | the CI checks: bench and mutants at both levels, the partition flow through placement with its gate, `signoff --early` on both levels, the floorplan and scan check, the latency bench and the four-state reset check (`.ci/run` calls it) |
 | `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `views`) |
 | `make canary_tsa` | the top with its views, after the partition |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
+| `make signoff` | every level from a clean checkout to GDS with its closing ECO, then `signoff run` on each and the project's own checks on the final netlists (scan flush, latency bench, four-state check, flat timing, floorplan check) |
 | `python3 model/throughput.py` | the reference model's throughput figures |
 
 ## Repository

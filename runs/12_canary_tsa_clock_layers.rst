@@ -6,9 +6,10 @@
 Run 12: canary_tsa with the clock routed on Metal4 and up
 =========================================================
 
-The clock layers of run 11 were tried alone: the top's clock nets route on
-Metal4 to TopMetal1, so their horizontal runs take Metal5, as the tree is
-estimated. Placement and the tree are those of run 10, bit for bit.
+The clock layers of run 11 were tried alone (flow of commit ac108c8): the
+top's clock nets route on Metal4 to TopMetal1, so their horizontal runs take
+Metal5, as the tree is estimated. Placement and the tree are those of run
+10, bit for bit. The picture is ``12_canary_tsa_route.png``.
 
 ==============================  ================  ===========  =====================
 Stage                           Setup WNS (slow)  Hold (fast)  Other

@@ -14,8 +14,8 @@ Run 13: search at 0.57 pF
 
 Sign-off read 600.8 fF on one driver whose route-stage extraction was just
 under the 0.6 pF limit, so the ECO now searches for capacitance violators
-with a design limit of 0.57 pF (``eco_max_capacitance``, commit of this
-record). It found 13 drivers instead of 3 and repaired them.
+with a design limit of 0.57 pF (``eco_max_capacitance``, commit 6ec2eb1).
+It found 13 drivers instead of 3 and repaired them.
 
 .. code-block:: text
 

@@ -42,8 +42,8 @@ figures that the sign-off runs wrote (partition run 09, top run 13).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns, WNS >= 0 | partition +0.321 ns, top +0.741 ns, at sign-off | runs 09, 13 |
-| Hold at fast corner | >= 0 | partition +0.007 ns at sign-off; top -0.019 ns at sign-off on one scan path, open | runs 09, 13 |
+| Core clock, setup at slow corner | 8.695 ns, WNS >= 0 | partition +0.321 ns, top +0.741 ns, at sign-off | runs 09 (commit 05bb047), 13 (commit 6ec2eb1) |
+| Hold at fast corner | >= 0 | partition +0.007 ns at sign-off; top -0.019 ns at sign-off on one scan path, open | runs 09 (commit 05bb047), 13 (commit 6ec2eb1) |
 | Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (RTL bench, and the sign-off benches of both levels); 3.815 (reference model) | runs 09, 13; `model/throughput.py` |
 | Uncontended grant loop | <= 8 cycles | 4 or 5 (RTL and the final netlists of both levels) | `tests/latency/run.sh`, run 13 |
 | Data path, grant to egress | <= 10 cycles | 7, or 8 with a start delay (RTL); 7 on the final netlists | `tests/latency/run.sh`, run 13 |

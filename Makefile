@@ -50,6 +50,8 @@ final_inputs     = $(BUILD)/$(1)/6_route.odb $($(1)_SDC) $(macro_views) $(macro_
 views_inputs     = $(BUILD)/$(1)/$($(1)_ABSTRACT_SOURCE) $($(1)_SDC) $(call view_gds,$(1))
 eco_inputs       = $(wildcard flow/$(1)_eco.tcl) $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/6_route_slow.spef $(BUILD)/$(1)/6_route_fast.spef \
                    $($(1)_SDC) $(macro_views) $(macro_gds) flow/stream.py
+touchup_inputs   = $(BUILD)/$(1)/8_eco.odb $(BUILD)/$(1)/8_eco_slow.spef $(BUILD)/$(1)/8_eco_fast.spef \
+                   $($(1)_SDC) $(macro_views) $(macro_gds) flow/stream.py
 
 synth_tool     = $(YOSYS) -c
 floorplan_tool = $(OPENROAD)
@@ -61,6 +63,7 @@ route_tool     = $(OPENROAD)
 final_tool     = $(OPENROAD)
 views_tool     = $(OPENROAD)
 eco_tool       = $(OPENROAD)
+touchup_tool   = $(OPENROAD)
 
 synth_output     = 1_synth.v
 floorplan_output = 2_floorplan.odb
@@ -72,6 +75,7 @@ route_output     = 6_route.odb
 final_output     = 7_final.odb
 views_output     = views/$(1).lef
 eco_output       = 8_eco.odb
+touchup_output   = 9_touchup.odb
 
 STAGES := synth floorplan pdn place cts groute route final views
 
@@ -120,8 +124,14 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),eco)))
 define eco_files
 $(BUILD)/$(1)/6_route_slow.spef $(BUILD)/$(1)/6_route_fast.spef: $(BUILD)/$(1)/6_route.odb
 $(BUILD)/$(1)/eco.gds: $(BUILD)/$(1)/8_eco.odb
+$(BUILD)/$(1)/8_eco_slow.spef $(BUILD)/$(1)/8_eco_fast.spef: $(BUILD)/$(1)/8_eco.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_files,$(level))))
+
+# The top's hold touch-up: one delay cell at each of a few hold misses that
+# the ECO's reroute left, routed without a wide reroute.
+$(eval $(call stage_rule,canary_tsa,touchup))
+$(BUILD)/canary_tsa/touchup.gds: $(BUILD)/canary_tsa/9_touchup.odb
 
 # ----------------------------------------------------------------------------
 # Whole levels
@@ -170,12 +180,12 @@ test: $(addprefix test-,$(TEST_STEPS))
 # checks on the final netlists. Every step runs, and any failure fails.
 FINAL_NETLISTS = $(BUILD)/signoff/canary_tsa/layout/final.v $(BUILD)/signoff/tsa_ingress/layout/final.v
 
-signoff: canary_tsa-eco tsa_ingress-eco canary_tsa
+signoff: canary_tsa-touchup tsa_ingress-eco canary_tsa
 	@status=0; \
 	 signoff run signoff/tsa_ingress.toml || status=1; \
 	 signoff run signoff/canary_tsa.toml || status=1; \
 	 tests/scan/run.sh tsa_ingress $(BUILD)/tsa_ingress/8_eco.odb || status=1; \
-	 tests/scan/run.sh canary_tsa $(BUILD)/canary_tsa/8_eco.odb $(BUILD)/tsa_ingress/8_eco.odb || status=1; \
+	 tests/scan/run.sh canary_tsa $(BUILD)/canary_tsa/9_touchup.odb $(BUILD)/tsa_ingress/8_eco.odb || status=1; \
 	 NETLIST="$(FINAL_NETLISTS)" tests/latency/run.sh || status=1; \
 	 NETLIST="$(FINAL_NETLISTS)" tests/reset_x/run.sh || status=1; \
 	 scripts/flat_timing.sh || status=1; \

@@ -48,10 +48,8 @@ that shift. The ECO then changed 576 cells and rerouted 1,122 nets, against
 
 The wider repair touches more nets, and their reroute moves the clock nets
 around them, so a larger margin does not buy a positive hold; run 14 was not
-signed off. The margin is back at 0.05 ns, and the top stands as run 13 left
-it (``8_eco.odb`` of run 13, sign-off report of run 13, figures in
-``runs/signoff.csv``). The next step for the one scan path is a hold buffer
-at that pin alone, placed and routed without a wide reroute.
+signed off. The margin is back at 0.05 ns, and the ECO's database is that of
+run 13. The one scan path got a delay cell of its own in run 15.
 
 Own checks on the final netlists of run 13
 ------------------------------------------

@@ -36,6 +36,7 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``12_canary_tsa_clock_layers.rst``      sign-off      +0.698    0         +0.017  0         0    509,855
 ``13_canary_tsa_eco_margins.rst``       sign-off      +0.741    0         -0.019  0         0    510,610
 ``13_canary_tsa_eco_margins.rst``       ECO (run 14)  +0.659    0         -0.025  0         0    n/a
+``15_canary_tsa_touchup.rst``           sign-off      +0.741    0         +0.022  0         0    510,628
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

@@ -10,8 +10,8 @@ patience = 4
 
 [files]
 synth = "build/canary_tsa/1_synth.v"
-odb   = "build/canary_tsa/8_eco.odb"
-gds   = "build/canary_tsa/eco.gds"
+odb   = "build/canary_tsa/9_touchup.odb"
+gds   = "build/canary_tsa/touchup.gds"
 
 # ============================================================================
 # Modes

@@ -18,12 +18,12 @@ macros each), and the top `canary_tsa`.
 **The design is not signed off.** The partition is signed off: its whole
 sign-off run ends in SIGNOFF PASS (run 09). The top is routed, with a GDS
 that holds the four partitions' layouts, and its latest whole sign-off run
-(run 13) passes 27 checks, DRC, LVS, IR, levels, equivalence and gate-level
-simulation among them. It misses two: `slack`, hold -0.019 ns on one scan
-path, and `clocks`, the port skew to the first snapshot station (1.04 ns
-against 0.5) and the clock slew at three registers left in a channel. Both
-stand in `signoff/pending` with their cause, with the project's own flat
-timing, which sees the same hold path.
+(run 15) ends in SIGNOFF OPEN: 28 checks pass, setup, hold, electrical, DRC,
+LVS, IR, levels, equivalence and gate-level simulation among them, and one
+is open, `clocks`: the port skew to the first snapshot station (1.04 ns
+against 0.5) and the clock slew at three registers left in a channel. It
+stands in `signoff/pending` with its cause. Flat timing across both levels
+passes in both modes at every corner.
 
 ## RTL freeze
 
@@ -38,24 +38,24 @@ review or a failing test, named in their commit.
 
 Each figure names the run that made it. The records are in `runs/`, and the
 commit of each run is named in its record; `runs/signoff.csv` holds the
-figures that the sign-off runs wrote (partition run 09, top run 13).
+figures that the sign-off runs wrote (partition run 09, top run 15).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns, WNS >= 0 | partition +0.321 ns, top +0.741 ns, at sign-off | runs 09 (commit 05bb047), 13 (commit 6ec2eb1) |
-| Hold at fast corner | >= 0 | partition +0.007 ns at sign-off; top -0.019 ns at sign-off on one scan path, open | runs 09 (commit 05bb047), 13 (commit 6ec2eb1) |
-| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (RTL bench, and the sign-off benches of both levels); 3.815 (reference model) | runs 09, 13; `model/throughput.py` |
-| Uncontended grant loop | <= 8 cycles | 4 or 5 (RTL and the final netlists of both levels) | `tests/latency/run.sh`, run 13 |
-| Data path, grant to egress | <= 10 cycles | 7, or 8 with a start delay (RTL); 7 on the final netlists | `tests/latency/run.sh`, run 13 |
+| Core clock, setup at slow corner | 8.695 ns, WNS >= 0 | partition +0.321 ns, top +0.741 ns, at sign-off | runs 09 (commit 05bb047), 15 (commit of its record) |
+| Hold at fast corner | >= 0 | partition +0.007 ns, top +0.022 ns, at sign-off | runs 09, 15 |
+| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (RTL bench, and the sign-off benches of both levels); 3.815 (reference model) | runs 09, 15; `model/throughput.py` |
+| Uncontended grant loop | <= 8 cycles | 4 or 5 (RTL and the final netlists of both levels) | `tests/latency/run.sh`, run 15 |
+| Data path, grant to egress | <= 10 cycles | 7, or 8 with a start delay (RTL); 7 on the final netlists | `tests/latency/run.sh`, run 15 |
 | Snapshot bus | exactly 3 cycles | 3, every cycle, across core resets (RTL) | `test=snapshot` |
 | Partition starting utilization | 52% | 51.6% of the free core | `scripts/check_floorplan.tcl`, run 04 |
 | Channels between partitions | <= 60 um | 49.14 um | run 10 |
 | Top global route | no overflow | 0 after 20 of 50 iterations | run 12 |
 | Static IR drop, partition share | 1.5% | 0.111% | run 09 |
-| Static IR drop, top share | 1.5% | 0.395%, fed at both ends of every TopMetal2 strap | run 13 |
-| Port register skew, top, slow corner | 0.5 ns | 1.04 ns, open: the first snapshot station clocks late | run 13 |
-| Flat timing, both levels, both modes | met | setup met everywhere (+0.321 ns); hold -0.021 ns at fast on the scan path of the top's hold miss, open | run 13 |
-| Scan flush, four-state reset check | pass | pass on the final databases and netlists of both levels | run 13 |
+| Static IR drop, top share | 1.5% | 0.395%, fed at both ends of every TopMetal2 strap | run 15 |
+| Port register skew, top, slow corner | 0.5 ns | 1.04 ns, open: the first snapshot station clocks late | run 15 |
+| Flat timing, both levels, both modes | met | PASS in both modes at slow, typical and fast: setup +0.321 ns, hold +0.007 ns, both inside the partition | run 15 |
+| Scan flush, four-state reset check | pass | pass on the final databases and netlists of both levels | run 15 |
 
 ## Known weaknesses
 
@@ -74,7 +74,8 @@ figures that the sign-off runs wrote (partition run 09, top run 13).
   stations (egress 0 registers with their clock gate, 550 um from the
   strip); moving it out after placement overflowed global routing (run 11).
 - The closing ECO reroutes every net that it touches, and the reroute moves
-  hold by up to 0.07 ns on neighbouring paths (runs 13 and 14).
+  hold by up to 0.07 ns on neighbouring paths (runs 13 and 14); a touch-up
+  stage then mends a few misses with one delay cell each (run 15).
 - `scan_out` is unknown after reset on chain 16, which ends on a register
   without a functional reset; the four-state check counts it but does not
   judge it.
@@ -88,7 +89,7 @@ sign-off and judges every level. `build/` holds all results.
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: bench and mutants at both levels, the partition flow through placement with its gate, `signoff --early` on both levels, the floorplan and scan check, the latency bench and the four-state reset check (`.ci/run` calls it) |
-| `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `views`) |
+| `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `views`; the top also `touchup`) |
 | `make canary_tsa` | the top with its views, after the partition |
 | `make signoff` | every level from a clean checkout to GDS with its closing ECO, then `signoff run` on each and the project's own checks on the final netlists (scan flush, latency bench, four-state check, flat timing, floorplan check) |
 | `python3 model/throughput.py` | the reference model's throughput figures |

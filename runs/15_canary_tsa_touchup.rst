@@ -8,7 +8,8 @@ Run 15: hold touch-up on the top
 Run 13 left one hold miss, -0.019 ns at fast on the scan path
 ``u_config.cfg_addr[6]_reg/Q`` to ``u_crossbar.station_data[31]_reg/SCD``, and
 run 14 showed that a wider repair only moves such misses. A stage of its own
-now follows the ECO (``flow/touchup.tcl``, ``make canary_tsa-touchup``): it
+now follows the ECO (``flow/touchup.tcl``, ``make canary_tsa-touchup``,
+commit 35334c6): it
 reads the ECO's database and extraction, and where a few hold misses remain
 (at most 10) it puts one delay cell (``sg13g2_dlygate4sd1_1``) on the branch
 of the net that feeds each missing pin. Only the new cell moves in

@@ -42,7 +42,7 @@ figures that the sign-off runs wrote (partition run 09, top run 15).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.695 ns, WNS >= 0 | partition +0.321 ns, top +0.741 ns, at sign-off | runs 09 (commit 05bb047), 15 (commit of its record) |
+| Core clock, setup at slow corner | 8.695 ns, WNS >= 0 | partition +0.321 ns, top +0.741 ns, at sign-off | runs 09 (commit 05bb047), 15 (commit 35334c6) |
 | Hold at fast corner | >= 0 | partition +0.007 ns, top +0.022 ns, at sign-off | runs 09, 15 |
 | Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (RTL bench, and the sign-off benches of both levels); 3.815 (reference model) | runs 09, 15; `model/throughput.py` |
 | Uncontended grant loop | <= 8 cycles | 4 or 5 (RTL and the final netlists of both levels) | `tests/latency/run.sh`, run 15 |

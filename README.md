@@ -76,6 +76,8 @@ figures that the sign-off runs wrote (partition run 09, top run 15).
 - The closing ECO reroutes every net that it touches, and the reroute moves
   hold by up to 0.07 ns on neighbouring paths (runs 13 and 14); a touch-up
   stage then mends a few misses with one delay cell each (run 15).
+- The top's hand-off views (`make canary_tsa`) are written from its ECO
+  database, before the hold touch-up's one delay cell.
 - `scan_out` is unknown after reset on chain 16, which ends on a register
   without a functional reset; the four-state check counts it but does not
   judge it.

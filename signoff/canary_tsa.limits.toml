@@ -89,3 +89,16 @@ min = 3.6
 [[goal]]
 figure = "die_area_um2"
 max = 7475822
+
+# Release 1.1, power and area recovery. Block power on the throughput workload
+# at typical, the four partitions included: at most 90% of release 1.0's
+# 116.54 mW.
+[[goal]]
+figure = "power_mw"
+max = 104.9
+
+# Cell area of the top's own cells: not above release 1.0's 506,816 um2,
+# rounded up to the next 100 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 506900

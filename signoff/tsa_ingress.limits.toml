@@ -28,3 +28,9 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "die_area_um2"
 max = 1508970
+
+# Release 1.1, power and area recovery. Cell area: not above release 1.0's
+# 507,967 um2, rounded up to the next 100 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 508000

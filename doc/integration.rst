@@ -198,6 +198,10 @@ and between partitions 2 and 3 (y 495.18 to 544.32). ``clk`` and ``rst_n``
 sit at mid height, in the channel between partitions 1 and 2. The supply pins
 are given in section 7.
 
+Bits 31:3 of ``apb_pwdata`` have no load inside the block, because the 3-bit
+map entries are the only writable registers. The pins stay on the port list
+to keep the standard APB width.
+
 3.2 Port budgets
 ----------------
 
@@ -456,7 +460,6 @@ The limits of this release are listed below.
   delay cells).
 - The timing models are written in mode ``func``. Timing in mode ``shift``
   at chip level needs the netlists and SPEF with the ``shift`` constraints.
-- ``cfg_wdata[31:3]`` reach the partitions but are not read there.
 - The testbench cannot watch the SRAM same-word rule or the depth of the
   egress header FIFO on the netlists. The reference model and the assertion
   bench on the RTL check both.

@@ -140,7 +140,8 @@ rising edge. The APB ports are on ``pclk``, which is asynchronous to ``clk``.
      - in
      - 32
      - pclk
-     - Write data.
+     - Write data. Only bits 2:0 are read, because the map entries are the
+       only writable registers.
    * - ``apb_prdata[31:0]``
      - out
      - 32
@@ -299,10 +300,10 @@ and ``scan_en`` goes straight into a register.
      - in
      - 7
      - Register word address in the partition.
-   * - ``cfg_wdata[31:0]``
+   * - ``cfg_wdata[2:0]``
      - in
-     - 32
-     - Write data. Only bits 2:0 are stored, as a map entry.
+     - 3
+     - Write data bits 2:0 of the APB transfer, stored as a map entry.
    * - ``cfg_rdata[31:0]``
      - out
      - 32

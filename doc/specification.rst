@@ -409,7 +409,9 @@ configuration bus. The core side drives ``cfg_valid`` for one cycle with
 and the selected partition acknowledges exactly two edges after it sampled
 ``cfg_valid``, with its read data. The four ``cfg_rdata`` buses are zero
 outside an acknowledge and are ORed on the way back. A broadcast read is never
-issued on the bus. The core side raises the acknowledge once the response is
+issued on the bus. ``cfg_wdata`` carries only bits 2:0 of the APB write data,
+because the 3-bit map entries are the only writable registers in the
+partitions and at the top. The core side raises the acknowledge once the response is
 held. The APB side ends the access phase when it sees the acknowledge and
 drops the request on the same edge, and the core side drops the acknowledge
 when it sees the request low. The wait states that result are given in the
@@ -709,7 +711,7 @@ north          APB, ``pclk``, ``presetn``, ``scan_in``, ``scan_out``,
 =============  ============================================================
 
 The partition has its ingress port (66 pins) on its west edge and its other
-209 pins on its east edge. The east edge is 0.55 mm long and offers about
+180 pins on its east edge. The east edge is 0.55 mm long and offers about
 1,300 tracks on each of Metal3 and Metal5.
 
 13 Bus plan
@@ -770,7 +772,7 @@ below with its route and stations.
      - none
      - 1
    * - configuration request ``cfg_*``
-     - 44
+     - 15
      - APB bridge to all partitions, shared, with a partition select
      - top strip, Metal4 vertical, 2.3 mm at most
      - none
@@ -821,7 +823,7 @@ The data bus carries data 63:0, valid, first, last, destination 1:0, source
 input ``port_id``, tied at the top per instance. The header information
 carries valid, slice 31:0, words 6:0 and source 1:0. The configuration
 request carries valid, write, broadcast, partition 1:0, address 6:0 and write
-data 31:0.
+data 2:0.
 
 13.2 Nets per cut of the top strip
 ----------------------------------
@@ -839,7 +841,7 @@ grant of partition 0                                       4
 data of partition 0                                        72
 egress data to egress 0                                    72
 header information to egress 0                             42
-configuration request to partitions 1 to 3                 44
+configuration request to partitions 1 to 3                 15
 configuration read from partitions 1 to 3                  33
 counter events of egress 1 to 3, ``hdr_valid`` 3:1         9
 core reset to partition 0 and the north end                2
@@ -847,14 +849,14 @@ scan chains of partitions 1 to 3, in and out               24
 top scan chains on ``clk``, down and back                  6
 ``scan_en``, ``test_mode``                                 2
 ``clk`` trunk                                              1
-total                                                      353
+total                                                      324
 =========================================================  ======
 
 The strip is 0.40 mm wide, which gives 833 tracks on Metal4 at its pitch of
-0.48 um, so the cut uses 42% of Metal4 before TopMetal1 (122 tracks at
+0.48 um, so the cut uses 39% of Metal4 before TopMetal1 (122 tracks at
 3.28 um) is counted. The cut between partitions 2 and 3 carries the same
-buses for partition 3 and egress 3 only, about 330 nets. At mid height the request,
-data and egress data buses end in the matcher and crossbar, and about 105
+buses for partition 3 and egress 3 only, about 300 nets. At mid height the request,
+data and egress data buses end in the matcher and crossbar, and about 75
 other nets cross. The top global route must show no overflow at these cuts.
 
 The routed top of run record 12 was counted by ``scripts/strip_cuts.tcl``,
@@ -862,6 +864,8 @@ which takes a net as crossing a cut where one of its routed wires spans the
 cut inside the strip. Those counts include the local nets of the matcher,
 crossbar and egress units, which the port lists above leave out, so they are
 higher than the plan's. The global route of that run ended with no overflow.
+These counts predate the narrowing of ``cfg_wdata`` to 3 bits, when the
+configuration request was 44 bits wide.
 
 ===========  ======  ======  ======  =========  ==========================
 Cut          Nets    Metal2  Metal4  TopMetal1  Tracks Metal2 / 4 / TopMetal1
@@ -977,7 +981,8 @@ from run 17 (both levels, extracted parasitics), with setup at the slow
 corner and hold at the fast corner, in ns. Flat timing writes the table in
 this form to ``budgets.txt`` in its report folder, and one file per mode and
 corner with the copy and pin of every worst value. The six sessions took
-about 5.5 minutes in run 17.
+about 5.5 minutes in run 17. Run 17 predates the narrowing of ``cfg_wdata``
+to 3 bits (section 8).
 
 ======  ==============================  =========  =========  =======  =======  =======  =======
 Mode    Partition ports                 Direction  Budget     Setup    Delay    Hold     Delay
@@ -1022,7 +1027,8 @@ partition total is the flattened count of the flow. The partition units were
 counted by Yosys on the typical library with the hierarchy kept, and the top
 units by Yosys with the ABC script of the flow. The two counts of the
 partition differ by library and mapping, so counts are compared only within
-one tool.
+one tool. The counts predate the narrowing of ``cfg_wdata`` to 3 bits
+(section 8).
 
 ==================================================  =========  ======  ======  ========  ========
 Unit                                                Level      Plan    Plan    Measured  Measured

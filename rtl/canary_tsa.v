@@ -114,7 +114,7 @@ module canary_tsa (
     wire         cfg_bcast;
     wire [1:0]   cfg_part;
     wire [6:0]   cfg_addr;
-    wire [31:0]  cfg_wdata;
+    wire [2:0]   cfg_wdata;
     wire [127:0] cfg_rdata;
     wire [3:0]   cfg_ack;
 

@@ -23,7 +23,7 @@ module tsa_config (
     output reg          cfg_bcast,
     output reg  [1:0]   cfg_part,
     output reg  [6:0]   cfg_addr,
-    output reg  [31:0]  cfg_wdata,
+    output reg  [2:0]   cfg_wdata,
     input  wire [127:0] cfg_rdata,
     input  wire [3:0]   cfg_ack,
 
@@ -74,19 +74,21 @@ module tsa_config (
         .gated_clk   (cfg_clk)
     );
 
+    // Only write data bits 2:0 are sent, because the 3-bit map entries are
+    // the only writable registers, here and in the partitions.
     always @(posedge cfg_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_write <= 1'b0;
             cfg_bcast <= 1'b0;
             cfg_part  <= 2'b0;
             cfg_addr  <= 7'b0;
-            cfg_wdata <= 32'b0;
+            cfg_wdata <= 3'b0;
         end else begin
             cfg_write <= cmd_write;
             cfg_bcast <= broadcast_write;
             cfg_part  <= part_index;
             cfg_addr  <= word;
-            cfg_wdata <= cmd_wdata;
+            cfg_wdata <= cmd_wdata[2:0];
         end
     end
 

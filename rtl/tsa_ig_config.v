@@ -11,7 +11,7 @@ module tsa_ig_config (
     input  wire        cfg_bcast,
     input  wire [1:0]  cfg_part,
     input  wire [6:0]  cfg_addr,
-    input  wire [31:0] cfg_wdata,
+    input  wire [2:0]  cfg_wdata,
     output reg  [31:0] cfg_rdata,
     output reg         cfg_ack,
     output wire        map_write_enable,
@@ -30,8 +30,6 @@ module tsa_ig_config (
     // ------------------------------------------------------------------------
     // Request register
     // ------------------------------------------------------------------------
-    // Only the map entries are writable, so write data above bit 2 is not
-    // kept.
     reg        request_valid;
     reg        request_write;
     reg        request_broadcast;
@@ -53,7 +51,7 @@ module tsa_ig_config (
             request_broadcast <= cfg_bcast;
             request_partition <= cfg_part;
             request_address   <= cfg_addr;
-            request_data      <= cfg_wdata[2:0];
+            request_data      <= cfg_wdata;
         end
     end
 

@@ -38,7 +38,7 @@ module tsa_ingress #(
     input  wire        cfg_bcast,
     input  wire [1:0]  cfg_part,
     input  wire [6:0]  cfg_addr,
-    input  wire [31:0] cfg_wdata,
+    input  wire [2:0]  cfg_wdata,
     output wire [31:0] cfg_rdata,
     output wire        cfg_ack
 );

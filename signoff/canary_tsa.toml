@@ -47,6 +47,15 @@ what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is a 32-bit word, so the bridge decodes apb_paddr[11:2] and the two byte-address bits stay on the port list for a standard APB slave"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+          "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]",
+          "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+          "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the 3-bit map entries are the only writable registers, so synthesis drops the bridge's held write data above bit 2 and the port keeps the standard 32-bit APB width"
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -78,8 +78,6 @@ sign-off wrote, which run 18's release check matched. The partition of runs
   (`test=reset_crc`) drives `test_mode` during the run, because that reset
   shows only through the test-mode reset bypass.
 - The assertion bench (`tests/assert/run.sh`) runs on the RTL only.
-- `cfg_wdata[31:3]` reach the partitions but are not read there (listed
-  under `[[allow]]` with the reason).
 - The clock trunks hang from the partitions' clock net, so a partition with a
   different insertion delay needs the top's tree built again; the tap trees
   have more buffers than their 64 registers need (design review, C2 and C7).

@@ -135,17 +135,17 @@ set sync_first_stage "*first_stage_reg"
 # sinks with the insertion delay of their timing views, which the builder
 # balances against the top's own registers.
 set clock_wire_layers       {Metal4 Metal5}
-set clock_buffers           {sg13g2_buf_8 sg13g2_buf_16}
 set clock_buffer_distance   600
 set clock_cluster_size      8
 set clock_cluster_diameter  60
 set clock_gate_diameter     150
 
-# Each snapshot channel has its own clock trunk, rooted at the clock pin of
-# the partition north of the channel, where the channel meets the strip.
+# Each snapshot channel has its own clock trunk, rooted behind the clock
+# port's first tree buffer and run along the strip into the channel south of
+# the partition that it names.
 set clock_trunks {
-    {name low  root u_ingress0 stations {snap_low_1 snap_low_2 snap_low_3}}
-    {name high root u_ingress2 stations {snap_high_1 snap_high_2 snap_high_3}}
+    {name low  beside u_ingress0 stations {snap_low_1 snap_low_2 snap_low_3}}
+    {name high beside u_ingress2 stations {snap_high_1 snap_high_2 snap_high_3}}
 }
 set trunk_buffer           sg13g2_buf_8
 set trunk_pad_buffer       sg13g2_buf_8

@@ -157,12 +157,14 @@ puts "Clock buffer copies: $copies"
 # ----------------------------------------------------------------------------
 # Clock trunks
 # ----------------------------------------------------------------------------
-# A trunk starts from the net that clocks the partition above its channel,
-# at the channel's east end, and runs west along the channel with a buffer
-# every trunk_step. Each station takes a tap from the trunk net beside it,
-# and the tap net gets its own small tree. Delay buffers at the root and at
-# the taps then bring every station to the mean arrival of the strip's
-# registers at the slow corner.
+# A trunk starts from the output of the tree's first buffer behind the clock
+# port, runs along the strip to its channel and then west along the channel,
+# with a buffer every trunk_step. Its root arrival then follows neither a
+# partition's insertion delay nor the builder's place for the partition
+# pins. Each station takes a tap from the trunk net beside it, and the tap
+# net gets its own small tree. Delay buffers at the root and at the taps
+# then bring every station to the mean arrival of the strip's registers at
+# the slow corner.
 set trunk_count 0
 proc trunk_buffer {master x y input {prefix clktrunk}} {
     global block trunk_count
@@ -191,12 +193,27 @@ proc pad_pin {iterm count prefix} {
 
 set tap_nets {}
 set trunk_taps {}
-foreach trunk $clock_trunks {
-    set root_inst [$block findInst [dict get $trunk root]]
-    if {$root_inst eq "NULL" || [$root_inst findITerm $clock_port] eq "NULL"} {
-        error "trunk [dict get $trunk name]: no clock pin [dict get $trunk root]/$clock_port"
+if {[llength $clock_trunks]} {
+    set root_buffer NULL
+    set port [$block findBTerm $clock_port]
+    if {$port ne "NULL"} {
+        foreach iterm [[$port getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getName] eq "clkbuf_0_$clock_port"} {
+                set root_buffer [$iterm getInst]
+            }
+        }
     }
-    set root_net [[$root_inst findITerm $clock_port] getNet]
+    if {$root_buffer eq "NULL"} {
+        error "trunks: no tree buffer clkbuf_0_$clock_port behind the port $clock_port"
+    }
+    set root_net [[$root_buffer findITerm X] getNet]
+    lassign [$root_buffer getLocation] root_x root_y
+}
+foreach trunk $clock_trunks {
+    set beside [$block findInst [dict get $trunk beside]]
+    if {$beside eq "NULL"} {
+        error "trunk [dict get $trunk name]: no instance [dict get $trunk beside]"
+    }
 
     # Stations from east to west by the centre of their registers
     set taps {}
@@ -222,15 +239,23 @@ foreach trunk $clock_trunks {
     }
     set y [expr {$sum / $count}]
 
-    # Trunk buffers
+    # Trunk buffers along the strip to the channel's row, then west along
+    # the channel. The corner buffer starts the channel's segments.
     set step [expr {int($trunk_step * $dbu)}]
-    set x [expr {[[$root_inst getBBox] xMax] + 10 * $dbu}]
     set net $root_net
+    set direction [expr {$y > $root_y ? 1 : -1}]
+    for {set along $step} {$along < abs($y - $root_y)} {incr along $step} {
+        set net [trunk_buffer $trunk_buffer $root_x [expr {$root_y + $direction * $along}] $net]
+    }
+    set x $root_x
     set segments {}
     while {$x > $west} {
         set net [trunk_buffer $trunk_buffer $x $y $net]
         lappend segments [list $x $net]
         set x [expr {$x - $step}]
+    }
+    if {![llength $segments] || [[$beside getBBox] xMax] < $west} {
+        error "trunk [dict get $trunk name]: its stations lie east of [dict get $trunk beside]"
     }
     dict set trunk_taps [dict get $trunk name] root [[[lindex $segments 0 1] getFirstOutput] getInst]
 
@@ -289,6 +314,35 @@ if {[llength $tap_nets]} {
             $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
         }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Leaf buffers
+# ----------------------------------------------------------------------------
+# The builder gives every level the same buffer. A buffer that drives only
+# registers, clock gates and macros carries at most a cluster of 8 pins
+# within its diameter, which the leaf buffer drives within the slew limit,
+# so each one is swapped down to it. Delay buffers keep their size.
+if {[info exists clock_leaf_buffer]} {
+    set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+    set leaves 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(clkbuf|clktrunk_buf)} [$inst getName]]} continue
+        if {[[$inst getMaster] getName] eq $clock_leaf_buffer} continue
+        set net [[$inst findITerm X] getNet]
+        set drives_buffer 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[regexp {^(clkbuf|clktrunk|delaybuf)} [[$iterm getInst] getName]]} {
+                set drives_buffer 1
+                break
+            }
+        }
+        if {$drives_buffer} continue
+        $inst swapMaster $leaf_master
+        incr leaves
+    }
+    puts "Leaf clock buffers swapped to $clock_leaf_buffer: $leaves"
 }
 
 # ----------------------------------------------------------------------------

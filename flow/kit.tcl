@@ -43,8 +43,12 @@ set fill_cells     {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_cell   sg13g2_antennanp
 
 # The kit has no clock buffers of its own, so the tree uses the plain ones.
-set clock_root_buffer sg13g2_buf_16
-set clock_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Branches take sg13g2_buf_8 and leaves sg13g2_buf_4, which drives a cluster
+# of 8 register clock pins within the slew limit. With sg13g2_buf_16 at every
+# level the trees took a third of the block's power.
+set clock_root_buffer sg13g2_buf_8
+set clock_buffers     {sg13g2_buf_8}
+set clock_leaf_buffer sg13g2_buf_4
 
 # Scan twins of the flops that synthesis maps to
 array set scan_twin {

@@ -103,7 +103,6 @@ set sync_first_stage "*first_stage_reg"
 # a cluster holds at most 8 sinks, the kit's fanout limit. Clock gates get
 # clusters of their own size, or the builder joins gates 1.4 mm apart.
 set clock_wire_layer        Metal4
-set clock_buffers           {sg13g2_buf_8 sg13g2_buf_16}
 set clock_buffer_distance   600
 set clock_cluster_size      8
 set clock_cluster_diameter  60

@@ -1227,16 +1227,104 @@ RTL.
 18 Power and IR drop
 ====================
 
+18.1 IR drop
+------------
+
 The limit of 3% static IR drop per rail is shared between the levels, because
 their drops add. The partition keeps 1.5% of the supply (18 mV at 1.2 V),
 measured from its TopMetal1 pins, and the top keeps 1.5%, measured from feed
 points at both ends of every TopMetal2 strap on the west and east edges. The
 top grid runs TopMetal2 straps west to east across the partitions and connects
 them to the TopMetal1 grid of each partition. The channels carry standard-cell
-rails and straps for the snapshot stages. The clock trunks of the stages add
-about 180 cells and an estimated 3.4 mW at typical with vectorless activity,
-2.6 mW of it in the tap trees (estimate on the trial layout of the design
-review, section 3).
+rails and straps for the snapshot stages.
+
+18.2 Power of release 1.0
+-------------------------
+
+Power is taken on the throughput workload at the typical corner (1.2 V,
+25 C), with the activity that the sign-off command records from the workload
+run and its typical extraction. The block takes 116.54 mW in release 1.0 (run
+18), of which each partition takes 20.09 mW. ``scripts/power_breakdown.sh``
+splits a level's figure by group and by unit from its signed-off database.
+Its totals equal the sign-off figures. The groups of release 1.0 are listed
+below in mW. The register clock pins row is the switching power of the
+registers' clock pin capacitance, which is taken out of the clock buffers and
+gates that drive them.
+
+========================  =============  =============
+Group                     Partition      Top
+========================  =============  =============
+clock tree buffers        5.557          10.899
+clock gates               0.267          0.066
+register clock pins       0.344          0.993
+registers                 5.037          14.935
+combinational logic       3.396          8.752
+hold and delay cells      0.148          0.539
+SRAM macros               5.338          n/a
+total of the level        20.088         36.184
+========================  =============  =============
+
+Every clock buffer of release 1.0 is a ``sg13g2_buf_16``, apart from the
+snapshot trunks (``sg13g2_buf_8``): 1,122 in the partition for 4,426
+registers and 143 clock gates, and 773 at the top for 3,401 registers. The
+clock trees are therefore 29% of the partition's power and 33% of the top's.
+By unit, the partition's largest shares besides the clock tree (5.90 mW) are
+the SRAM banks (6.31 mW with their capture registers), ``u_burst_read``
+(1.98 mW), ``u_receive`` (1.94 mW) and ``u_framer`` (1.53 mW). At the top
+they are the clock tree (8.52 mW) and the snapshot trunks (3.37 mW), the
+snapshot stages (7.36 mW), the four egress units (10.54 mW), the matcher
+(3.09 mW) and the crossbar (2.66 mW). A top register that holds its value
+and is not clock gated still takes about 4.1 uW from its clock alone (the
+reset distribution registers).
+
+18.3 Power reduction
+--------------------
+
+The cuts below were weighed against the breakdown before a whole run. Each
+expected figure is the clock tree stage's database of that level, timed with
+the sign-off workload activity on estimated parasitics (run 19). On release
+1.0's clock tree stage this estimate reads 19.70 mW for the partition and
+34.64 mW for the top, 2% and 4% under their sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Cut
+     - Expected
+     - Decision
+   * - Partition clock tree: branches ``sg13g2_buf_8``, leaves
+       ``sg13g2_buf_4``
+     - -2.4 mW a partition, -9.6 mW in all
+     - Taken. The leaf buffer drives a cluster of 8 clock pins within 60 um.
+       All buffers ``sg13g2_buf_4`` saved 2.8 mW but spread the arrivals
+       over 1.14 ns at slow and needed 673 hold cells. Leaves of
+       ``sg13g2_buf_2`` saved 0.2 mW more for 184 more hold cells.
+   * - Top clock tree and trunk tap trees: the same sizes
+     - -5.7 mW
+     - Taken, with each trunk rooted behind the first tree buffer
+       (design review, C2), which costs 0.16 mW of trunk delay buffers.
+   * - Fanout of clock nets
+     - none
+     - The kit's Liberty sets ``default_max_fanout`` 8 and the sign-off check
+       ``electrical`` holds clock nets to it, so clusters stay at 8 sinks.
+       The saving lies in buffer sizes, not in fewer levels.
+   * - ``cfg_wdata[31:3]`` off the partition ports
+     - under 0.1 mW
+     - Taken for area and wire. The bits move only on an APB write. The top
+       loses 29 registers and the strip 29 vertical nets.
+   * - Clock gates on top registers that load on an enable (egress,
+       configuration, matcher)
+     - at most about 2 mW
+     - Not taken in this release. The clock cuts above meet the power goal,
+       and the change would alter the RTL and the clocking plan after the
+       freeze. The snapshot stages, the crossbar and the egress data path
+       load in every busy cycle, so the gain is limited to registers that
+       hold while their unit is idle.
+
+With the three cuts taken, the clock tree stage gives 17.3 mW for the
+partition and 28.9 mW for the top, so the block is expected at about 101 mW
+against the goal of 104.9 mW.
 
 19 Verification
 ===============

@@ -221,7 +221,8 @@ test: $(addprefix test-,$(TEST_STEPS))
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level to GDS, the sign-off command on each, the project's own checks
-# on the final databases and netlists, and the hand-off views. The
+# on the final databases and netlists, the power breakdown of each level
+# against its sign-off figure, and the hand-off views. The
 # partition's sign-off runs while the top is built, and ends before the
 # top's starts, so that both can record their figures. Every step runs, and
 # any failure fails.
@@ -247,6 +248,10 @@ signoff:
 	 scripts/flat_timing.sh || status=1; \
 	 $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	 scripts/clock_groups.sh || status=1; \
+	 partition_mw=$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/tsa_ingress/report.json"))["figures"]["power_mw"])') \
+	     && scripts/power_breakdown.sh tsa_ingress $$partition_mw \
+	     && top_mw=$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/canary_tsa/report.json"))["figures"]["power_mw"])') \
+	     && POWER_PARTITION_MW=$$partition_mw scripts/power_breakdown.sh canary_tsa $$top_mw || status=1; \
 	 $(MAKE) --no-print-directory handoff || status=1; \
 	 exit $$status
 

@@ -1076,6 +1076,14 @@ that reaches only the APB side of the bridge and its scan chain. The top's
 tree is estimated with Metal4 wires upright and Metal5 wires across, the
 layers on which clock nets are routed.
 
+Clusters hold at most 8 sinks within 60 um, because the kit's Liberty limits
+every net, clock nets included, to a fanout of 8. Branch buffers, clock gate
+branches and delay buffers are ``sg13g2_buf_8``. Once the tree is built, every
+buffer that drives only registers, clock gates and macros is swapped to
+``sg13g2_buf_4``, which drives a full cluster with the wire of its diameter
+well within the 150 ps limit on clock pin slew at typical. The sizes follow
+the power trials of section 18.3.
+
 15.2 Snapshot trunks
 --------------------
 
@@ -1084,11 +1092,14 @@ into a channel were placed and routed round a partition (run 15). Each
 snapshot channel has a trunk of its own, built by the clock tree stage after
 the tree.
 
-* The trunk starts from the clock net of the partition north of the channel
-  (``u_ingress0`` for bits 63:0, ``u_ingress2`` for bits 127:64), whose pin
-  lies 26 um above the channel at the strip's edge.
-* A ``sg13g2_buf_8`` every 300 um carries it west along the middle of the
-  stage rows, to the stage at 1/4 of the width.
+* The trunk starts from the output of ``clkbuf_0_clk``, the tree's first
+  buffer behind the ``clk`` port, whose arrival follows neither a partition's
+  insertion delay nor the place that the tree builder gives the partition
+  pins.
+* A ``sg13g2_buf_8`` every 300 um carries it along the strip to the row of
+  its channel (between ``u_ingress0`` and ``u_ingress1`` for bits 63:0, and
+  between ``u_ingress2`` and ``u_ingress3`` for bits 127:64), and then west
+  along the middle of the stage rows, to the stage at 1/4 of the width.
 * Each stage takes a tap buffer from the trunk net beside it, and the tap
   net gets a tree of its own (the builder's, with its buffers moved back to
   the centre of their loads).

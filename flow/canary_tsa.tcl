@@ -136,6 +136,9 @@ set sync_first_stage "*first_stage_reg"
 # balances against the top's own registers.
 set clock_wire_layers       {Metal4 Metal5}
 set clock_buffer_distance   600
+# The partitions' clock pins keep release 1.0's drive, which their views'
+# insertion delay assumes.
+set clock_block_buffer      sg13g2_buf_16
 set clock_cluster_size      8
 set clock_cluster_diameter  60
 set clock_gate_diameter     150

@@ -319,30 +319,102 @@ if {[llength $tap_nets]} {
 # ----------------------------------------------------------------------------
 # Leaf buffers
 # ----------------------------------------------------------------------------
-# The builder gives every level the same buffer. A buffer that drives only
-# registers, clock gates and macros carries at most a cluster of 8 pins
-# within its diameter, which the leaf buffer drives within the slew limit,
-# so each one is swapped down to it. Delay buffers keep their size.
-if {[info exists clock_leaf_buffer]} {
-    set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
-    set leaves 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(clkbuf|clktrunk_buf)} [$inst getName]]} continue
-        if {[[$inst getMaster] getName] eq $clock_leaf_buffer} continue
-        set net [[$inst findITerm X] getNet]
-        set drives_buffer 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[regexp {^(clkbuf|clktrunk|delaybuf)} [[$iterm getInst] getName]]} {
-                set drives_buffer 1
-                break
+# The builder gives every level of a branch the same buffer. Every buffer of
+# the clock network whose loads are all register clock pins is swapped to the
+# leaf buffer, and swapped back where the estimated slew at one of its loads
+# exceeds clock_leaf_slew at slow (a gated branch can spread a few registers
+# over half a millimetre). Drivers of clock gates and macros keep their size,
+# so the gated branches and the SRAMs keep the arrival that the builder
+# balanced. A buffer that drives a hardened block's clock pin takes
+# clock_block_buffer, because the block's timing view was written for a
+# sharp edge at its pin.
+proc clock_network_buffers {} {
+    global block
+    set buffers {}
+    set pending {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [$block findBTerm [get_full_name $source]]
+            if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+                lappend pending [$port getNet]
             }
         }
-        if {$drives_buffer} continue
-        $inst swapMaster $leaf_master
-        incr leaves
     }
-    puts "Leaf clock buffers swapped to $clock_leaf_buffer: $leaves"
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match *lgcp* $master]} continue
+            if {[string match sg13g2_buf_* $master]} {
+                lappend buffers $inst
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $buffers
+}
+
+proc clock_loads {inst} {
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+if {[info exists clock_leaf_buffer]} {
+    set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+    set swapped {}
+    set block_drivers 0
+    foreach inst [clock_network_buffers] {
+        set kinds {}
+        foreach iterm [clock_loads $inst] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                dict set kinds block 1
+            } elseif {[string match sg13g2_*df* [$master getName]]} {
+                dict set kinds register 1
+            } else {
+                dict set kinds other 1
+            }
+        }
+        if {[dict exists $kinds block] && [info exists clock_block_buffer]} {
+            $inst swapMaster [[ord::get_db] findMaster $clock_block_buffer]
+            incr block_drivers
+        } elseif {[dict keys $kinds] eq "register" && [[$inst getMaster] getName] ne $clock_leaf_buffer} {
+            lappend swapped [list $inst [$inst getMaster]]
+            $inst swapMaster $leaf_master
+        }
+    }
+
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set restored 0
+    foreach entry $swapped {
+        lassign $entry inst master
+        set worst 0.0
+        foreach iterm [clock_loads $inst] {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $clock_leaf_slew} {
+            $inst swapMaster $master
+            incr restored
+        }
+    }
+    puts "Leaf clock buffers: [expr {[llength $swapped] - $restored}] swapped to $clock_leaf_buffer,\
+          $restored kept for slew, $block_drivers block drivers"
 }
 
 # ----------------------------------------------------------------------------

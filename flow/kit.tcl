@@ -50,6 +50,11 @@ set clock_root_buffer sg13g2_buf_8
 set clock_buffers     {sg13g2_buf_8}
 set clock_leaf_buffer sg13g2_buf_4
 
+# Estimated slew limit of a leaf at slow. Slew at slow ran 1.6 times that at
+# typical on the trial trees, so this keeps leaves near 125 ps at typical
+# against the 150 ps limit on clock pins.
+set clock_leaf_slew   0.20
+
 # Scan twins of the flops that synthesis maps to
 array set scan_twin {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1

@@ -364,3 +364,98 @@ The blocked margins leave no strip register in a channel, and the largest
 register clock slew at typical is 84 ps in the trial, against 985 ps in
 run 15. No case was found for resets, clock gates or ``pclk``. The stations
 have no reset, sit behind no clock gate and lie on ``clk`` chains only.
+
+Release 1.1 takes up the rest of C2 and part of C7. Commit 425f902 roots each
+trunk at the output of ``clkbuf_0_clk``, the first buffer behind the ``clk``
+port, and runs it along the strip to its channel. The leaf swap of section 4
+gives the tap trees ``sg13g2_buf_4`` leaves, and their levels stay as built.
+
+4 Clock trees of release 1.1
+============================
+
+Release 1.1 cuts the block's power by sizing the clock buffers of both
+levels to their loads and roots the snapshot trunks behind the first buffer
+of the top's tree (Canary-TSA specification, sections 15 and 18.3). The
+change of commit 425f902 was reviewed against the requirements, the plan and
+the specification before a whole run, on the clock tree stage of the trials
+of run 19 (partition trial F, top trial C), timed at slow, typical and fast
+with placement parasitics. Nothing was routed or extracted. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The swap takes a leaf to drive at most 8 pins within 60 um, but a
+       gated branch leaf (``u_burst_read.bank0_clk``) drives 4 capture
+       registers spread over 575 by 30 um. As ``sg13g2_buf_4`` it gives
+       177 ps at typical and 280 ps at slow at one clock pin, against
+       123 ps with ``sg13g2_buf_16``, and five clock pins exceed 150 ps at
+       typical on the estimate. The stage checks no clock pin slew against
+       150 ps.
+     - moderate
+     - Commit 9887684 swaps a buffer back to its size when the estimated
+       slew at one of its loads exceeds 0.20 ns at slow, which is about
+       125 ps at typical on these trees. Six partition leaves keep
+       ``sg13g2_buf_8``, and the worst partition clock pin reads 0.199 ns at
+       slow.
+     - clock slew item of the sign-off check ``clocks`` at both levels
+   * - V2
+     - With the trunks moved off them, the nets that clock the partition
+       pins drive only two partition pins each, and the swap treats a
+       partition as a leaf load, so their drivers became ``sg13g2_buf_4``.
+       The slew at the partition clock pins rose to 361 ps at typical and
+       606 ps at slow (release 1.0: 173 and 225 ps). The partition views are
+       written for a sharp edge at ``clk``, and the partition's mean register
+       arrival at slow is 2.373 ns at 0 ps, 2.467 ns at 225 ps and
+       2.565 ns at 606 ps, so the partition registers clock 0.19 ns later at
+       slow than the top assumes, which only flat timing sees.
+     - moderate
+     - Commit 9887684 leaves every driver of a clock gate, macro or
+       partition out of the swap and gives the drivers of the partition pins
+       ``sg13g2_buf_16``, as in release 1.0 (0.23 ns at slow on the
+       estimate). Writing the views with the slew that the top gives at the
+       pin is left open.
+     - flat timing of the release run, partition rows of
+       ``scripts/clock_groups.sh``
+   * - V3
+     - The swap found clock buffers by name (``clkbuf``, ``clktrunk``,
+       ``delaybuf``), so a branch buffer whose only load is a buffer that
+       the clock net repair added (``wire20522``, ``sg13g2_buf_16``) was
+       taken for a leaf and swapped. The slew at that buffer's input rose
+       from 30 to 76 ps at typical, ahead of two SRAM clocks and both read
+       bank clock gates.
+     - minor
+     - Commit 9887684 follows the clock network from the clock ports through
+       buffers and clock gates and judges each buffer by the cells of its
+       loads, whatever its name.
+     - leaf line of the clock tree log
+   * - V4
+     - Run record 19 said that trial F keeps the spread and hold cells of
+       release 1.0. Its arrivals at slow run over 0.76 ns against 0.52 ns
+       (0.41 against 0.30 ns at typical), and the stage inserts 243 hold
+       cells against 186. The swap comes after the builder has balanced the
+       tree, and nothing balances it again.
+     - minor
+     - Run record 19 and the specification state the measured spread and
+       hold cells. No skew repair is added, since port registers stay within
+       0.21 ns of the mean at slow at both levels.
+     - hold cells of the release run's power breakdown, sign-off check
+       ``clocks``
+
+The review found sound the port registers' offsets from the mean (at most
++0.209 ns in the partition and -0.226 ns at the top, at slow), the top's
+clock pin slew (83 ps at typical), a fanout of at most 8 on every clock net,
+the trunk root (94 ps of slew at typical on ``clknet_0_clk``) and the balance
+of the stations (-0.041 to +0.065 ns of the strip's mean at slow). Because the
+trunk root no longer follows a partition net, a partition with another
+insertion delay moves only the strip's target, which the trunk's delay
+buffers follow when the top is rebuilt. Routed and extracted figures, mode
+``shift``, hold between the stations and the strip and a top built on the new
+partition views were not reviewed.

@@ -1307,12 +1307,15 @@ the sign-off workload activity on estimated parasitics (run 19). On release
    * - Partition clock tree: branches ``sg13g2_buf_8``, leaves
        ``sg13g2_buf_4``
      - -2.4 mW a partition, -9.6 mW in all
-     - Taken. The leaf buffer drives a cluster of 8 clock pins within 60 um.
-       All buffers ``sg13g2_buf_4`` saved 2.8 mW but spread the arrivals
-       over 1.14 ns at slow and needed 673 hold cells. Leaves of
-       ``sg13g2_buf_2`` saved 0.2 mW more for 184 more hold cells.
+     - Taken. A buffer whose loads are all register clock pins becomes
+       ``sg13g2_buf_4`` unless a load would exceed 0.20 ns of slew at slow.
+       The arrivals at slow spread over 0.72 ns (release 1.0: 0.52 ns) and
+       the stage inserts 258 hold cells (186). All buffers ``sg13g2_buf_4``
+       saved 2.8 mW but spread the arrivals over 1.14 ns and needed 673 hold
+       cells. Leaves of ``sg13g2_buf_2`` saved 0.2 mW more for 184 more hold
+       cells.
    * - Top clock tree and trunk tap trees: the same sizes
-     - -5.7 mW
+     - -5.6 mW
      - Taken, with each trunk rooted behind the first tree buffer
        (design review, C2), which costs 0.16 mW of trunk delay buffers.
    * - Fanout of clock nets
@@ -1333,8 +1336,8 @@ the sign-off workload activity on estimated parasitics (run 19). On release
        load in every busy cycle, so the gain is limited to registers that
        hold while their unit is idle.
 
-With the three cuts taken, the clock tree stage gives 17.3 mW for the
-partition and 28.9 mW for the top, so the block is expected at about 101 mW
+With the three cuts taken, the clock tree stage gives 17.4 mW for the
+partition and 29.0 mW for the top, so the block is expected at about 101 mW
 against the goal of 104.9 mW.
 
 19 Verification

@@ -42,6 +42,7 @@ E      buf_4     buf_4     buf_4     3.29     16.9   607        -0.01  3.03 to 4
 F      buf_8     buf_8     buf_4     3.74     17.3   243        +0.14  2.30 to 3.06
 G      buf_8     buf_8     buf_2     3.50     17.0   427        +0.03  2.32 to 3.14
 H      buf_16    buf_16    buf_4     4.44     18.0   215        +0.02  2.27 to 2.81
+J      buf_8     buf_8     buf_4     3.80     17.4   258        +0.12  2.31 to 3.02
 =====  ========  ========  ========  =======  =====  =========  =====  =============
 
 The builder's ``-tree_buf`` and ``-sink_clustering_buffer`` reach only the
@@ -52,9 +53,20 @@ slows and spreads the whole tree (D and E: arrivals over 1.1 ns, 600 or more
 hold cells). Trial F keeps ``sg13g2_buf_8`` on every branch and swaps each
 buffer that drives only registers, gates and macros to ``sg13g2_buf_4``
 after the tree is built (``flow/cts.tcl``, leaf buffers). It saves 2.4 mW of
-the 2.8 mW that D saves, with the spread and hold cells of release 1.0 and a
-better setup slack. ``sg13g2_buf_2`` leaves (G) save 0.24 mW more for 184 more
-hold cells and 0.1 ns of setup, so F is taken.
+the 2.8 mW that D saves, with 243 hold cells against release 1.0's 186 and
+arrivals over 0.76 ns at slow against 0.52 ns, far less than D's 1.14 ns.
+``sg13g2_buf_2`` leaves (G) save 0.24 mW more for 184 more hold cells and
+0.1 ns of setup, so F is taken.
+
+A review of F and of top trial C (design review, section 4) found a gated
+leaf at 177 ps of clock pin slew at typical on the estimate, the partition
+pins' drivers swapped to ``sg13g2_buf_4``, and a branch buffer swapped because
+its load was a buffer of the clock net repair, which the name filter did not
+know. Trial J is F with the swap of commit 9887684: it follows the clock
+network from the port, swaps only buffers whose loads are all register clock
+pins, and swaps back any whose load reads over 0.20 ns of slew at slow. Six
+leaves keep ``sg13g2_buf_8``, the worst clock pin reads 0.199 ns at slow (was
+0.280 ns), and the partition costs 0.06 mW more than F.
 
 Top
 ---
@@ -69,6 +81,7 @@ Trial  Tree                                       Clock    Total  Setup  Station
 A      buf_8, leaves buf_4, as 1.0                5.99     28.72  +0.88  n/a
 B      buf_16 and buf_8, leaves buf_4, as 1.0     7.16     29.91  +0.91  n/a
 C      as A, trunks behind the first buffer       6.15     28.89  +0.88  -0.04 to +0.07
+D      as C, swap of commit 9887684               6.20     29.00  +0.88  -0.01 to +0.03
 =====  =========================================  =======  =====  =====  ===============
 
 Trial C also roots each snapshot trunk at the output of ``clkbuf_0_clk``, the
@@ -82,7 +95,10 @@ channel (design review, C2). Its log reads:
    Leaf clock buffers swapped to sg13g2_buf_4: 610
    Trunk round 2: strip 3.037 ns, snap_low_3 -0.041, snap_high_3 +0.042, snap_low_1 -0.031, ...
 
-The earlier root costs 0.16 mW of trunk delay buffers. With F in the
-partitions and C at the top the block is expected at about 101 mW, against the
-goal of 104.9 mW. Commit 425f902 carries both. The trials were not routed;
-the release run of the next record builds both levels from a clean clone.
+The earlier root costs 0.16 mW of trunk delay buffers. In trial D the two
+drivers of the partition clock pins keep ``sg13g2_buf_16`` (0.23 ns of slew at
+slow at the pins, as in release 1.0), and the worst register clock pin reads
+0.141 ns at slow. With J in the partitions and D at the top the block is
+expected at about 101 mW, against the goal of 104.9 mW. Commit 9887684
+carries both. The trials were not routed. The release run of the next record
+builds both levels from a clean clone.

@@ -1306,7 +1306,7 @@ the sign-off workload activity on estimated parasitics (run 19). On release
      - Decision
    * - Partition clock tree: branches ``sg13g2_buf_8``, leaves
        ``sg13g2_buf_4``
-     - -2.4 mW a partition, -9.6 mW in all
+     - -2.3 mW a partition, -9.2 mW in all
      - Taken. A buffer whose loads are all register clock pins becomes
        ``sg13g2_buf_4`` unless a load would exceed 0.20 ns of slew at slow.
        The arrivals at slow spread over 0.72 ns (release 1.0: 0.52 ns) and

@@ -415,6 +415,107 @@ if {[info exists clock_leaf_buffer]} {
     }
     puts "Leaf clock buffers: [expr {[llength $swapped] - $restored}] swapped to $clock_leaf_buffer,\
           $restored kept for slew, $block_drivers block drivers"
+
+    # A branch buffer can drive a register or a clock gate beside its other
+    # loads over a long net: run 21 left one register 1,000 um of branch
+    # wire behind a sg13g2_buf_8 (180 ps at typical). Every buffer of the
+    # clock network whose estimated slew at slow exceeds clock_leaf_slew at a
+    # register or clock gate clock pin takes the next size of
+    # clock_buffer_sizes, until none does or the largest is reached.
+    set upsized 0
+    for {set round 0} {$round < [llength $clock_buffer_sizes]} {incr round} {
+        estimate_parasitics -placement
+        set changed {}
+        foreach inst [clock_network_buffers] {
+            set worst 0.0
+            foreach iterm [clock_loads $inst] {
+                set master [[$iterm getInst] getMaster]
+                if {![string match sg13g2_*df* [$master getName]] && ![string match *lgcp* [$master getName]]} continue
+                set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            set size [lsearch -exact $clock_buffer_sizes [[$inst getMaster] getName]]
+            if {$worst > $clock_leaf_slew && $size >= 0 && $size < [llength $clock_buffer_sizes] - 1} {
+                lappend changed $inst [lindex $clock_buffer_sizes [expr {$size + 1}]]
+            }
+        }
+        if {![llength $changed]} break
+        foreach {inst master} $changed {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr upsized
+        }
+    }
+    puts "Clock buffers upsized for slew: $upsized"
+
+    # Where the largest size still leaves a clock pin over clock_leaf_slew,
+    # the wire itself is too long: the pin moves to the nearest buffer that
+    # hangs from the same net and drives fewer than clock_cluster_size
+    # register or gate clock pins, which passes the same edge one buffer
+    # later, or else takes a leaf buffer of its own beside its cell.
+    estimate_parasitics -placement
+    set moved 0
+    set own 0
+    foreach inst [clock_network_buffers] {
+        foreach iterm [clock_loads $inst] {
+            set sink [$iterm getInst]
+            set sink_master [[$sink getMaster] getName]
+            if {![string match sg13g2_*df* $sink_master] && ![string match *lgcp* $sink_master]} continue
+            set pin [sta::find_pin [$sink getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slew_max] <= $clock_leaf_slew} continue
+            lassign [$sink getLocation] sink_x sink_y
+            set best ""
+            set best_distance 0
+            foreach sibling [clock_loads $inst] {
+                set buffer [$sibling getInst]
+                if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+                set loads [clock_loads $buffer]
+                if {[llength $loads] >= $clock_cluster_size} continue
+                set sinks_only 1
+                foreach load $loads {
+                    set name [[[$load getInst] getMaster] getName]
+                    if {![string match sg13g2_*df* $name] && ![string match *lgcp* $name]} {
+                        set sinks_only 0
+                    }
+                }
+                if {!$sinks_only} continue
+                lassign [$buffer getLocation] x y
+                set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $buffer
+                    set best_distance $distance
+                }
+            }
+            $iterm disconnect
+            if {$best ne ""} {
+                $iterm connect [[$best findITerm X] getNet]
+                incr moved
+            } else {
+                set leaf [odb::dbInst_create $block $leaf_master "clkbuf_slew_$own"]
+                set leaf_net [odb::dbNet_create $block "clknet_slew_$own"]
+                $leaf_net setSigType CLOCK
+                [$leaf findITerm A] connect [[$inst findITerm X] getNet]
+                [$leaf findITerm X] connect $leaf_net
+                $iterm connect $leaf_net
+                $leaf setLocation $sink_x $sink_y
+                $leaf setPlacementStatus PLACED
+                incr own
+            }
+        }
+    }
+    estimate_parasitics -placement
+    set over 0
+    foreach inst [clock_network_buffers] {
+        foreach iterm [clock_loads $inst] {
+            set name [[[$iterm getInst] getMaster] getName]
+            if {![string match sg13g2_*df* $name] && ![string match *lgcp* $name]} continue
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin slew_max] > $clock_leaf_slew} {
+                incr over
+            }
+        }
+    }
+    puts "Clock pins moved for slew: $moved to a neighbouring leaf, $own to a leaf of their own;\
+          $over still over $clock_leaf_slew ns"
 }
 
 # ----------------------------------------------------------------------------

@@ -55,6 +55,10 @@ set clock_leaf_buffer sg13g2_buf_4
 # against the 150 ps limit on clock pins.
 set clock_leaf_slew   0.20
 
+# Sizes that a clock buffer steps up through where a clock pin behind it
+# exceeds clock_leaf_slew (flow/cts.tcl)
+set clock_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Scan twins of the flops that synthesis maps to
 array set scan_twin {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1

@@ -459,3 +459,33 @@ insertion delay moves only the strip's target, which the trunk's delay
 buffers follow when the top is rebuilt. Routed and extracted figures, mode
 ``shift``, hold between the stations and the strip and a top built on the new
 partition views were not reviewed.
+
+The sign-off check ``clocks`` of run 21's partition then found a case that
+V1's fix leaves open, listed below with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V5
+     - A register (``g_descriptors[0].u_fifo.write_index[2]_reg``) hangs
+       directly from a branch net of the partition's register tree, which
+       runs about 1,000 um from its ``sg13g2_buf_8`` to four leaf buffers.
+       V1's check judges only the leaves that the swap changed, so this net
+       was never judged. The extraction gives 180 ps at typical at that
+       clock pin, against the 150 ps limit (0.285 ns at slow on the clock
+       tree stage's estimate).
+     - major
+     - Commit ab807d7 judges every buffer of the clock network by the slew
+       at its register and clock gate loads. It steps an offending buffer up
+       to ``sg13g2_buf_16``, and where that is not enough, moves the pin to
+       the nearest leaf on the same net with room or gives it a leaf of its
+       own. On run 21's placed partition the stage upsizes 2 buffers, moves
+       2 pins and leaves the worst clock pin at 0.171 ns at slow.
+     - clock slew item of the sign-off check ``clocks`` at both levels
+       (run 22)

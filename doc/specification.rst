@@ -1081,8 +1081,15 @@ every net, clock nets included, to a fanout of 8. Branch buffers, clock gate
 branches and delay buffers are ``sg13g2_buf_8``. Once the tree is built, every
 buffer that drives only registers, clock gates and macros is swapped to
 ``sg13g2_buf_4``, which drives a full cluster with the wire of its diameter
-well within the 150 ps limit on clock pin slew at typical. The sizes follow
-the power trials of section 18.3.
+well within the 150 ps limit on clock pin slew at typical. A buffer goes back
+to its size where the estimated slew at one of its loads exceeds 0.20 ns at
+slow, about 125 ps at typical. Any clock buffer whose estimated slew at slow
+exceeds 0.20 ns at a register or clock gate clock pin then steps up through
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``. Where the largest
+size still leaves a pin over, the wire itself is too long: the pin moves to
+the nearest buffer that hangs from the same net and drives fewer than 8
+clock pins, or else takes a ``sg13g2_buf_4`` of its own beside its cell. The
+sizes follow the power trials of section 18.3.
 
 15.2 Snapshot trunks
 --------------------

@@ -21,6 +21,15 @@ set report_dir $build_dir/reports
 set eco_touchup_limit 10
 set eco_hold_cell     sg13g2_dlygate4sd1_1
 
+# Delayed inputs take the longer delay cell: on the trees of release 1.1 the
+# partitions' registers clock about 0.2 ns ahead of the strip's at fast, so
+# flat timing, whose reference register is a partition register, left the
+# snapshot inputs 0.069 ns short of hold at fast behind sg13g2_dlygate4sd1_1
+# (run 21).
+if {![info exists eco_delayed_cell]} {
+    set eco_delayed_cell sg13g2_dlygate4sd3_1
+}
+
 read_db $build_dir/8_eco.odb
 read_timing_views
 set ::clock_tree_built 1
@@ -85,6 +94,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts $summary [format "%-16s %d input pins delayed" "touch-up" [llength $delayed]]
+set cells {}
+foreach pin_name $misses {
+    dict set cells $pin_name $eco_hold_cell
+}
+foreach pin_name $delayed {
+    dict set cells $pin_name $eco_delayed_cell
+}
 set misses [concat $misses $delayed]
 if {![llength $misses]} {
     close $summary
@@ -111,10 +127,11 @@ foreach pin_name $misses {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     lassign [$inst getLocation] x y
     lappend touched [get_full_name $net]
-    insert_buffer -buffer_cell $eco_hold_cell -net $net -load_pins $pin \
+    set cell [dict get $cells $pin_name]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name hold_touchup_$index -net_name hold_touchup_net_$index
-    puts $summary [format "%-16s %s behind %s" "touch-up" $eco_hold_cell $pin_name]
+    puts $summary [format "%-16s %s behind %s" "touch-up" $cell $pin_name]
     incr index
 }
 

@@ -461,7 +461,8 @@ buffers follow when the top is rebuilt. Routed and extracted figures, mode
 partition views were not reviewed.
 
 The sign-off check ``clocks`` of run 21's partition then found a case that
-V1's fix leaves open, listed below with the same columns.
+V1's fix leaves open, and flat timing of run 21's top found a second one.
+Both are listed below with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -489,3 +490,20 @@ V1's fix leaves open, listed below with the same columns.
        2 pins and leaves the worst clock pin at 0.171 ns at slow.
      - clock slew item of the sign-off check ``clocks`` at both levels
        (run 22)
+   * - V6
+     - With the smaller leaves the partition's registers spread further, and
+       their mean clock arrival lies about 0.2 ns ahead of the strip's
+       registers at fast (partition means 1.35 to 1.44 ns in run 21's flat
+       timing, strip mean 1.59 ns at its clock tree stage). Flat timing takes the register
+       nearest the mean of all registers as the reference of the port
+       budgets, which is now a partition register, so the snapshot inputs
+       reach the first station that much earlier than the top's own
+       sign-off assumes. Behind the touch-up's ``sg13g2_dlygate4sd1_1``,
+       flat hold from ``snap_in`` to ``snap_stage1`` missed by 0.037, 0.043
+       and 0.069 ns at slow, typical and fast (run 21), while the top's
+       sign-off read +0.050 ns.
+     - major
+     - Commit 9303e51 gives each snapshot input ``sg13g2_dlygate4sd3_1``,
+       about 0.15 ns longer at fast. The budgets stay as the specification
+       gives them.
+     - flat timing of the release run (run 22)

@@ -1347,6 +1347,34 @@ With the three cuts taken, the clock tree stage gives 17.4 mW for the
 partition and 29.0 mW for the top, so the block is expected at about 101 mW
 against the goal of 104.9 mW.
 
+18.4 Power of the release 1.1 candidate
+---------------------------------------
+
+Run 22, the candidate of release 1.1 at commit 9303e51, signs both levels
+off with the block at 101.72 mW on the workload at typical (release 1.0:
+116.54 mW), the partition at 17.57 mW (20.09 mW) and the top's own cells at
+31.43 mW (36.18 mW). The groups of each level, in mW, from
+``scripts/power_breakdown.sh`` on run 22's signed-off databases:
+
+========================  =============  =============
+Group                     Partition      Top
+========================  =============  =============
+clock tree buffers        3.043          5.821
+clock gates               0.263          0.065
+register clock pins       0.344          0.993
+registers                 4.999          15.010
+combinational logic       3.435          8.436
+hold and delay cells      0.153          1.102
+SRAM macros               5.338          n/a
+total of the level        17.574         31.427
+========================  =============  =============
+
+The clock tree buffers take 2.51 mW less in each partition and 5.08 mW
+less at the top, which is the whole saving: registers, logic and macros are
+within 0.04 mW of release 1.0 at the partition. The candidate is not
+released, because flat timing misses hold on two core-clock scan inputs
+(README, open items; run record 22).
+
 19 Verification
 ===============
 

@@ -43,6 +43,12 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``17_release_signoff.rst``              sign-off      +0.818    0         +0.013  0         0    504,948
 ``17_release_signoff.rst`` (c)          sign-off      +0.321    0         +0.007  0         0    507,967
 ``18_release_touchup.rst``              sign-off      +0.818    0         +0.013  0         0    506,816
+``20_partition_eco_hold.rst``           ECO (d)       +0.303    0         +0.046  0         0    n/a
+``21_partition_clock_slew.rst`` (d)     sign-off      +0.303    0         +0.046  0         0    481,140
+``21_partition_clock_slew.rst``         sign-off      +0.769    0         +0.050  0         0    482,680
+``22_release_candidate.rst`` (d)        sign-off      +0.257    0         +0.051  0         0    481,108
+``22_release_candidate.rst``            global route  +0.501    0         -0.019  0         n/a  n/a
+``22_release_candidate.rst``            sign-off      +0.918    0         +0.009  0         0    485,850
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which
@@ -51,3 +57,7 @@ repeats the settings of run 05, and gave the same figures.
 (b) Only the checks ``clocks``, ``slack``, ``electrical`` and ``parasitics``.
 
 (c) The partition of run 17, byte-identical to run 09.
+
+(d) The partition. Run 19 judged clock tree sizes at the clock tree stage
+only, by power, and has no row.
+

@@ -13,7 +13,54 @@ The design has two levels: the hardened ingress partition `tsa_ingress`,
 placed four times (`u_ingress0` to `u_ingress3`, four 512x32 two-port SRAM
 macros each), and the top `canary_tsa`.
 
-![canary_tsa, routed top with the four partitions](runs/17_canary_tsa_release.png)
+![canary_tsa, routed top with the four partitions, run 22](runs/22_canary_tsa_route.png)
+
+## Release 1.1 (candidate, not released)
+
+Release 1.1 is to take power and area out of the block without giving up a
+target of release 1.0. Its candidate is commit 9303e51, built by run 22, and
+it is **not released**: both levels pass sign-off with the new goals, but
+flat timing across both levels misses hold on three scan input paths of the
+top (below). Release 1.0 (commit 945ca1e, run 18) stays the current release
+and stays buildable from its commit.
+
+On the throughput workload at typical the candidate's block takes
+101.72 mW against 116.54 mW in release 1.0 (goal at most 104.9 mW), and the
+cell area falls to 485,846 um2 at the top and 481,108 um2 in the partition
+(release 1.0: 506,816 and 507,967 um2). The cuts, each weighed at the clock
+tree stage before a whole run, are in the specification, section 18.3:
+
+- Clock trees at both levels: branches `sg13g2_buf_8` and leaves
+  `sg13g2_buf_4` in place of `sg13g2_buf_16` at every level, each buffer
+  judged by the estimated slew at its register and gate clock pins; the
+  top's drivers of the partition clock pins keep `sg13g2_buf_16`. The kit's
+  fanout limit of 8 binds clock nets too, so clusters stay at 8 sinks.
+- Snapshot trunks rooted behind the first buffer of the top's tree, so a
+  partition's insertion delay no longer moves them (design review, C2).
+- `cfg_wdata[31:3]` off the partition ports, which never read them.
+
+Run 22 built every level with `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone with an empty build folder, placed beside the locked limits so
+that the check `lock` is judged. Both levels end in **SIGNOFF PASS** (partition
+29 checks, top 30), and `signoff run --release` on the same build passes at
+the partition (30 checks) and at the top (31 checks). Scan flush of all 20
+chains, the latency bench on the final netlists, the four-state reset check
+and the floorplan check (21 of 21) pass.
+Flat timing passes setup (+0.257 ns at slow) and fails hold in both modes:
+-0.497 ns at slow, -0.324 ns at typical and -0.261 ns at fast, from
+`scan_in[16]` to `u_config.rsp_rdata[17]_reg` and, at fast, from
+`scan_in[18]` to two `u_config.frag_count` registers. Flat timing takes a
+partition register as the port budgets' reference, and the top's tree meets
+each partition pin with the partition view's latest register, so the
+partitions' mean clock arrival now lies about 0.75 ns ahead of the top's at
+slow (run record 22). `runs/signoff.csv` holds run 22's recorded figures.
+
+Run 22 was started at commit ab807d7. While the top's closing ECO ran, flat
+timing of run 21 showed the snapshot inputs short of hold, and the clone was
+moved to commit 9303e51, whose only change to a build input is the
+touch-up's delay cell for those inputs (`flow/touchup.tcl`, read by no
+earlier stage). That fix holds in run 22. Run 21 (commit 3b46320) failed the
+partition's clock slew bar at one register, which commit ab807d7 mends.
 
 ## Release 1.0
 
@@ -33,41 +80,42 @@ of commit 945ca1e puts a delay cell ahead of every snapshot input, and run 18
 is that rebuild. `make signoff` of run 18 was started with
 `SIGNOFF_FLAGS="--record --release"`, which the sign-off command refuses,
 so its sign-off runs and own checks were run by hand on the same build with
-the commands that `make signoff` uses (run record 18). Later commits change
-documents and run records only.
+the commands that `make signoff` uses (run record 18). Commits up to
+3c15402 change documents and run records only.
 
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`, with
-the commit of each run. `runs/signoff.csv` holds the figures that run 17's
-sign-off wrote, which run 18's release check matched. The partition of runs
-17 and 18 is byte-identical to run 09's.
+the commit of each run. `runs/signoff.csv` holds the figures that run 22's
+sign-off recorded. Release 1.0's figures (run 18) stand beside those of the
+release 1.1 candidate, which is not released while flat hold fails.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Candidate 1.1, run 22 (9303e51) | Release 1.0, run 18 (945ca1e) |
 |---|---|---|---|
-| Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.818 ns, partition +0.321 ns at sign-off; flat +0.321 ns | run 18 (945ca1e) |
-| Hold at fast (50 ps uncertainty) | >= 0 | top +0.013 ns, partition +0.007 ns at sign-off; flat +0.007 ns | run 18 |
-| Hold at slow, flat across both levels | >= 0 | +0.141 ns (run 17, without the snapshot input delay cells: -0.006 ns) | run 18 |
-| Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; 4,426 scan flops a partition, 3,401 registers at the top, 20 chains flushed | run 18 |
-| Port delays: ingress and egress 3.5 ns, snapshot 3.9 ns, APB 10 ns | met | in the SDC of each mode; slack, sdc and constrained pass | run 18 |
-| Port register skew at the top, every corner | 0.5 ns | 0.183 ns (run 15: 1.039 ns) | run 18 |
-| Clock slew at typical | 150 ps | 82 ps top, 93 ps partition (run 15: 985 ps) | run 18 |
-| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (bench at both levels); 3.815 (reference model) | run 18; `model/throughput.py` |
-| Uncontended grant loop | <= 8 cycles | 4 to 5 on RTL and final netlists | run 18 |
-| Data path, grant to egress | <= 10 cycles | 7, and 8 with a start delay, on RTL and final netlists | run 18 |
-| Snapshot bus | exactly 3 cycles | 3 at every edge on RTL and final netlists, through core resets | run 18 |
-| Partition starting utilization | 52% | 51.6% of the free core | run 18 |
-| Channels between partitions | <= 60 um | 49.14 um | run 18 |
-| Outline | about 1.6 : 1 | 3,544.32 x 2,109.24 um (1.68 : 1), at the frozen outline | run 18 |
-| Static IR drop per rail | 3%, 1.5% a level | partition 0.111%, top 0.492% (VSS), sum 0.603% | run 18 |
-| Size | about 79,000 placed cells, 16 SRAMs | 85,374 cells at both levels with four partitions; 16 macros | run 18 |
-| DRC and LVS | clean | clean at both levels | run 18 |
-| Power (workload, typical) | for information | top 116.54 mW, partition 20.09 mW each | run 18 |
+| Block power, workload, typical | at most 104.9 mW | **101.72 mW**: top's own cells 31.43 mW, partition 17.57 mW each | 116.54 mW: 36.18 and 20.09 mW |
+| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 485,846 um2, partition 481,108 um2 | 506,816 and 507,967 um2 |
+| Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.918 ns, partition +0.257 ns at sign-off; flat +0.257 ns | +0.818, +0.321; flat +0.321 ns |
+| Hold at fast (50 ps uncertainty) | >= 0 | top +0.009 ns, partition +0.051 ns at sign-off; flat **-0.261 (fails)** ns | +0.013, +0.007; flat +0.007 ns |
+| Hold, flat across both levels, slow and typical | >= 0 | **-0.497 (fails)** ns at slow, **-0.324 (fails)** ns at typical | +0.141 and +0.042 ns |
+| Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; 4,426 scan flops a partition, 3,343 registers at the top, 20 chains flushed | met; 3,401 registers at the top |
+| Port delays: ingress and egress 3.5 ns, snapshot 3.9 ns, APB 10 ns | met | in the SDC of each mode; slack, sdc and constrained pass | met |
+| Port register skew, every corner | 0.5 ns | top 0.357 ns, partition 0.232 ns (slow) | 0.183 ns top |
+| Clock slew at typical | 150 ps | 82 ps top, 120 ps partition | 82 and 93 ps |
+| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (bench at both levels); 3.815 (reference model) | 3.821 |
+| Uncontended grant loop | <= 8 cycles | 4 to 5 on RTL and final netlists | 4 to 5 |
+| Data path, grant to egress | <= 10 cycles | 7, and 8 with a start delay, on RTL and final netlists | 7 and 8 |
+| Snapshot bus | exactly 3 cycles | 3 on RTL and final netlists | 3 |
+| Partition starting utilization | 52% | 51.6% of the free core | 51.6% |
+| Channels between partitions | <= 60 um | 49.14 um | 49.14 um |
+| Outline | about 1.6 : 1, frozen | 3,544.32 x 2,109.24 um (1.68 : 1) | the same |
+| Static IR drop per rail | 3%, 1.5% a level | partition 0.109% (VDD), top 0.426% (VSS), sum 0.535% | 0.111%, 0.492%, 0.603% |
+| Size | about 79,000 placed cells, 16 SRAMs | 85,316 cells at both levels with four partitions; 16 macros | 85,374 |
+| DRC and LVS | clean | clean at both levels | clean |
 
 ## Open items and known weaknesses
 
-- Six figures of the partition budgets use more than their budget in flat
-  timing while every slack stays positive: the hold of the ingress inputs
+- In release 1.0, six figures of the partition budgets use more than their
+  budget in flat timing while every slack stays positive: the hold of the ingress inputs
   and of the east outputs at fast, and the shift-mode scan ports at slow
   (specification, section 14).
 - Two mutants of the top survive the sign-off bench. A bit of a 2^23
@@ -78,11 +126,28 @@ sign-off wrote, which run 18's release check matched. The partition of runs
   (`test=reset_crc`) drives `test_mode` during the run, because that reset
   shows only through the test-mode reset bypass.
 - The assertion bench (`tests/assert/run.sh`) runs on the RTL only.
-- The clock trunks hang from the partitions' clock net, so a partition with a
-  different insertion delay needs the top's tree built again; the tap trees
-  have more buffers than their 64 registers need (design review, C2 and C7).
-  The stations lie up to 0.171 ns after the mean on the extraction, more than
-  the tree stage's 0.10 ns stop on estimated wires.
+- Flat hold fails on the release 1.1 candidate (run 22): -0.497 ns at slow,
+  -0.324 ns at typical and -0.261 ns at fast on `scan_in[16]` and
+  `scan_in[18]` into top registers' `SCD`. The top balances each partition
+  pin to the latest register of the partition's view, and the smaller
+  leaves of 1.1 spread the partition's registers further, so the
+  partitions' mean lies about 0.75 ns ahead of the top's at slow, and flat
+  timing's reference is a partition register. Not tried yet: balancing the
+  partition pins to the partition's mean register (a top rebuild from the
+  clock tree stage), or delay cells on the core-clock scan inputs sized for
+  the flat reference. Release 1.1 waits on it.
+- The partition views are written for a sharp clock edge at `clk`, while the
+  top drives the pin with about 0.23 ns of slew at slow (design review, V2).
+- Clock gates on the top's registers that load on an enable were weighed
+  (at most about 2 mW) and not taken (specification, section 18.3).
+- Hold cells rose with the smaller clock leaves: 540 in the partition against
+  228, and 1,216 against 702 at the top (run 22).
+- The integration notes and the hand-off check of their section 2.3 still
+  give release 1.0's figures (runs 17 and 18); the hand-off views of run 22
+  were written by `make signoff` but not checked that way.
+- The snapshot stations lie up to 0.347 ns after the strip's mean at
+  slow on run 22's extraction, against the clock tree stage's 0.10 ns stop on
+  estimated wires.
 - The closing ECO reroutes every net that it touches, which moves hold by up
   to 0.07 ns on neighbouring paths (runs 13 and 14); the touch-up stage mends
   a few misses with one delay cell each.
@@ -102,7 +167,9 @@ its extraction. Each holds the GDS (the top's with the four partitions'
 layouts), the LEF abstract, Liberty at slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C), the final netlist, SPEF at the same three
 corners, the SDC of modes `func` and `shift`, and `checksums.md5`. Run 17
-wrote both sets. The integration notes are in `doc/integration.rst`.
+wrote release 1.0's sets, and run 22 those of the 1.1 candidate. The
+integration notes are in `doc/integration.rst` and give release 1.0's
+figures.
 
 ## RTL freeze
 
@@ -111,7 +178,9 @@ partition utilization is derived in the specification, section 12.2.1:
 partition core 3,084.96 x 480.06 um, partition die 3,094.56 x 487.62 um,
 three channels of 49.14 um, a top strip of 399.84 um and a top die of
 3,544.32 x 2,109.24 um. Later RTL changes need a reason from a report, a
-review or a failing test, named in their commit.
+review or a failing test, named in their commit. Commit 46297c4 took `cfg_wdata[31:3]`
+off the partition ports for release 1.1, for the reason of their `[[allow]]`
+entries: no partition reads them.
 
 ## Building and testing
 
@@ -124,7 +193,7 @@ sign-off and judges every level. `build/` holds all results.
 | `make test` | the CI checks (`.ci/run` calls it, about 7 minutes): bench, mutants and coverage at both levels, the partition flow through placement with its gate, `signoff --early` on both levels, the floorplan and scan check, the latency bench and the four-state reset check on the RTL, the assertion bench, the long counter run and the APB reset bench |
 | `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `views`; the top also `touchup`) |
 | `make canary_tsa` | the top with its views, after the partition |
-| `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table and the hand-off views; about 105 minutes |
+| `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table, the power breakdown of each level and the hand-off views; 152 minutes on 15 cores for release 1.0's rebuild, about 4.5 hours for run 22, which shared the machine with another build for its first 3 hours |
 | `make handoff` | the hand-off views of both levels from their signed-off databases |
 | `python3 model/throughput.py` | the reference model's throughput figures |
 
@@ -139,6 +208,6 @@ sign-off and judges every level. `build/` holds all results.
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | floorplan and scan check, flat timing, clock arrival table, IR feed points |
+| `scripts/` | floorplan and scan check, flat timing, clock arrival table, power breakdown, IR feed points |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |

@@ -507,3 +507,10 @@ Both are listed below with the same columns.
        about 0.15 ns longer at fast. The budgets stay as the specification
        gives them.
      - flat timing of the release run (run 22)
+
+Flat timing of run 22 confirms V6's fix on the snapshot inputs and shows the
+same cause, unfixed, on two core-clock scan inputs: ``scan_in[16]`` and
+``scan_in[18]`` miss hold into top registers' ``SCD`` by up to 0.497 ns at
+slow. The partitions' mean register there lies about 0.75 ns ahead of the
+top's at slow, since the top meets each partition pin with the view's latest
+register. This stays open (README, open items; run record 22).

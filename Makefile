@@ -51,7 +51,7 @@ final_inputs     = $(BUILD)/$(1)/6_route.odb $($(1)_SDC) $(macro_views) $(macro_
 views_inputs     = $(BUILD)/$(1)/$($(1)_ABSTRACT_SOURCE) $($(1)_SDC) $(call view_gds,$(1))
 eco_inputs       = $(wildcard flow/$(1)_eco.tcl) $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/6_route_slow.spef $(BUILD)/$(1)/6_route_fast.spef \
                    $($(1)_SDC) $(macro_views) $(macro_gds) flow/stream.py
-touchup_inputs   = $(BUILD)/$(1)/8_eco.odb $(BUILD)/$(1)/8_eco_slow.spef $(BUILD)/$(1)/8_eco_fast.spef \
+touchup_inputs   = $(wildcard flow/$(1)_eco.tcl) $(BUILD)/$(1)/8_eco.odb $(BUILD)/$(1)/8_eco_slow.spef $(BUILD)/$(1)/8_eco_fast.spef \
                    $($(1)_SDC) $(macro_views) $(macro_gds) flow/stream.py
 
 synth_tool     = $(YOSYS) -c

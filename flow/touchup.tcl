@@ -77,19 +77,30 @@ if {[llength $misses] > $eco_touchup_limit} {
 if {![info exists eco_delayed_inputs]} {
     set eco_delayed_inputs {}
 }
+# eco_delayed_counts gives the number of delay cells in series for a pattern
+# of eco_delayed_inputs; a pattern that it does not name takes one.
+if {![info exists eco_delayed_counts]} {
+    set eco_delayed_counts {}
+}
 set delayed {}
+set counts {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    set matched 0
+    set count 0
     foreach pattern $eco_delayed_inputs {
         if {[string match $pattern $name]} {
-            set matched 1
+            set count 1
+            if {[dict exists $eco_delayed_counts $pattern]} {
+                set count [dict get $eco_delayed_counts $pattern]
+            }
         }
     }
-    if {!$matched || [$bterm getNet] eq "NULL"} continue
+    if {!$count || [$bterm getNet] eq "NULL"} continue
     foreach iterm [[$bterm getNet] getITerms] {
         if {[$iterm isInputSignal]} {
-            lappend delayed [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            lappend delayed $pin_name
+            dict set counts $pin_name $count
         }
     }
 }
@@ -97,6 +108,7 @@ puts $summary [format "%-16s %d input pins delayed" "touch-up" [llength $delayed
 set cells {}
 foreach pin_name $misses {
     dict set cells $pin_name $eco_hold_cell
+    dict set counts $pin_name 1
 }
 foreach pin_name $delayed {
     dict set cells $pin_name $eco_delayed_cell
@@ -122,17 +134,31 @@ set new_insts {}
 set touched {}
 set index 0
 foreach pin_name $misses {
-    set pin  [get_pins $pin_name]
-    set net  [get_nets -of_objects $pin]
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    lassign [$inst getLocation] x y
-    lappend touched [get_full_name $net]
     set cell [dict get $cells $pin_name]
-    insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name hold_touchup_$index -net_name hold_touchup_net_$index
-    puts $summary [format "%-16s %s behind %s" "touch-up" $cell $pin_name]
-    incr index
+    set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+    lassign [$inst getLocation] x y
+    # Each further cell goes ahead of the one inserted before it.
+    set load_name $pin_name
+    for {set n 0} {$n < [dict get $counts $pin_name]} {incr n} {
+        set pin [get_pins $load_name]
+        set net [get_nets -of_objects $pin]
+        lappend touched [get_full_name $net]
+        insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name hold_touchup_$index -net_name hold_touchup_net_$index
+        set driver NULL
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match hold_touchup_* [$driver getName]]} {
+            error "touch-up: no delay cell drives $load_name after insert_buffer"
+        }
+        set load_name [$driver getName]/A
+        puts $summary [format "%-16s %s behind %s" "touch-up" $cell $pin_name]
+        incr index
+    }
 }
 
 # insert_buffer appends a number to the names that it is given.

@@ -513,4 +513,13 @@ same cause, unfixed, on two core-clock scan inputs: ``scan_in[16]`` and
 ``scan_in[18]`` miss hold into top registers' ``SCD`` by up to 0.497 ns at
 slow. The partitions' mean register there lies about 0.75 ns ahead of the
 top's at slow, since the top meets each partition pin with the view's latest
-register. This stays open (README, open items; run record 22).
+register.
+
+Commit 7d23515 sizes the touch-up's delay on those inputs for the flat
+reference, as V6's fix does for the snapshot inputs. ``scan_in[16]`` passes
+two ``sg13g2_dlygate4sd3_1`` in series and ``scan_in[17]`` and
+``scan_in[18]`` one each, which adds about 1.1 ns and 0.56 ns at slow and
+0.47 ns and 0.24 ns at fast. The balance between the levels is left as it
+is, so the top's other inputs keep the small flat hold margins that run 22
+shows (the APB inputs +0.061 ns at fast). The fix is covered by flat timing
+of the release run (run 23).

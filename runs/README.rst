@@ -49,6 +49,8 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``22_release_candidate.rst`` (d)        sign-off      +0.257    0         +0.051  0         0    481,108
 ``22_release_candidate.rst``            global route  +0.501    0         -0.019  0         n/a  n/a
 ``22_release_candidate.rst``            sign-off      +0.918    0         +0.009  0         0    485,850
+``23_release_1_1.rst`` (d)              sign-off      +0.257    0         +0.051  0         0    481,108
+``23_release_1_1.rst``                  sign-off      +0.918    0         +0.051  0         0    485,916
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

@@ -13,22 +13,28 @@ The design has two levels: the hardened ingress partition `tsa_ingress`,
 placed four times (`u_ingress0` to `u_ingress3`, four 512x32 two-port SRAM
 macros each), and the top `canary_tsa`.
 
-![canary_tsa, routed top with the four partitions, run 22](runs/22_canary_tsa_route.png)
+![canary_tsa, routed top with the four partitions, run 23](runs/23_canary_tsa_route.png)
 
-## Release 1.1 (candidate, not released)
+## Release 1.1
 
-Release 1.1 is to take power and area out of the block without giving up a
-target of release 1.0. Its candidate is commit 9303e51, built by run 22, and
-it is **not released**: both levels pass sign-off with the new goals, but
-flat timing across both levels misses hold on three scan input paths of the
-top (below). Release 1.0 (commit 945ca1e, run 18) stays the current release
-and stays buildable from its commit.
+Release 1.1 is commit 7d23515, built and judged by run 23. It takes power
+and area out of the block without giving up a target of release 1.0. Run 23
+built every level with `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone with an empty build folder, placed beside the locked limits so that
+the check `lock` is judged, and then ran `signoff run --release` on each
+level of the same build. Both levels end in **SIGNOFF PASS** with the new
+goals (partition 29 checks, top 30), and the release check passes at the
+partition (30 checks) and at the top (31 checks). Flat timing across both
+levels passes in both modes at slow, typical and fast, and the scan flush of
+all 20 chains, the latency bench on the final netlists, the four-state reset
+check and the floorplan check (21 of 21) pass. Nothing stands in
+`signoff/pending`. `runs/signoff.csv` holds run 23's recorded figures.
 
-On the throughput workload at typical the candidate's block takes
-101.72 mW against 116.54 mW in release 1.0 (goal at most 104.9 mW), and the
-cell area falls to 485,846 um2 at the top and 481,108 um2 in the partition
-(release 1.0: 506,816 and 507,967 um2). The cuts, each weighed at the clock
-tree stage before a whole run, are in the specification, section 18.3:
+On the throughput workload at typical the block takes 101.72 mW against
+116.54 mW in release 1.0 (goal at most 104.9 mW), and the cell area falls to
+485,920 um2 at the top and 481,108 um2 in the partition (release 1.0:
+506,816 and 507,967 um2). The cuts, each weighed at the clock tree stage
+before a whole run, are in the specification, section 18.3:
 
 - Clock trees at both levels: branches `sg13g2_buf_8` and leaves
   `sg13g2_buf_4` in place of `sg13g2_buf_16` at every level, each buffer
@@ -39,28 +45,20 @@ tree stage before a whole run, are in the specification, section 18.3:
   partition's insertion delay no longer moves them (design review, C2).
 - `cfg_wdata[31:3]` off the partition ports, which never read them.
 
-Run 22 built every level with `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone with an empty build folder, placed beside the locked limits so
-that the check `lock` is judged. Both levels end in **SIGNOFF PASS** (partition
-29 checks, top 30), and `signoff run --release` on the same build passes at
-the partition (30 checks) and at the top (31 checks). Scan flush of all 20
-chains, the latency bench on the final netlists, the four-state reset check
-and the floorplan check (21 of 21) pass.
-Flat timing passes setup (+0.257 ns at slow) and fails hold in both modes:
--0.497 ns at slow, -0.324 ns at typical and -0.261 ns at fast, from
-`scan_in[16]` to `u_config.rsp_rdata[17]_reg` and, at fast, from
-`scan_in[18]` to two `u_config.frag_count` registers. Flat timing takes a
-partition register as the port budgets' reference, and the top's tree meets
-each partition pin with the partition view's latest register, so the
-partitions' mean clock arrival now lies about 0.75 ns ahead of the top's at
-slow (run record 22). `runs/signoff.csv` holds run 22's recorded figures.
+Two release candidates came before it (runs 21 and 22). Each found faults
+that a later commit mends (design review, V5 and V6):
 
-Run 22 was started at commit ab807d7. While the top's closing ECO ran, flat
-timing of run 21 showed the snapshot inputs short of hold, and the clone was
-moved to commit 9303e51, whose only change to a build input is the
-touch-up's delay cell for those inputs (`flow/touchup.tcl`, read by no
-earlier stage). That fix holds in run 22. Run 21 (commit 3b46320) failed the
-partition's clock slew bar at one register, which commit ab807d7 mends.
+| Run | Commit | Result |
+|---|---|---|
+| 21 | 3b46320 | partition clock slew 180 ps at one register that hangs from a branch net; fixed by ab807d7 |
+| 21 | 3b46320 | flat hold 0.069 ns short on the snapshot inputs; fixed by 9303e51 |
+| 22 | 9303e51 | both levels pass sign-off and the release check, flat hold 0.497 ns short on `scan_in[16]` and 0.023 ns on `scan_in[18]`; fixed by 7d23515 |
+
+The smaller clock leaves spread the partition's registers, so the
+partitions' mean clock arrival lies about 0.75 ns ahead of the top's at slow,
+and flat timing takes a partition register as the port budgets' reference.
+The touch-up therefore delays the snapshot inputs and the top's core-clock
+scan inputs by cells sized for that reference (run record 23).
 
 ## Release 1.0
 
@@ -86,20 +84,20 @@ the commands that `make signoff` uses (run record 18). Commits up to
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`, with
-the commit of each run. `runs/signoff.csv` holds the figures that run 22's
-sign-off recorded. Release 1.0's figures (run 18) stand beside those of the
-release 1.1 candidate, which is not released while flat hold fails.
+the commit of each run. `runs/signoff.csv` holds the figures that run 23's
+sign-off recorded. Release 1.0's figures (run 18) stand beside those of
+release 1.1 (run 23).
 
-| Target | Limit | Candidate 1.1, run 22 (9303e51) | Release 1.0, run 18 (945ca1e) |
+| Target | Limit | Release 1.1, run 23 (7d23515) | Release 1.0, run 18 (945ca1e) |
 |---|---|---|---|
 | Block power, workload, typical | at most 104.9 mW | **101.72 mW**: top's own cells 31.43 mW, partition 17.57 mW each | 116.54 mW: 36.18 and 20.09 mW |
-| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 485,846 um2, partition 481,108 um2 | 506,816 and 507,967 um2 |
+| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 485,916 um2, partition 481,108 um2 | 506,816 and 507,967 um2 |
 | Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.918 ns, partition +0.257 ns at sign-off; flat +0.257 ns | +0.818, +0.321; flat +0.321 ns |
-| Hold at fast (50 ps uncertainty) | >= 0 | top +0.009 ns, partition +0.051 ns at sign-off; flat **-0.261 (fails)** ns | +0.013, +0.007; flat +0.007 ns |
-| Hold, flat across both levels, slow and typical | >= 0 | **-0.497 (fails)** ns at slow, **-0.324 (fails)** ns at typical | +0.141 and +0.042 ns |
-| Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; 4,426 scan flops a partition, 3,343 registers at the top, 20 chains flushed | met; 3,401 registers at the top |
+| Hold at fast (50 ps uncertainty) | >= 0 | top +0.051 ns, partition +0.051 ns at sign-off; flat +0.051 ns | +0.013, +0.007; flat +0.007 ns |
+| Hold, flat across both levels, slow and typical | >= 0 | +0.143 ns at slow, +0.087 ns at typical | +0.141 and +0.042 ns |
+| Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; flat timing passes in both; 4,426 scan flops a partition, 3,343 registers at the top, 20 chains flushed | met; 3,401 registers at the top |
 | Port delays: ingress and egress 3.5 ns, snapshot 3.9 ns, APB 10 ns | met | in the SDC of each mode; slack, sdc and constrained pass | met |
-| Port register skew, every corner | 0.5 ns | top 0.357 ns, partition 0.232 ns (slow) | 0.183 ns top |
+| Port register skew, every corner | 0.5 ns | top 0.356 ns, partition 0.232 ns (slow) | 0.183 ns top |
 | Clock slew at typical | 150 ps | 82 ps top, 120 ps partition | 82 and 93 ps |
 | Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (bench at both levels); 3.815 (reference model) | 3.821 |
 | Uncontended grant loop | <= 8 cycles | 4 to 5 on RTL and final netlists | 4 to 5 |
@@ -126,27 +124,32 @@ release 1.1 candidate, which is not released while flat hold fails.
   (`test=reset_crc`) drives `test_mode` during the run, because that reset
   shows only through the test-mode reset bypass.
 - The assertion bench (`tests/assert/run.sh`) runs on the RTL only.
-- Flat hold fails on the release 1.1 candidate (run 22): -0.497 ns at slow,
-  -0.324 ns at typical and -0.261 ns at fast on `scan_in[16]` and
-  `scan_in[18]` into top registers' `SCD`. The top balances each partition
-  pin to the latest register of the partition's view, and the smaller
-  leaves of 1.1 spread the partition's registers further, so the
-  partitions' mean lies about 0.75 ns ahead of the top's at slow, and flat
-  timing's reference is a partition register. Not tried yet: balancing the
-  partition pins to the partition's mean register (a top rebuild from the
-  clock tree stage), or delay cells on the core-clock scan inputs sized for
-  the flat reference. Release 1.1 waits on it.
+- Flat hold of the top's inputs rests on delay cells sized for flat
+  timing's reference, a partition register whose clock arrives about
+  0.75 ns ahead of the top's mean at slow (run 23). The top balances each
+  partition pin to the latest register of the partition's view, not its
+  mean, and was not rebuilt to change that. The top's inputs without such
+  a cell keep small flat hold margins (the APB inputs about +0.06 ns at
+  fast, run 22).
+- The kit's antenna deck, read without its credit for a driver that only a
+  higher metal joins, flags one gate over the ratio of 200 in the top's
+  GDS of run 23: `u_ingress0/hold20929` on the partition input
+  `gnt_dest[0]`, 324.9 after Metal3, whose route lies at the top. Two more
+  stand at 216.4 (an SRAM input of `u_ingress3`) and 201.8
+  (`u_config.frag_count[61]_reg`). The sign-off checks `antenna` and `drc`
+  pass. A diode beside the partition pins that the top drives is not yet
+  placed (run record 23).
 - The partition views are written for a sharp clock edge at `clk`, while the
   top drives the pin with about 0.23 ns of slew at slow (design review, V2).
 - Clock gates on the top's registers that load on an enable were weighed
   (at most about 2 mW) and not taken (specification, section 18.3).
 - Hold cells rose with the smaller clock leaves: 540 in the partition against
-  228, and 1,216 against 702 at the top (run 22).
+  228, and 1,220 against 702 at the top (run 23).
 - The integration notes and the hand-off check of their section 2.3 still
   give release 1.0's figures (runs 17 and 18); the hand-off views of run 22
   were written by `make signoff` but not checked that way.
-- The snapshot stations lie up to 0.347 ns after the strip's mean at
-  slow on run 22's extraction, against the clock tree stage's 0.10 ns stop on
+- The snapshot stations lie up to 0.346 ns after the strip's mean at
+  slow on run 23's extraction, against the clock tree stage's 0.10 ns stop on
   estimated wires.
 - The closing ECO reroutes every net that it touches, which moves hold by up
   to 0.07 ns on neighbouring paths (runs 13 and 14); the touch-up stage mends
@@ -167,9 +170,8 @@ its extraction. Each holds the GDS (the top's with the four partitions'
 layouts), the LEF abstract, Liberty at slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C), the final netlist, SPEF at the same three
 corners, the SDC of modes `func` and `shift`, and `checksums.md5`. Run 17
-wrote release 1.0's sets, and run 22 those of the 1.1 candidate. The
-integration notes are in `doc/integration.rst` and give release 1.0's
-figures.
+wrote release 1.0's sets, and run 23 those of release 1.1. The integration
+notes are in `doc/integration.rst`.
 
 ## RTL freeze
 
@@ -193,7 +195,7 @@ sign-off and judges every level. `build/` holds all results.
 | `make test` | the CI checks (`.ci/run` calls it, about 7 minutes): bench, mutants and coverage at both levels, the partition flow through placement with its gate, `signoff --early` on both levels, the floorplan and scan check, the latency bench and the four-state reset check on the RTL, the assertion bench, the long counter run and the APB reset bench |
 | `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `views`; the top also `touchup`) |
 | `make canary_tsa` | the top with its views, after the partition |
-| `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table, the power breakdown of each level and the hand-off views; 152 minutes on 15 cores for release 1.0's rebuild, about 4.5 hours for run 22, which shared the machine with another build for its first 3 hours |
+| `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table, the power breakdown of each level and the hand-off views; 152 minutes on 15 cores for release 1.0's rebuild, 3 hours 16 minutes for release 1.1 (run 23) |
 | `make handoff` | the hand-off views of both levels from their signed-off databases |
 | `python3 model/throughput.py` | the reference model's throughput figures |
 

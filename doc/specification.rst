@@ -383,7 +383,7 @@ partitions 0 and 1 and bits 127:64 in the channel between partitions 2 and 3.
 The stages are the registers ``snap_stage1``, ``snap_stage2`` and
 ``snap_stage3`` of ``tsa_snapshot``, placed by name and clocked from a trunk
 of their own in each channel (section 15.2). Each ``snap_in`` bit passes a
-delay cell (``sg13g2_dlygate4sd1_1``) ahead of its input buffer, added by the
+delay cell (``sg13g2_dlygate4sd3_1``) ahead of its input buffer, added by the
 touch-up stage, which keeps the first stage's hold in flat timing. They have no functional
 reset. An asynchronous reset would change the outputs outside their 3.9 ns
 window and replace the monitor data by zeros, so the bus keeps its three-cycle
@@ -890,10 +890,11 @@ at the pins of the partitions and of the die, counting edges as in section 10.
 The core reset release is counted from the first edge that samples ``rst_n``
 high at the die pin to the first edge that samples it high at each partition
 pin, which is two synchronizer edges and two stations, and all four partitions
-must leave reset on the same edge. Both columns are from run 17, the RTL
-of its commit 6505b55 and the final netlists of its sign-off at both levels.
-The command that follows the table prints it in this form and takes about
-35 seconds, or 3 seconds for the RTL alone as CI runs it.
+must leave reset on the same edge. Both columns are from run 23, the RTL
+of its commit 7d23515 and the final netlists of its sign-off at both levels.
+Release 1.0 gave the same figures on its RTL and final netlists (runs 17
+and 18). The command that follows the table prints it in this form and
+takes about 35 seconds, or 3 seconds for the RTL alone as CI runs it.
 
 =========================  =================  ==========================  ==========  ===========  ===========
 Path                       Buses              Stations                    Budget      RTL          Netlists
@@ -977,49 +978,77 @@ period less the setup uncertainty less the required time at the cell that
 drives the pin, and for hold the hold uncertainty less that required time.
 The top keeps to a budget when its delay used at slow is at most the maximum
 and its delay used at fast is at least the minimum. The figures below are
-from run 17 (both levels, extracted parasitics), with setup at the slow
+from run 23 (both levels, extracted parasitics), with setup at the slow
 corner and hold at the fast corner, in ns. Flat timing writes the table in
 this form to ``budgets.txt`` in its report folder, and one file per mode and
 corner with the copy and pin of every worst value. The six sessions took
-about 5.5 minutes in run 17. Run 17 predates the narrowing of ``cfg_wdata``
-to 3 bits (section 8).
+about 8 minutes in run 23.
 
 ======  ==============================  =========  =========  =======  =======  =======  =======
 Mode    Partition ports                 Direction  Budget     Setup    Delay    Hold     Delay
                                                    max,       slack    used     slack    used
                                                    min        (slow)   (slow)   (fast)   (fast)
 ======  ==============================  =========  =========  =======  =======  =======  =======
-func    ``ig_data``, ``ig_valid``       in         4.0, 0.0   3.071    3.896    0.271    -0.042
-func    ``ig_ready``                    out        4.0, 0.0   3.847    3.558    0.202    0.064
-func    ``req_*``, ``dat_*``,           out        6.0, 0.0   4.506    3.048    0.036    -0.081
+func    ``ig_data``, ``ig_valid``       in         4.0, 0.0   2.963    3.968    0.294    0.010
+func    ``ig_ready``                    out        4.0, 0.0   3.361    4.060    0.429    0.302
+func    ``req_*``, ``dat_*``,           out        6.0, 0.0   4.608    2.662    0.069    -0.085
         ``cfg_rdata``, ``cfg_ack``
-func    ``gnt_*``, ``cfg_valid``,       in         6.0, 0.0   4.242    2.274    0.597    0.235
+func    ``gnt_*``, ``cfg_valid``,       in         6.0, 0.0   3.651    2.992    0.889    0.488
         ``cfg_write``, ``cfg_bcast``,
         ``cfg_part``, ``cfg_addr``,
         ``cfg_wdata``
 func    ``port_id``                     in         6.0, 0.0   none     none     none     none
-func    ``scan_in``                     in         6.0, 0.0   2.509    4.236    0.377    0.074
-func    ``scan_out``                    out        6.0, 0.0   2.004    5.023    0.203    0.100
-func    ``rst_n``                       in         3.0, 0.0   1.207    2.388    0.647    0.408
-shift   every input                     in         10.0, 0.0  2.262    10.736   0.271    -0.042
-shift   every output                    out        10.0, 0.0  26.809   11.523   0.036    -0.081
+func    ``scan_in``                     in         6.0, 0.0   2.455    4.287    0.409    0.082
+func    ``scan_out``                    out        6.0, 0.0   2.150    4.988    0.474    0.222
+func    ``rst_n``                       in         3.0, 0.0   0.521    3.022    0.931    0.681
+shift   every input                     in         10.0, 0.0  2.714    10.787   0.294    0.010
+shift   every output                    out        10.0, 0.0  26.955   11.488   0.069    -0.085
 ======  ==============================  =========  =========  =======  =======  =======  =======
 
-Every group keeps its setup budget in mode ``func``, the ingress inputs by
-0.10 ns. Six figures miss their budget, from three causes, while every slack
-stays positive. The ingress inputs arrive 0.042 ns before the mean clock of
-``u_ingress2`` at fast. The die pin budget counts from a register near the
-mean clock arrival of the whole design, whose early arrival comes 0.086 ns
-before the mean of this copy, and the route through the west margin makes up
-only 0.044 ns of it. The crossbar input station captures
-``u_ingress3/dat_data[7]`` on a clock whose late arrival comes 0.18 ns after
-the copy's mean, so the top uses -0.081 ns for hold. In mode ``shift`` the
-scan ports run between the die pins and the partitions, so the partition sees
-the 10 ns of the die pin budget plus the route (10.736 ns at
-``u_ingress3/scan_in[1]``, 11.523 ns at ``u_ingress3/scan_out[3]``). The two
-hold figures of mode ``shift`` are those of the ingress inputs and the data
-outputs in mode ``func``. ``port_id`` is tied at the top and has no timed
-path.
+No slack in the table is negative, and flat timing of run 23 passes setup
+and hold in both modes at every corner. Six figures exceed their budget, and
+in each case the partition's own margin covers the excess:
+
+* the setup delay used by ``ig_ready`` (4.060 ns at ``u_ingress1``)
+* the setup delay used by ``rst_n`` (3.022 ns at ``u_ingress1``)
+* the hold delay used by the data outputs (-0.085 ns at
+  ``u_ingress3/dat_last``), in both modes
+* the setup delay used by the scan ports in mode ``shift`` (10.787 ns at
+  ``u_ingress1/scan_in[0]`` and 11.488 ns at ``u_ingress1/scan_out[3]``)
+
+The figures of ``rst_n`` and of the data outputs come from the balance
+between the levels. The partition registers clock about 0.75 ns ahead of
+the top's registers at slow (section 15.1), so a top register that launches
+into a partition or captures from it is clocked late against the mean of
+the copy, which is the reference of every budget. The reset distribution
+register that drives ``u_ingress1/rst_n`` is clocked 0.95 ns after the
+copy's mean at slow, and a ``sg13g2_buf_1`` drives the long net from it to
+the partition pin (1.32 ns). The crossbar input station that captures
+``u_ingress3/dat_last`` is clocked with a late arrival 0.43 ns after the
+copy's mean at fast, more than the top's path ahead of it makes up (a delay
+cell of the top's hold repair, 0.25 ns).
+
+The die pin budget of ``ig_ready`` counts from the reference register of
+flat timing, whose late arrival comes 0.265 ns after the mean of
+``u_ingress1`` at slow. The route from the partition pin to the die pin
+holds a delay cell of the top's hold repair (0.64 ns at slow) and the
+output buffer, 0.82 ns in all, so the top uses 0.06 ns more than the 0.5 ns
+allowed for the west margin. In mode ``shift`` the scan ports run between
+the die pins and the partitions, so the partition sees the 10 ns of the die
+pin budget plus the route and the same offset of the reference (10.787 ns).
+A delay cell of the top's hold repair on the route of
+``u_ingress1/scan_out[3]`` (1.20 ns at slow) brings that output to
+11.488 ns. The two hold figures of mode ``shift`` are those of the ingress
+inputs and the data outputs in mode ``func``. ``port_id`` is tied at the top
+and has no timed path.
+
+Run 17, whose layout is that of release 1.0 without the 128 snapshot input
+delay cells, also exceeded six figures with every slack positive: the hold
+delay used by the ingress inputs (-0.042 ns) and by the data outputs
+(-0.081 ns) at fast, in both modes, and the setup delay used by the scan
+ports in mode ``shift`` (10.736 and 11.523 ns). The ingress inputs now keep
+their budget (0.010 ns at fast), while ``ig_ready`` and ``rst_n``, which
+run 17 kept with 0.44 and 0.61 ns to spare, exceed theirs.
 
 The cell estimates of the plan and the counts of the trial synthesis
 (flow/synth.tcl, slow library, ``DESC_DEPTH`` 16) are listed below. The
@@ -1091,6 +1120,30 @@ the nearest buffer that hangs from the same net and drives fewer than 8
 clock pins, or else takes a ``sg13g2_buf_4`` of its own beside its cell. The
 sizes follow the power trials of section 18.3.
 
+The partition's timing view gives an early and a late clock path of
+0.974 and 2.772 ns at slow behind its clock pin (release 1.0, run 17: 0.964
+and 2.047 ns), because the smaller leaves spread its registers further. The
+top's tree meets each partition pin with the late path, which is the
+partition's latest register. In flat timing of run 23 the mean of each
+copy's registers therefore comes at 3.154 to 3.198 ns at slow, 0.74 to
+0.79 ns ahead of the mean of the top's registers (3.940 ns, section 15.2).
+The sign-off check ``clocks`` of run 23 gives the figures below against the
+limits of 0.5 ns on port register skew and 150 ps on clock pin slew at
+typical.
+
+=================================  ==========  ==========
+Figure                             Partition   Top
+=================================  ==========  ==========
+port register skew, slow           0.232 ns    0.356 ns
+port register skew, typical        0.138 ns    0.213 ns
+port register skew, fast           0.094 ns    0.133 ns
+clock pin slew, typical            120 ps      82 ps
+=================================  ==========  ==========
+
+The top's worst port register is a snapshot stage (section 15.2). Release
+1.0 gave 0.183 ns of port register skew at the top at slow, and 93 ps of
+clock pin slew in the partition and 82 ps at the top (run 18).
+
 15.2 Snapshot trunks
 --------------------
 
@@ -1120,31 +1173,34 @@ the strip. The arrivals of each group, measured by ``scripts/clock_groups.sh``
 on the sign-off extraction, are listed below against the mean of all the
 top's registers, at slow, typical and fast. A partition's row is its clock
 pin plus the insertion delay of its view, which is the view's latest
-register. The figures are from run 17, whose flow estimated the tree with
-Metal4 wires upright and Metal5 wires across.
+register. The figures are from run 23, and the last column gives release
+1.0's at slow from run 17 (run 18 gave the same table).
 
-==================  ======  ======  ======
-Group               slow    typ     fast
-==================  ======  ======  ======
-strip               -0.015  -0.005  +0.001
-stage 1, 63:0       +0.168  +0.061  -0.005
-stage 2, 63:0       +0.054  -0.005  -0.041
-stage 3, 63:0       +0.006  -0.031  -0.050
-stage 1, 127:64     +0.137  +0.062  +0.010
-stage 2, 127:64     +0.141  +0.065  +0.017
-stage 3, 127:64     +0.171  +0.088  +0.041
-``u_ingress0``      -0.217  -0.110  -0.054
-``u_ingress1``      -0.203  -0.097  -0.043
-``u_ingress2``      -0.112  -0.025  +0.017
-``u_ingress3``      -0.122  -0.034  +0.009
-==================  ======  ======  ======
+==================  ======  ======  ======  ======
+Group               slow    typ     fast    slow,
+                                            run 17
+==================  ======  ======  ======  ======
+strip               -0.032  -0.019  -0.012  -0.015
+stage 1, 63:0       +0.286  +0.170  +0.106  +0.168
+stage 2, 63:0       +0.232  +0.135  +0.086  +0.054
+stage 3, 63:0       +0.147  +0.090  +0.065  +0.006
+stage 1, 127:64     +0.346  +0.207  +0.129  +0.137
+stage 2, 127:64     +0.291  +0.172  +0.109  +0.141
+stage 3, 127:64     +0.153  +0.095  +0.069  +0.171
+``u_ingress0``      -0.311  -0.211  -0.179  -0.217
+``u_ingress1``      -0.280  -0.182  -0.154  -0.203
+``u_ingress2``      -0.281  -0.189  -0.165  -0.112
+``u_ingress3``      -0.270  -0.179  -0.156  -0.122
+==================  ======  ======  ======  ======
 
-The mean of the top's 3,313 registers is 3.009 ns at slow, 1.927 ns at
-typical and 1.336 ns at fast. At the clock tree stage of run 17, on
-estimated wires, every stage lay within 0.06 ns of the strip's mean at slow.
-On the extraction the stages come 0.006 to 0.171 ns after the mean, within
-the 0.5 ns limit on port register skew. In run 15, before the trunks, stage
-1 of bits 127:64 clocked 0.838 ns after the mean at slow.
+The mean of the top's 3,284 registers is 3.940 ns at slow, 2.459 ns at
+typical and 1.661 ns at fast (release 1.0: 3,313 registers, 3.009, 1.927 and
+1.336 ns). At the clock tree stage of run 23, on estimated wires, every stage
+lay within 0.04 ns of the strip's mean at slow. On the extraction the stages
+come 0.147 to 0.346 ns after the mean at slow (release 1.0: 0.006 to
+0.171 ns), within the 0.5 ns limit on port register skew, and the registers
+of one stage lie within 0.021 ns of each other. In run 15, before the
+trunks, stage 1 of bits 127:64 clocked 0.838 ns after the mean at slow.
 
 15.3 Gates and crossings
 ------------------------
@@ -1237,6 +1293,12 @@ forced open by their test enable. The crossings get their own entries for mode
 the stage's trunk shares only the ``clk`` input and the first tree buffer
 with the strip's tree.
 
+The first registers of the top's ``clk`` chains clock up to 0.86 ns after the
+partition register that flat timing takes as the reference of the scan
+inputs' budget (section 15.1). The touch-up stage therefore puts two
+``sg13g2_dlygate4sd3_1`` in series ahead of the input buffer of
+``scan_in[16]`` and one ahead of those of ``scan_in[17]`` and ``scan_in[18]``.
+
 The bypass sits at the top, so ``test_mode`` and ``scan_in`` have no load in
 the partition RTL. The chains are stitched by the flow, and until then the
 partition ``scan_out`` and the top ``scan_out[19:16]`` are tied to 0 in the
@@ -1255,6 +1317,21 @@ points at both ends of every TopMetal2 strap on the west and east edges. The
 top grid runs TopMetal2 straps west to east across the partitions and connects
 them to the TopMetal1 grid of each partition. The channels carry standard-cell
 rails and straps for the snapshot stages.
+
+The sign-off check ``ir`` solves each rail of a level with the power of
+every cell on the throughput workload at typical. The worst drops of run 23
+are listed below with release 1.0's from run 18.
+
+=========  =====  ===================  ===================  ===================
+Level      Share  VDD, run 23          VSS, run 23          Worst, run 18
+=========  =====  ===================  ===================  ===================
+partition  1.5%   0.109% (1.31 mV)     0.088% (1.06 mV)     0.111%
+top        1.5%   0.339% (4.07 mV)     0.426% (5.11 mV)     0.492%
+=========  =====  ===================  ===================  ===================
+
+The two levels together use 0.535% of the 3% (release 1.0: 0.603%). The
+worst drop of the top lies on ``VSS`` at a trunk clock buffer in the channel
+between partitions 2 and 3 (x = 1,792.28 um, y = 518.16 um), as in run 17.
 
 18.2 Power of release 1.0
 -------------------------
@@ -1347,14 +1424,14 @@ With the three cuts taken, the clock tree stage gives 17.4 mW for the
 partition and 29.0 mW for the top, so the block is expected at about 101 mW
 against the goal of 104.9 mW.
 
-18.4 Power of the release 1.1 candidate
----------------------------------------
+18.4 Power of release 1.1
+-------------------------
 
-Run 22, the candidate of release 1.1 at commit 9303e51, signs both levels
-off with the block at 101.72 mW on the workload at typical (release 1.0:
+Run 23 builds release 1.1 from commit 7d23515 and signs both levels off
+with the block at 101.72 mW on the workload at typical (release 1.0, run 18:
 116.54 mW), the partition at 17.57 mW (20.09 mW) and the top's own cells at
 31.43 mW (36.18 mW). The groups of each level, in mW, from
-``scripts/power_breakdown.sh`` on run 22's signed-off databases:
+``scripts/power_breakdown.sh`` on run 23's signed-off databases:
 
 ========================  =============  =============
 Group                     Partition      Top
@@ -1369,11 +1446,11 @@ SRAM macros               5.338          n/a
 total of the level        17.574         31.427
 ========================  =============  =============
 
-The clock tree buffers take 2.51 mW less in each partition and 5.08 mW
-less at the top, which is the whole saving: registers, logic and macros are
-within 0.04 mW of release 1.0 at the partition. The candidate is not
-released, because flat timing misses hold on two core-clock scan inputs
-(README, open items; run record 22).
+The clock tree buffers take 2.51 mW less in each partition, which is the
+whole saving there, and 5.08 mW less at the top. Registers, logic and macros
+in the partition are within 0.04 mW of release 1.0. At the top the hold and
+delay cells take 0.56 mW more and the logic 0.32 mW less, so the top's own
+cells save 4.76 mW.
 
 19 Verification
 ===============

@@ -112,10 +112,12 @@ release 1.1 (run 23).
 
 ## Open items and known weaknesses
 
-- In release 1.0, six figures of the partition budgets use more than their
-  budget in flat timing while every slack stays positive: the hold of the ingress inputs
-  and of the east outputs at fast, and the shift-mode scan ports at slow
-  (specification, section 14).
+- In release 1.1, six figures of the partition budgets are used beyond
+  their budget in flat timing while every slack stays positive: the setup
+  of `ig_ready` and `rst_n`, the hold of the data outputs in both modes, and
+  the shift-mode scan ports (specification, section 14, run 23). Release 1.0
+  exceeded six as well, with the ingress inputs in place of `ig_ready` and
+  `rst_n`.
 - Two mutants of the top survive the sign-off bench. A bit of a 2^23
   counter is shown only by the four-minute run `tests/long_counter/run.sh`
   (a `make test` step), and a reservation count bit above its saturation at 8
@@ -126,11 +128,12 @@ release 1.1 (run 23).
 - The assertion bench (`tests/assert/run.sh`) runs on the RTL only.
 - Flat hold of the top's inputs rests on delay cells sized for flat
   timing's reference, a partition register whose clock arrives about
-  0.75 ns ahead of the top's mean at slow (run 23). The top balances each
+  0.75 ns ahead of the top's mean at slow (run 22, whose clock trees
+  run 23 repeats). The top balances each
   partition pin to the latest register of the partition's view, not its
   mean, and was not rebuilt to change that. The top's inputs without such
-  a cell keep small flat hold margins (the APB inputs about +0.06 ns at
-  fast, run 22).
+  a cell keep small flat hold margins (the APB inputs +0.061 ns at fast,
+  run 23).
 - The kit's antenna deck, read without its credit for a driver that only a
   higher metal joins, flags one gate over the ratio of 200 in the top's
   GDS of run 23: `u_ingress0/hold20929` on the partition input

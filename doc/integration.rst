@@ -16,20 +16,32 @@ APB clock and the scan ports sit at the east end of the north edge. Function,
 floorplan and bus plan are given in the Canary-TSA specification, and the
 ports and registers in the Canary-TSA interface.
 
-Both levels are signed off in run 17, which built every level from a clean
-checkout of commit 6505b55 and ends in SIGNOFF PASS for the partition (28
-checks passed) and for the top (29 checks passed). Sign-off with the release
-bars (``signoff run ... --release``) on the same databases also ends in
-SIGNOFF PASS, with 29 checks passed for the partition and 30 for the top.
-The partition of run 17 is byte-identical to that of run 09 (GDS, netlist,
-abstract, timing models and constraints, and the extraction but for its date
-line), so the partition figures of the two runs are the same. Flat timing
-of run 17 missed hold by 6 ps on one snapshot input at slow. Run 18, a clean
-rebuild of commit 945ca1e whose touch-up puts a delay cell ahead of every
-``snap_in`` bit, is release 1.0: both levels end in SIGNOFF PASS with the
-release bars (29 and 30 checks), and flat timing passes in both modes at
-every corner. The views of release 1.0 are run 18's, which equal run 17's
-but for the top's 128 delay cells.
+Release 1.1 is commit 7d23515, built by run 23 from a clean checkout with
+``make signoff``. It keeps the ports, outline, pin sides, budgets and bus
+latencies of release 1.0 and takes power and area out of the block. The clock
+trees of both levels use smaller buffers, the snapshot trunks start behind the
+first buffer of the top's tree, and the partitions no longer receive bits 31:3
+of the configuration write data, which they never read. The touch-up stage
+puts delay cells ahead of the snapshot inputs and of the core-clock scan
+inputs ``scan_in[18:16]`` (sections 6 and 8).
+
+Both levels end in SIGNOFF PASS in run 23, with 29 checks passed for the
+partition and 30 for the top. Sign-off with the release bars (``signoff run
+... --release``) on the same databases also ends in SIGNOFF PASS, with 30
+checks passed for the partition and 31 for the top. Flat timing of run 23
+passes in both modes at slow, typical and fast. On the throughput workload at
+typical the block takes 101.72 mW against 116.54 mW in release 1.0. The
+partition of run 23 is byte-identical to that of run 22 (database, GDS,
+netlist, abstract and timing models, and the extraction but for its date
+line). Its top is the same as run 22's up to the closing ECO, and the touch-up
+adds the four scan input delay cells, one antenna diode and their wires. Run
+22 (commit 9303e51), the earlier candidate of release 1.1, signed both levels
+off but missed flat hold by up to 0.497 ns on two core-clock scan inputs
+(section 9).
+
+Release 1.0 is commit 945ca1e, built by run 18, and stays buildable from that
+commit. Its views equal those of run 17 but for the top's 128 snapshot input
+delay cells.
 
 2 Instance and views
 ====================
@@ -113,53 +125,61 @@ For chip-level timing the block is read as a macro by its timing model. For
 flat timing the two netlists are linked under ``canary_tsa``, the top's SPEF
 is read for the top and the partition's SPEF once for each of ``u_ingress0``
 to ``u_ingress3`` (``read_spef -path``), with the SRAM Liberty of the kit.
-Flat timing of run 18 passes in both modes at slow, typical and fast, with
-its worst setup slack (+0.321 ns, at slow) and its worst hold slack (+0.007 ns,
-at fast) inside the partition, and hold +0.141 ns at slow. Run 17, without
-the delay cells on ``snap_in``, missed hold at slow by 0.006 ns from
-``snap_in[60]`` to the first snapshot station, because flat timing references
-the port budgets to a partition register behind a clock gate.
+Flat timing of run 23 passes in both modes at slow, typical and fast, with its
+worst setup slack (+0.257 ns, at slow) and its worst hold slack (+0.051 ns, at
+fast) inside the partition. Hold at slow and typical is +0.143 and +0.087 ns,
+on a path from the matcher to an egress unit. Run 22, without the delay cells
+on ``scan_in[18:16]``, missed hold by up to 0.497 ns from ``scan_in[16]`` to
+``u_config.rsp_rdata[17]_reg``, because flat timing references the port
+budgets to a partition register (section 9).
 
 2.3 Checks of the hand-off set
 ------------------------------
 
-The set was written with ``make handoff`` from the databases of run 17.
-Each level was then timed in OpenSTA from the hand-off files alone
-(netlist, SPEF and written constraints, with the kit Liberty and, for the
-top, the partition's timing model) and compared with the sign-off runs,
-which read the committed constraints on the database. The results are
-listed below in ns.
+The set of run 23 was written by ``make handoff`` at the end of its
+``make signoff``. Each level was then timed in OpenSTA from the hand-off files
+alone: the netlist, the SPEF of the corner, the written constraints of the
+mode, the kit Liberty of the corner and the SRAM Liberty, and for the top the
+partition's hand-off timing model. The timer ran with on-chip variation and
+with the recovery, removal and clock gating checks, as sign-off does. The
+worst slacks are compared below in ns with those of sign-off run 23, which
+reads the committed constraints on the database.
 
 ===========  =====  ======  ==========  ==========  ==========  ==========
 Level        Mode   Corner  Setup,      Setup,      Hold,       Hold,
                             hand-off    sign-off    hand-off    sign-off
 ===========  =====  ======  ==========  ==========  ==========  ==========
-top          func   slow    0.818       0.818       0.085       0.085
-top          func   fast    3.690       3.673       0.013       0.013
-top          shift  slow    3.309       3.309       0.085       0.085
-top          shift  fast    6.717       6.717       0.013       0.013
-partition    func   slow    0.321       0.321       0.152       0.152
-partition    func   fast    1.726       1.723       0.007       0.007
-partition    shift  slow    25.010      25.013      0.152       0.152
-partition    shift  fast    27.843      27.840      0.007       0.007
+top          func   slow    0.918       0.918       0.143       0.143
+top          func   fast    3.510       3.516       0.051       0.051
+top          shift  slow    3.273       3.273       0.143       0.143
+top          shift  fast    6.743       6.743       0.051       0.051
+partition    func   slow    0.257       0.257       0.172       0.172
+partition    func   fast    1.720       1.718       0.051       0.051
+partition    shift  slow    24.999      25.000      0.172       0.172
+partition    shift  fast    27.846      27.844      0.051       0.051
 ===========  =====  ======  ==========  ==========  ==========  ==========
 
-The differences of up to 0.017 ns come from the reference register. The
+The differences of up to 0.006 ns come from the reference register. The
 written constraints name one register for slow and fast together, while
-sign-off picks the register nearest the mean at each corner. The written
-constraints of the top refer to ``u_crossbar.station_src[3]_reg``, which is
-clocked 0.018 ns after the register that sign-off picks at fast. Read on the
-hand-off netlist and SPEF, the committed constraints give 3.672 ns there.
-The partition views that the
-top's flow and sign-off read (``build/tsa_ingress/views``) hold the same
-GDS, netlist, abstract and timing models as the partition's hand-off set.
+sign-off picks the register nearest the mean at each corner. For ``clk`` the
+top's written constraints refer to ``u_crossbar.station_data[109]_reg`` and
+the partition's to ``g_descriptors[3].u_fifo.entry_bits[4]_reg``. Every path
+that differs starts at an input port (``snap_in[30]`` for the top's setup at
+fast, ``gnt_valid`` and ``rst_n`` in the partition), whose input delay counts
+from that register. With the registers that sign-off picked at each corner put
+into the written constraints, the hand-off files give the sign-off figure in
+every row. The partition views that the top's flow and sign-off read
+(``build/tsa_ingress/views``) hold the same GDS, netlist, abstract and timing
+models as the partition's hand-off set.
 
-The hand-off was seen to stop on two bad inputs. With the top's fast
-extraction removed, the checksum step reported the missing file and no
+The hand-off rule of commit 7d23515 was seen to stop on two bad inputs, run
+on run 23's top database outside its build folder. With the top's fast
+extraction missing, the checksum step reported the missing file and no
 session started. With ``tests/cases/handoff_unmatched_port.sdc``, which adds
-an output delay on a port ``eg4_data`` that does not exist, the constraint
-session logged ``[WARNING STA-0366] port 'eg4_data' not found.`` and the
-hand-off session ended with that line as its error, which stops ``make``
+an output delay on a port ``eg4_data`` that does not exist, in place of the
+top's functional constraints, the first session that read them (the timing
+model at slow) logged ``[WARNING STA-0366] port 'eg4_data' not found.`` and
+the hand-off session ended with that line as its error, which stops ``make``
 before ``checksums.md5`` is written.
 
 3 Pins and port budgets
@@ -169,7 +189,7 @@ before ``checksums.md5`` is written.
 --------
 
 Pins follow the data flow. Their sides, layers and positions in the abstract
-of run 17 are listed below, in um from the lower left corner of the die.
+of run 23 are listed below, in um from the lower left corner of the die.
 
 =======  ========================================  ==================  ==========================
 Side     Pins                                      Layers              Position
@@ -180,7 +200,7 @@ west     ``ig2_*``                                 Metal3              y 648.48 
 west     ``ig3_*``                                 Metal3              y 111.72 to 240.24
 west     ``snap_in[63:0]``                         Metal3, Metal5      y 1,569.12 to 1,617.84
 west     ``snap_in[127:64]``                       Metal3, Metal5      y 495.60 to 544.32
-east     ``eg0_*``                                 Metal3              y 1,617.84 to 1,717.80
+east     ``eg0_*``                                 Metal3              y 1,617.84 to 1,706.04
 east     ``eg1_*``                                 Metal3              y 1,081.08 to 1,568.28
 east     ``eg2_*``                                 Metal3              y 977.76 to 1,031.52
 east     ``eg3_*``                                 Metal3              y 441.00 to 494.76
@@ -188,7 +208,7 @@ east     ``snap_out[63:0]``                        Metal3, Metal5      y 1,569.1
 east     ``snap_out[127:64]``                      Metal3, Metal5      y 495.60 to 543.48
 east     ``clk``, ``rst_n``                        Metal3              y 1,033.20 and 1,032.36
 north    ``apb_*``, ``pclk``, ``presetn``          Metal2, Metal4      x 3,140.16 to 3,542.40
-north    ``scan_in``, ``scan_out``, ``scan_en``,   Metal2              x 3,174.72 to 3,540.48
+north    ``scan_in``, ``scan_out``, ``scan_en``,   Metal2              x 3,169.92 to 3,512.64
          ``test_mode``
 =======  ========================================  ==================  ==========================
 
@@ -196,11 +216,15 @@ Partition N lies at the height of its ingress and egress pins. The snapshot
 pins face the channels between partitions 0 and 1 (y 1,568.70 to 1,617.84)
 and between partitions 2 and 3 (y 495.18 to 544.32). ``clk`` and ``rst_n``
 sit at mid height, in the channel between partitions 1 and 2. The supply pins
-are given in section 7.
+are given in section 7. In the abstract of run 17 (release 1.0) the
+``eg0_*`` pins reached y 1,717.80 and the scan pins spanned x 3,174.72 to
+3,540.48, and every other range was the same as above.
 
 Bits 31:3 of ``apb_pwdata`` have no load inside the block, because the 3-bit
 map entries are the only writable registers. The pins stay on the port list
-to keep the standard APB width.
+to keep the standard APB width. Since release 1.1 the APB side does not hold
+these bits, and the partitions' configuration write data port is
+``cfg_wdata[2:0]``.
 
 3.2 Port budgets
 ----------------
@@ -254,54 +278,56 @@ Clock      Mode ``func``     Mode ``shift``    Registers
 
 The top's tree starts at the ``clk`` pin at mid height and runs up and down
 the strip. Its builder takes each partition clock pin as a sink with the
-insertion delay of the partition's timing view. The snapshot stations are
-clocked from a buffered trunk along each snapshot channel, rooted at the
-clock net of the partition north of the channel and balanced to the strip's
-registers (the Canary-TSA specification, section 15.2). The mean arrival of
-the top's register groups, measured by ``scripts/clock_groups.sh`` on the
-sign-off extraction of run 17, is listed below in ns after the ``clk`` pin.
-Stations ``low`` carry bits 63:0 and ``high`` bits 127:64, numbered by
-stage. The partitions' clock pins are not counted as registers.
+insertion delay of the partition's timing view, which is the view's latest
+register. The snapshot stations are clocked from a buffered trunk along each
+snapshot channel, which starts behind ``clkbuf_0_clk``, the first buffer of
+the tree, and is balanced to the mean of the strip's registers at slow (the
+Canary-TSA specification, section 15.2). The mean arrival of the top's
+register groups, measured by ``scripts/clock_groups.sh`` on the sign-off
+extraction of run 23, is listed below in ns after the ``clk`` pin. Stations
+``low`` carry bits 63:0 and ``high`` bits 127:64, numbered by stage. The
+partitions' clock pins are not counted as registers.
 
 =================  =========  =========  =========  =========  ==========
 Registers          Count      Slow,      Slow,      Typ,       Fast,
-                              run 17     run 17,    run 17     run 17
+                              run 23     run 23,    run 23     run 23
                                          from all
 =================  =========  =========  =========  =========  ==========
-top strip          2,929      2.994      -0.015     1.921      1.337
-station low 1      64         3.176      +0.168     1.987      1.331
-station low 2      64         3.062      +0.054     1.922      1.296
-station low 3      64         3.015      +0.006     1.896      1.286
-station high 1     64         3.146      +0.137     1.988      1.347
-station high 2     64         3.149      +0.141     1.992      1.354
-station high 3     64         3.179      +0.171     2.015      1.377
-all                3,313      3.009                 1.927      1.336
+top strip          2,900      3.908      -0.032     2.440      1.648
+station low 1      64         4.226      +0.286     2.629      1.766
+station low 2      64         4.172      +0.232     2.594      1.746
+station low 3      64         4.087      +0.147     2.548      1.726
+station high 1     64         4.286      +0.346     2.666      1.790
+station high 2     64         4.231      +0.291     2.631      1.769
+station high 3     64         4.093      +0.153     2.553      1.730
+all                3,284      3.940                 2.459      1.661
 =================  =========  =========  =========  =========  ==========
 
-Every station lies from 0.006 to 0.171 ns after the mean at slow, within
-the 0.5 ns limit on port register skew, and the registers of one station
-lie within 0.017 ns of each other.
+Every station lies from 0.147 to 0.346 ns after the mean at slow, within the
+0.5 ns limit on port register skew, and the registers of one station lie
+within 0.021 ns of each other.
 
 The partitions' registers see the arrival at their clock pin plus the tree
-inside the partition, which their timing view gives as an early and a late
-clock tree path (0.964 and 2.047 ns at slow, 0.641 and 1.347 ns at typ,
-0.458 and 0.971 ns at fast). The arrival at each partition pin and at its
-latest register in run 17 are listed below in ns after the ``clk`` pin.
+inside the partition, which their timing view of run 23 gives as an early
+and a late clock tree path (0.973 and 2.772 ns at slow, 0.635 and 1.721 ns
+at typ, 0.445 and 1.139 ns at fast). The arrival at each partition pin and at its
+latest register in run 23 are listed below in ns after the ``clk`` pin.
 
 ===========  =========  =========  =========  =========  =========  =========
 Partition    Pin,       Latest,    Pin,       Latest,    Pin,       Latest,
              slow,      slow,      typ,       typ,       fast,      fast,
-             run 17     run 17     run 17     run 17     run 17     run 17
+             run 23     run 23     run 23     run 23     run 23     run 23
 ===========  =========  =========  =========  =========  =========  =========
-u_ingress0   0.744      2.791      0.469      1.817      0.311      1.282
-u_ingress1   0.758      2.805      0.482      1.830      0.322      1.293
-u_ingress2   0.850      2.897      0.555      1.902      0.382      1.353
-u_ingress3   0.840      2.887      0.546      1.893      0.374      1.345
+u_ingress0   0.857      3.629      0.527      2.248      0.342      1.481
+u_ingress1   0.888      3.660      0.556      2.277      0.367      1.506
+u_ingress2   0.888      3.659      0.549      2.270      0.356      1.495
+u_ingress3   0.898      3.670      0.559      2.280      0.365      1.504
 ===========  =========  =========  =========  =========  =========  =========
 
-The latest partition registers lie within 0.22 ns of the mean of the top's
-registers at slow. ``pclk`` reaches its 88 registers with a mean arrival of
-0.825 ns at slow, 0.529 ns at typ and 0.359 ns at fast (sign-off run 17).
+The latest partition registers lie 0.27 to 0.31 ns ahead of the mean of the
+top's registers at slow. ``pclk`` reaches its 59 registers with a mean
+arrival of 0.757 ns at slow, 0.473 ns at typ and 0.317 ns at fast (sign-off
+run 23).
 
 4.2 What the chip supplies
 --------------------------
@@ -310,16 +336,16 @@ The chip drives ``clk`` and ``pclk`` with the periods above and a duty cycle
 of 50%, which the constraints assume. Registers take data on the rising
 edge. The block was closed with 0.3 ns of setup and 0.05 ns of hold
 uncertainty on both clocks, which must cover the jitter of the supplied
-clocks. The pins load the chip's clock driver with 83.1 fF (``clk``) and
-50.1 fF (``pclk``) in the slow timing model of run 17.
+clocks. The pins load the chip's clock driver with 64.0 fF (``clk``) and
+38.8 fF (``pclk``) in the slow timing model of run 23.
 
 Every port budget counts from the mean arrival at the block's registers, so
 the chip's registers that exchange data with the block must be clocked at
-that time, 3.009 ns after the ``clk`` pin at slow, 1.927 ns at typ and
-1.336 ns at fast, and 0.825, 0.529 and 0.359 ns after the ``pclk`` pin. The
-timing model gives a wider span for ``clk`` (0.744 to 3.183 ns at slow),
+that time, 3.940 ns after the ``clk`` pin at slow, 2.459 ns at typ and
+1.661 ns at fast, and 0.757, 0.473 and 0.317 ns after the ``pclk`` pin. The
+timing model gives a wider span for ``clk`` (0.857 to 4.296 ns at slow),
 from the earliest partition pin to the latest station register. A chip tree
-that balances to that late end clocks its registers about 0.17 ns after the
+that balances to that late end clocks its registers about 0.36 ns after the
 mean and shifts every port budget by as much.
 
 5 Resets
@@ -337,7 +363,7 @@ core       ``rst_n``    Behind the synchronizer two distribution stages drive ea
                         partition and the top logic, so all of them leave reset on
                         the same edge, the fourth after the first edge that samples
                         ``rst_n`` high at the pin (4 on the RTL and on the final
-                        netlists, run 17). ``igN_ready`` rises a few cycles later.
+                        netlists, run 23). ``igN_ready`` rises a few cycles later.
                         Every map entry is then invalid, so the map tables must be
                         written before traffic is stored. The core side of the APB
                         bridge arms once it samples the APB request low, within
@@ -376,11 +402,11 @@ n, stage 2 after n + 1 and stage 3, which drives ``snap_out``, after n + 2.
 The monitor's receiver samples it on edge n + 3, three cycles edge to edge.
 The stages have no functional reset, so every word leaves three cycles after
 it entered, through a core reset too. The latency testbench measured 3 at
-every edge on the RTL and on the final netlists of run 17. Both ports have
+every edge on the RTL and on the final netlists of run 23. Both ports have
 3.9 ns in and out against the mean clock arrival (section 3.2), and setup
-and hold at these ports pass at every corner in sign-off run 17. Each
-``snap_in`` bit passes a delay cell ahead of its input buffer (run 18), which
-keeps the first stage's hold in flat timing.
+and hold at these ports pass at every corner in sign-off run 23. Each
+``snap_in`` bit passes a ``sg13g2_dlygate4sd3_1`` ahead of its input buffer,
+which keeps the first stage's hold in flat timing (section 9).
 
 7 Power
 =======
@@ -399,30 +425,31 @@ sign-off configurations. For the top these are both ends of every strap
 further ``VSS`` strap in the channel between partitions 2 and 3 (y = 510.00
 um) runs from x = 11.70 to 3,173.90 um, reaches neither die edge and is not
 fed (commit 6505b55). The partition is fed where the straps cross its
-TopMetal1 pins. The 3% limit of the specification is shared between the levels, since their drops add, and the
-drop in the chip's grid up to the feed points comes on top. The shares and
-measured drops are listed below.
+TopMetal1 pins. The 3% limit of the specification is shared between the
+levels, since their drops add, and the drop in the chip's grid up to the feed
+points comes on top. The shares and measured drops are listed below.
 
 ===========  ======  ======================================  ==========================
 Level        Share   Measured from                           Worst drop
 ===========  ======  ======================================  ==========================
-partition    1.5%    its TopMetal1 pins under the straps     0.111% (1.33 mV), run 17
-top          1.5%    both ends of every TopMetal2 strap      0.491% (5.89 mV, ``VSS``),
-                                                             run 17
+partition    1.5%    its TopMetal1 pins under the straps     0.109% (1.31 mV, ``VDD``),
+                                                             run 23
+top          1.5%    both ends of every TopMetal2 strap      0.426% (5.11 mV, ``VSS``),
+                                                             run 23
 ===========  ======  ======================================  ==========================
 
 The worst drop of the top lies at a trunk clock buffer in the channel
-between partitions 2 and 3 (x = 1,824.72 um, y = 518.25 um), beside the
-strap that is not fed. The worst ``VDD`` drop of the top is 0.374%
-(4.48 mV). The two levels together use 0.602% of the 3%. On the throughput
-workload sign-off run 17 gives 116.4 mW for the block, of which 80.4 mW are
-the four partitions at 20.09 mW each.
+between partitions 2 and 3 (x = 1,792.28 um, y = 518.16 um), beside the
+strap that is not fed. The worst ``VDD`` drop of the top is 0.339%
+(4.07 mV). The two levels together use 0.535% of the 3%. On the throughput
+workload sign-off run 23 gives 101.72 mW for the block, of which 70.30 mW are
+the four partitions at 17.57 mW each.
 
 8 Scan
 ======
 
 Every flip-flop is a scan flop, and no chain mixes the two clocks. The chains
-and their lengths, as traced through the final databases of run 17, are
+and their lengths, as traced through the final databases of run 23, are
 listed below.
 
 ===========  =====  ======  ============================  ==============================
@@ -430,9 +457,9 @@ Chains       Count  Clock   Ports                         Length
 ===========  =====  ======  ============================  ==============================
 partition p  4      clk     ``scan_in[4p+3:4p]``,         1,106, 1,107, 1,106 and 1,107
                             ``scan_out[4p+3:4p]``
-top          3      clk     ``scan_in[18:16]``,           1,104, 1,104 and 1,105
+top          3      clk     ``scan_in[18:16]``,           1,094, 1,095 and 1,095
                             ``scan_out[18:16]``
-top          1      pclk    ``scan_in[19]``,              88
+top          1      pclk    ``scan_in[19]``,              59
                             ``scan_out[19]``
 ===========  =====  ======  ============================  ==============================
 
@@ -443,31 +470,42 @@ so ``rst_n`` and ``presetn`` reach every flop from their pins and must be
 held high while shifting. Capture is timed in mode ``func`` with ``scan_en``
 at 0. The scan shift simulation (``tests/scan/run.sh``) flushed random
 patterns, zeros included, through all 20 chains of the final databases of run
-17 and passed. The Canary-TSA specification, section 17, gives the test
+23 and passed. The Canary-TSA specification, section 17, gives the test
 structure.
+
+In release 1.1 the touch-up puts two ``sg13g2_dlygate4sd3_1`` in series
+ahead of ``scan_in[16]`` and one ahead of each of ``scan_in[17]`` and
+``scan_in[18]``, which keeps the hold of their first registers in flat timing
+(section 9). The other scan inputs have none in the final netlist of run 23.
 
 9 Known limits
 ==============
 
 The limits of this release are listed below.
 
-- The snapshot inputs keep hold in flat timing through their delay cells.
-  Flat timing takes as the reference of the port budgets the register
-  nearest the mean of the whole design, a partition register behind a clock
-  gate, whose early arrival is later than the top's reference register, so a
-  chip that times the block flat sees less hold margin at the ports than the
-  block's own sign-off (run 17: 0.006 ns short on ``snap_in[60]`` without the
-  delay cells).
+- The core-clock inputs ``snap_in`` and ``scan_in[18:16]`` keep hold in
+  flat timing through their delay cells. Flat timing takes as the reference
+  of the port budgets the register nearest the mean of the whole design,
+  which is a partition register (``u_ingress0/u_burst_read.burst_first_reg``
+  at slow in run 23). The top's tree meets each partition pin with the
+  latest register of the partition's view, so the partitions' registers
+  clock about 0.75 ns ahead of the top's mean at slow (run 22, whose clock
+  trees run 23 repeats), and a chip
+  that times the block flat sees less hold margin at the top's inputs than
+  the block's own sign-off. Without the scan input delay cells, run 22 missed
+  flat hold by 0.497 ns on ``scan_in[16]``.
 - The timing models are written in mode ``func``. Timing in mode ``shift``
   at chip level needs the netlists and SPEF with the ``shift`` constraints.
 - The testbench cannot watch the SRAM same-word rule or the depth of the
   egress header FIFO on the netlists. The reference model and the assertion
   bench on the RTL check both.
-- Sign-off run 17 of the top leaves two surviving mutants, a bit of a 2^23
-  counter and a reservation count bit that cannot show once the count stops
-  at 8. The partition's run leaves none.
+- Sign-off run 23 of the top leaves two surviving mutants, bit 23 of an
+  event counter, which only the long counter run
+  (``tests/long_counter/run.sh``) reaches, and a reservation count bit that
+  cannot show once the count stops at 8. The partition's sign-off run 23
+  leaves none.
 - The closing ECO reroutes every net that it touches, which moves hold by up
   to 0.07 ns on neighbouring paths (runs 13 and 14). A touch-up stage mends
-  the misses left with one delay cell each, and in run 17 it found none.
+  the misses left with one delay cell each, and in run 23 it found none.
 - ``scan_out`` of chain 16 is unknown after reset, because it ends on a
   register without a functional reset.

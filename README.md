@@ -148,9 +148,6 @@ release 1.1 (run 23).
   (at most about 2 mW) and not taken (specification, section 18.3).
 - Hold cells rose with the smaller clock leaves: 540 in the partition against
   228, and 1,220 against 702 at the top (run 23).
-- The integration notes and the hand-off check of their section 2.3 still
-  give release 1.0's figures (runs 17 and 18); the hand-off views of run 22
-  were written by `make signoff` but not checked that way.
 - The snapshot stations lie up to 0.346 ns after the strip's mean at
   slow on run 23's extraction, against the clock tree stage's 0.10 ns stop on
   estimated wires.

@@ -521,5 +521,6 @@ two ``sg13g2_dlygate4sd3_1`` in series and ``scan_in[17]`` and
 ``scan_in[18]`` one each, which adds about 1.1 ns and 0.56 ns at slow and
 0.47 ns and 0.24 ns at fast. The balance between the levels is left as it
 is, so the top's other inputs keep the small flat hold margins that run 22
-shows (the APB inputs +0.061 ns at fast). The fix is covered by flat timing
-of the release run (run 23).
+shows (the APB inputs +0.061 ns at fast). Flat timing of the release run
+(run 23) covers the fix and passes hold at +0.143, +0.087 and +0.051 ns at
+slow, typical and fast, with no scan input among its worst paths.

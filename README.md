@@ -29,10 +29,11 @@ levels passes in both modes at slow, typical and fast, and the scan flush of
 all 20 chains, the latency bench on the final netlists, the four-state reset
 check and the floorplan check (21 of 21) pass. Nothing stands in
 `signoff/pending`. `runs/signoff.csv` holds run 23's recorded figures.
+Commits after 7d23515 change documents and run records only.
 
 On the throughput workload at typical the block takes 101.72 mW against
 116.54 mW in release 1.0 (goal at most 104.9 mW), and the cell area falls to
-485,920 um2 at the top and 481,108 um2 in the partition (release 1.0:
+485,916 um2 at the top and 481,108 um2 in the partition (release 1.0:
 506,816 and 507,967 um2). The cuts, each weighed at the clock tree stage
 before a whole run, are in the specification, section 18.3:
 

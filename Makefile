@@ -26,7 +26,8 @@ tsa_ingress_ABSTRACT_SOURCE ?= 8_eco.odb
 canary_tsa_ABSTRACT_SOURCE  ?= 9_touchup.odb
 
 PARTITION_VIEWS := $(addprefix $(BUILD)/tsa_ingress/views/, \
-                     tsa_ingress.lef tsa_ingress_slow.lib tsa_ingress_fast.lib tsa_ingress_typ.lib)
+                     tsa_ingress.lef tsa_ingress_slow.lib tsa_ingress_fast.lib tsa_ingress_typ.lib \
+                     tsa_ingress_slow_clock.txt)
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -109,7 +110,7 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
-$(filter %.lib,$(PARTITION_VIEWS)): $(BUILD)/tsa_ingress/views/tsa_ingress.lef
+$(filter %.lib %.txt,$(PARTITION_VIEWS)): $(BUILD)/tsa_ingress/views/tsa_ingress.lef
 $(BUILD)/tsa_ingress/final.gds: $(BUILD)/tsa_ingress/7_final.odb
 $(BUILD)/canary_tsa/final.gds: $(BUILD)/canary_tsa/7_final.odb
 $(BUILD)/tsa_ingress/views/tsa_ingress.gds: $(BUILD)/tsa_ingress/views/tsa_ingress.lef

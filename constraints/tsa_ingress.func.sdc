@@ -36,8 +36,13 @@ set_load 0.020 [all_outputs]
 
 # The flow leaves the clock port undriven while it writes the timing views,
 # because write_timing_model would add that driver to every arc of the view.
+# The views take instead the clock slew that the top gives at the pin, as
+# measured on release 1.1's top (slow 0.17 to 0.21 ns).
 if {![info exists ::env(WRITING_VIEWS)]} {
     set_driving_cell -lib_cell sg13g2_buf_4 [get_ports clk]
+} else {
+    set clock_pin_slew [dict get {slow 0.19 typ 0.13 fast 0.09} $::env(VIEW_CORNER)]
+    set_input_transition $clock_pin_slew [get_ports clk]
 }
 
 # ============================================================================

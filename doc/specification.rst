@@ -1120,13 +1120,42 @@ the nearest buffer that hangs from the same net and drives fewer than 8
 clock pins, or else takes a ``sg13g2_buf_4`` of its own beside its cell. The
 sizes follow the power trials of section 18.3.
 
-The partition's timing view gives an early and a late clock path of
-0.974 and 2.772 ns at slow behind its clock pin (release 1.0, run 17: 0.964
-and 2.047 ns), because the smaller leaves spread its registers further. The
-top's tree meets each partition pin with the late path, which is the
-partition's latest register. In flat timing of run 23 the mean of each
-copy's registers therefore comes at 3.154 to 3.198 ns at slow, 0.74 to
-0.79 ns ahead of the mean of the top's registers (3.940 ns, section 15.2).
+The builder balances a branch with its own buffer size and balances gated
+branches against free ones only coarsely, so the swap to smaller leaves
+spread release 1.1's partition registers over 0.92 ns at slow (run 23, 2.24
+to 3.16 ns behind the clock pin on the extraction). The late registers were
+the descriptor FIFOs of destinations 0 and 3 and the posted request slots,
+which sat behind four to eight of the builder's delay buffers ahead of their
+clock gates. The early ones were the read capture registers of
+``u_burst_read`` and the receive FIFO entries, behind clock gates with no
+delay buffer ahead. The top's tree met each partition pin with the view's
+latest register, so in flat timing of run 23 the mean of each copy's
+registers came 0.74 to 0.79 ns ahead of the mean of the top's registers.
+
+The clock tree stage therefore balances the registers again with their final
+buffers, after the slew steps. Registers are grouped by the clock gate that
+they hang from, or by their leaf buffer on a free branch.
+
+* While a group has registers more than 0.15 ns after the median arrival at
+  slow on estimated wires, the builder's delay buffer ahead of it that brings
+  the most late registers into that window, less those it pushes below it,
+  is removed, one for each group a round.
+* Each group whose mean then lies before the median takes ``sg13g2_buf_2``
+  pad buffers ahead of its clock gate or leaf buffer, one for each 0.10 ns,
+  as long as its latest register stays within the window.
+* At the top each partition clock pin is such a group, with the pin's arrival
+  plus the partition's mean register insertion at slow, which the
+  partition's views stage writes beside its timing views. The partition's
+  registers and the top's registers thus share one mean.
+* The SRAM clock pins keep their early arrival, about 0.9 ns ahead of the
+  registers, which leaves the 6.6 ns read path of section 9 its slack. The
+  snapshot stages keep their trunks (section 15.2).
+
+The partition's timing views are written with the clock slew that the top
+gives at the partition's clock pin in place of a sharp edge: 0.19, 0.13 and
+0.09 ns at slow, typical and fast, as measured on release 1.1's top (0.17 to
+0.21 ns at slow).
+
 The sign-off check ``clocks`` of run 23 gives the figures below against the
 limits of 0.5 ns on port register skew and 150 ps on clock pin slew at
 typical.
@@ -1164,9 +1193,10 @@ the tree.
   net gets a tree of its own (the builder's, with its buffers moved back to
   the centre of their loads).
 * Delay buffers (``sg13g2_buf_8``) at the trunk root and at the taps bring
-  each stage to the mean arrival of the strip's registers at the slow corner.
-  The stage stops when a stage lies more than 0.10 ns from that mean after
-  legalization.
+  each stage to 0.10 ns ahead of the mean arrival of the strip's registers
+  at the slow corner, because the extraction of run 23 put the stages 0.14 to
+  0.34 ns later against the strip than the estimate did. The stage stops
+  when a stage lies more than 0.10 ns from that aim after legalization.
 
 The 60 um beside each stage take no cell, so the strip's own logic stays in
 the strip. The arrivals of each group, measured by ``scripts/clock_groups.sh``

@@ -143,6 +143,10 @@ set clock_cluster_size      8
 set clock_cluster_diameter  60
 set clock_gate_diameter     150
 
+# The partitions' clock pins are balanced so that their registers' mean
+# meets the top's, from the insertion that the partition's views report.
+set block_clock_files [dict create tsa_ingress $partition_views/tsa_ingress_slow_clock.txt]
+
 # Each snapshot channel has its own clock trunk, rooted behind the clock
 # port's first tree buffer and run along the strip into the channel south of
 # the partition that it names.
@@ -154,6 +158,10 @@ set trunk_buffer           sg13g2_buf_8
 set trunk_pad_buffer       sg13g2_buf_8
 set trunk_step             300
 set trunk_tolerance        0.10
+
+# Extraction put the stations 0.14 to 0.34 ns later against the strip than
+# the estimate did (run 23), so the trunks aim that much ahead.
+set trunk_lead             0.10
 
 # Non-default rules on the upper half of the tree took the strip's tracks
 # and kept global routing in overflow, so the top's tree has none.

@@ -76,6 +76,7 @@ foreach trunk $clock_trunks {
 # Clock tree
 # ----------------------------------------------------------------------------
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_buffer $clock_leaf_buffer \
     -distance_between_buffers $clock_buffer_distance \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -281,7 +282,7 @@ foreach trunk $clock_trunks {
 if {[llength $tap_nets]} {
     reset_cts_config
     clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers \
-        -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+        -sink_clustering_buffer $clock_leaf_buffer -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
         -sink_clustering_max_diameter $clock_cluster_diameter \
         -apply_ndr $clock_ndr -repair_clock_nets -dont_use_dummy_load
 
@@ -519,6 +520,333 @@ if {[info exists clock_leaf_buffer]} {
 }
 
 # ----------------------------------------------------------------------------
+# Register balance
+# ----------------------------------------------------------------------------
+# The builder balances gated against free branches coarsely, and release 1.1's
+# partition registers spread over 0.92 ns at slow (run 23). Registers are
+# grouped by the clock gate that they hang from, or by their leaf buffer on
+# a free branch. The builder's delay buffers go from ahead of late groups,
+# and pad buffers go ahead of early groups, until every group lies within
+# clock_balance_window of the mean at slow of the registers, those of the
+# hardened blocks included. A hardened block's clock pin is a group whose
+# registers arrive at the pin's time plus the block's mean insertion delay
+# from its views.
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+    }
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc pin_arrival {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [sta::time_ui_sta [get_property $pin arrival_max_rise]]
+}
+
+# Buffers ahead of a pin, placed at the pin's cell or at a given point. The
+# last takes its own master where it drives a long wire.
+proc pad_clock_pin {iterm count master {point {}} {last ""}} {
+    global block balance_pads
+    if {[llength $point]} {
+        lassign $point x y
+    } else {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    set net [$iterm getNet]
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set pad_master $master
+        if {$last ne "" && $index == $count - 1} {
+            set pad_master $last
+        }
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_master] "clkbal_pad_$balance_pads"]
+        set pad_net [odb::dbNet_create $block "clkbal_net_$balance_pads"]
+        incr balance_pads
+        $pad_net setSigType CLOCK
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $pad_net
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set net $pad_net
+    }
+    $iterm connect $net
+}
+
+# Groups by name, each with its balance pin and its arrivals at slow
+proc balance_groups {} {
+    global block clock_port station_pins block_clock_insertion block_clock_registers
+    lassign [::clock_arrival::measure $clock_port] name pins means
+    set groups {}
+    dict for {pin corners} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[dict exists $station_pins [string map {\\ {}} [[$iterm getInst] getName]]]} continue
+        set leaf [clock_driver $iterm]
+        if {$leaf eq "NULL"} continue
+        set key [$leaf getName]
+        set balance [clock_input $leaf]
+        set up $leaf
+        while {$up ne "NULL"} {
+            set master [[$up getMaster] getName]
+            if {[string match *lgcp* $master]} {
+                set key [$up getName]
+                set balance [clock_input $up]
+                break
+            }
+            set input [clock_input $up]
+            if {$input eq "NULL"} break
+            set up [clock_driver $input]
+        }
+        if {![dict exists $groups $key]} {
+            dict set groups $key [dict create balance $balance arrivals {}]
+        }
+        dict with groups $key {
+            lappend arrivals [dict get $corners slow]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $block_clock_insertion [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+            set arrival [expr {[pin_arrival $iterm] + [dict get $block_clock_insertion [[$inst getMaster] getName]]}]
+            set balance $iterm
+            set driver [clock_driver $iterm]
+            if {$driver ne "NULL" && [llength [clock_loads $driver]] == 1} {
+                set balance [clock_input $driver]
+            }
+            set count [dict get $block_clock_registers [[$inst getMaster] getName]]
+            dict set groups [$inst getName] [dict create balance $balance arrivals [lrepeat $count $arrival] block 1]
+        }
+    }
+    return $groups
+}
+
+# The builder's delay buffers ahead of each group
+proc group_delay_buffers {balance} {
+    set found {}
+    set up [clock_driver $balance]
+    while {$up ne "NULL"} {
+        if {[string match delaybuf_* [$up getName]] || [string match clkbal_pad_* [$up getName]]} {
+            lappend found $up
+        }
+        set input [clock_input $up]
+        if {$input eq "NULL"} break
+        set up [clock_driver $input]
+    }
+    return $found
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+if {[info exists clock_balance_window]} {
+    set balance_pads 0
+    set removed 0
+    set station_pins {}
+    dict for {name members} $trunk_stations {
+        foreach inst $members {
+            dict set station_pins [string map {\\ {}} [$inst getName]] 1
+        }
+    }
+    set block_clock_insertion {}
+    set block_clock_registers {}
+    if {[info exists block_clock_files]} {
+        dict for {master file} $block_clock_files {
+            set channel [open $file]
+            set text [read $channel]
+            close $channel
+            if {![regexp {slow\s+registers\s+(\d+)\s+min\s+\S+\s+mean\s+(\S+)} $text -> count insertion]} {
+                error "no mean clock insertion at slow in $file"
+            }
+            dict set block_clock_insertion $master [expr {$insertion * 1e-9}]
+            dict set block_clock_registers $master $count
+        }
+    }
+    set_propagated_clock [all_clocks]
+    set padding 0
+    set settled {}
+    for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+        estimate_parasitics -placement
+        set groups [balance_groups]
+        set all {}
+        set own {}
+        dict for {key group} $groups {
+            lappend all {*}[dict get $group arrivals]
+            if {![dict exists $group block]} {
+                lappend own {*}[dict get $group arrivals]
+            }
+        }
+
+        # The target is the mean of the level's registers and its blocks',
+        # and stays where the padding starts, since pads move it
+        if {!$padding} {
+            set target [mean $all]
+        }
+        set low  [expr {$target - $clock_balance_window}]
+        set high [expr {$target + $clock_balance_window}]
+        puts [format "Balance round %d: registers %d, %.3f to %.3f ns, target %.3f ns" $round [llength $own] \
+            [expr {[tcl::mathfunc::min {*}$own] * 1e9}] [expr {[tcl::mathfunc::max {*}$own] * 1e9}] [expr {$target * 1e9}]]
+        dict for {key group} $groups {
+            if {[dict exists $group block]} {
+                puts [format "  %s registers' mean %+.3f ns" $key [expr {([lindex [dict get $group arrivals] 0] - $target) * 1e9}]]
+            }
+        }
+
+        # Late groups: score each delay buffer by the registers it would
+        # bring into the window against those it would push below it
+        set scores {}
+        set reaches {}
+        dict for {key group} $groups {
+            set arrivals [dict get $group arrivals]
+            foreach buffer [group_delay_buffers [dict get $group balance]] {
+                set delay [expr {[pin_arrival [$buffer findITerm X]] - [pin_arrival [$buffer findITerm A]]}]
+                set gain 0
+                foreach arrival $arrivals {
+                    if {$arrival > $high} {
+                        incr gain
+                    } elseif {$arrival - $delay < $low} {
+                        incr gain -1
+                    }
+                }
+                dict incr scores [$buffer getName] $gain
+                dict lappend reaches [$buffer getName] $key
+            }
+        }
+        set bypass {}
+        dict for {name score} $scores {
+            if {$score > 0 && (!$padding || [string match clkbal_pad_* $name])} {
+                lappend bypass [list $score $name]
+            }
+        }
+        set changes 0
+        if {[llength $bypass]} {
+            # The best first, and one buffer a round for each group
+            set touched {}
+            foreach entry [lsort -integer -decreasing -index 0 $bypass] {
+                set name [lindex $entry 1]
+                set shared 0
+                foreach key [dict get $reaches $name] {
+                    if {[dict exists $touched $key]} {
+                        set shared 1
+                    }
+                }
+                if {$shared} continue
+                foreach key [dict get $reaches $name] {
+                    dict set touched $key 1
+                    if {$padding} {
+                        dict set settled $key 1
+                    }
+                }
+                set buffer [$block findInst $name]
+                set upstream [[$buffer findITerm A] getNet]
+                set output [[$buffer findITerm X] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $upstream
+                    }
+                }
+                [$buffer findITerm A] disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+                incr removed
+            }
+            continue
+        }
+
+        # Early groups: pad buffers by the delay of one pad, as measured on
+        # the pads of earlier rounds
+        set padding 1
+        set pad_delays {}
+        foreach inst [$block getInsts] {
+            if {[string match clkbal_pad_* [$inst getName]]} {
+                lappend pad_delays [expr {[pin_arrival [$inst findITerm X]] - [pin_arrival [$inst findITerm A]]}]
+            }
+        }
+        set pad_delay $clock_pad_delay
+        if {[llength $pad_delays]} {
+            set pad_delay [expr {[tcl::mathop::+ {*}$pad_delays] / [llength $pad_delays]}]
+        }
+        dict for {key group} $groups {
+            set arrivals [dict get $group arrivals]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set latest [tcl::mathfunc::max {*}$arrivals]
+            set count [expr {int(round(($target - $mean) / $pad_delay))}]
+            while {$count > 0 && $latest + $count * $pad_delay > $high} {
+                incr count -1
+            }
+            if {$count <= 0} continue
+            if {[dict exists $settled $key]} continue
+            set balance [dict get $group balance]
+            set point {}
+            set last ""
+            if {[dict exists $group block] && [[[$balance getInst] getMaster] isBlock]} {
+                set point [[clock_driver $balance] getLocation]
+                set last $clock_block_buffer
+            }
+            pad_clock_pin $balance $count $clock_pad_buffer $point $last
+            incr changes
+        }
+        if {!$changes} break
+    }
+    puts "Register balance: $removed delay buffers removed, $balance_pads pad buffers"
+
+    # The stage stops where the balance missed its aim
+    estimate_parasitics -placement
+    set groups [balance_groups]
+    set all {}
+    set own {}
+    set off {}
+    dict for {key group} $groups {
+        lappend all {*}[dict get $group arrivals]
+        if {![dict exists $group block]} {
+            lappend own {*}[dict get $group arrivals]
+        }
+    }
+    set target [mean $all]
+    set spread [expr {[tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$own]}]
+    set report [open $report_dir/cts_balance.txt w]
+    puts $report [format "registers %d  spread %.3f ns  mean of all %.3f ns  mean of own %.3f ns  delay buffers removed %d  pads %d" \
+        [llength $own] [expr {$spread * 1e9}] [expr {$target * 1e9}] [expr {[mean $own] * 1e9}] $removed $balance_pads]
+    dict for {key group} $groups {
+        if {[dict exists $group block]} {
+            set offset [expr {[lindex [dict get $group arrivals] 0] - $target}]
+            puts $report [format "%-12s registers' mean %+.3f ns" $key [expr {$offset * 1e9}]]
+            if {abs($offset) > $clock_balance_window} {
+                lappend off $key
+            }
+        }
+    }
+    close $report
+    if {$spread > $clock_balance_spread} {
+        error [format "registers spread over %.3f ns at slow after the balance" [expr {$spread * 1e9}]]
+    }
+    if {[llength $off]} {
+        error "block registers off the mean by more than the window: $off"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Trunk balance
 # ----------------------------------------------------------------------------
 # Delay buffers go where a station is early against the mean of the strip's
@@ -560,7 +888,7 @@ if {[llength $clock_trunks]} {
     for {set round 0} {$round < 3} {incr round} {
         estimate_parasitics -placement
         set arrivals [trunk_arrivals slow]
-        set target [dict get $arrivals strip]
+        set target [expr {[dict get $arrivals strip] - $trunk_lead * 1e-9}]
         set line [format "Trunk round %d: strip %.3f ns" $round [expr {$target * 1e9}]]
         dict for {group arrival} $arrivals {
             if {$group ne "strip"} {
@@ -619,7 +947,7 @@ if {[llength $clock_trunks]} {
         dict for {group arrival} $arrivals {
             set offset [expr {($arrival - [dict get $arrivals strip]) * 1e9}]
             puts $report [format "%-14s %-5s %7.3f ns  %+7.3f ns" $group $corner [expr {$arrival * 1e9}] $offset]
-            if {$corner eq "slow" && abs($offset) > $trunk_tolerance} {
+            if {$corner eq "slow" && abs($offset + $trunk_lead) > $trunk_tolerance} {
                 lappend off_stations $group
             }
         }

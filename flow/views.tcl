@@ -77,6 +77,21 @@ if {[info exists ::env(VIEW_CORNER)]} {
     }
     write_timing_model -library_name ${design}_$corner -cell_name $design \
         $view_dir/${design}_$corner.lib
+
+    # Register insertion behind the clock pin, which the level above
+    # balances with its own registers' mean
+    if {[info exists ::clock_tree_built]} {
+        lassign [::clock_arrival::measure $clock_port] name pins means
+        if {[dict size $means] != 1} {
+            error "clock insertion of $corner: [dict size $means] corners loaded"
+        }
+        set latencies [lsort -real [lmap {pin corners} $pins {lindex $corners 1}]]
+        set channel [open $view_dir/${design}_${corner}_clock.txt w]
+        puts $channel [format "%-6s %-5s registers %5d  min %6.3f  mean %6.3f  max %6.3f ns" $name $corner \
+            [llength $latencies] [expr {[lindex $latencies 0] * 1e9}] [expr {[lindex $means 1] * 1e9}] \
+            [expr {[lindex $latencies end] * 1e9}]]
+        close $channel
+    }
     if {$corner eq "slow" && !$handoff} {
         write_sdc $view_dir/$design.sdc
     }

@@ -144,8 +144,9 @@ $(foreach level,$(LEVELS),$(eval $(level): $(level)-views))
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each level's set for chip integration in BUILD/LEVEL/handoff, written from
-# the views stage's source database: layout, abstract, Liberty and SPEF per
-# corner, netlist, and the SDC of every mode. Its inputs are checksummed but
+# the views stage's source database: layout, abstract, SPEF per corner,
+# netlist, and the Liberty per corner and the SDC of every mode. The first
+# mode's Liberty keeps the plain name that the level above reads. Its inputs are checksummed but
 # not made, so a missing database stops the hand-off instead of starting a
 # layout stage. checksums.md5 is written last, once the whole set is there.
 HANDOFF_MODES := func shift
@@ -156,6 +157,7 @@ handoff_inputs = $(BUILD)/$(1)/$($(1)_ABSTRACT_SOURCE) $(call view_gds,$(1)) \
                  $(addprefix $(call extraction,$(1)),.spef _slow.spef _fast.spef) \
                  $(call handoff_sdc,$(1)) $(macro_views)
 handoff_files  = $(1).gds $(1).lef $(1).v $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef) \
+                 $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(foreach corner,slow typ fast,$(1)_$(mode)_$(corner).lib)) \
                  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
 
 define handoff_rule

@@ -30,8 +30,14 @@ set_case_analysis 1 [get_ports test_mode]
 # Outside drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
+
+# The flow leaves the clock port undriven while it writes the timing views,
+# because write_timing_model would add that driver to every arc of the view.
+if {![info exists ::env(WRITING_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 [get_ports clk]
+}
 
 # ============================================================================
 # Port budgets against the mean clock arrival

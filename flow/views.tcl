@@ -71,16 +71,23 @@ if {[info exists ::env(VIEW_CORNER)]} {
     if {![string match {[1-4]_*} $abstract_source]} {
         set ::clock_tree_built 1
     }
-    read_sdc $::env(SDC_FILE)
+    # A hand-off names the model of every mode but the first by its mode.
+    set sdc_file  $::env(SDC_FILE)
+    set view_name ${design}_$corner
+    if {[info exists ::env(VIEW_MODE)]} {
+        set sdc_file  $::env(VIEW_SDC)
+        set view_name ${design}_$::env(VIEW_MODE)_$corner
+    }
+    read_sdc $sdc_file
     if {[info exists ::clock_tree_built]} {
         set_propagated_clock [all_clocks]
     }
-    write_timing_model -library_name ${design}_$corner -cell_name $design \
-        $view_dir/${design}_$corner.lib
+    write_timing_model -library_name $view_name -cell_name $design \
+        $view_dir/$view_name.lib
 
     # Register insertion behind the clock pin, which the level above
     # balances with its own registers' mean
-    if {[info exists ::clock_tree_built]} {
+    if {[info exists ::clock_tree_built] && $view_name eq "${design}_$corner"} {
         lassign [::clock_arrival::measure $clock_port] name pins means
         if {[dict size $means] != 1} {
             error "clock insertion of $corner: [dict size $means] corners loaded"
@@ -155,6 +162,12 @@ if {$handoff} {
     }
     foreach sdc $::env(HANDOFF_SDC) {
         set mode [lindex [split [file tail $sdc] .] end-1]
+        if {$sdc ne $::env(SDC_FILE)} {
+            foreach corner {slow fast typ} {
+                run_session $build_dir/logs/handoff_${mode}_$corner.log \
+                    VIEW_CORNER=$corner VIEW_MODE=$mode VIEW_SDC=$sdc
+            }
+        }
         run_session $build_dir/logs/handoff_$mode.log VIEW_MODE=$mode VIEW_SDC=$sdc
     }
 }

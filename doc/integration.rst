@@ -91,9 +91,12 @@ View                   Top                                Partition
 layout                 ``canary_tsa.gds``, with the       ``tsa_ingress.gds``
                        four partitions merged in
 abstract               ``canary_tsa.lef``                 ``tsa_ingress.lef``
-timing model, slow     ``canary_tsa_slow.lib``            ``tsa_ingress_slow.lib``
-timing model, typical  ``canary_tsa_typ.lib``             ``tsa_ingress_typ.lib``
-timing model, fast     ``canary_tsa_fast.lib``            ``tsa_ingress_fast.lib``
+func model, slow       ``canary_tsa_slow.lib``            ``tsa_ingress_slow.lib``
+func model, typical    ``canary_tsa_typ.lib``             ``tsa_ingress_typ.lib``
+func model, fast       ``canary_tsa_fast.lib``            ``tsa_ingress_fast.lib``
+shift model, slow      ``canary_tsa_shift_slow.lib``      ``tsa_ingress_shift_slow.lib``
+shift model, typical   ``canary_tsa_shift_typ.lib``       ``tsa_ingress_shift_typ.lib``
+shift model, fast      ``canary_tsa_shift_fast.lib``      ``tsa_ingress_shift_fast.lib``
 netlist                ``canary_tsa.v``                   ``tsa_ingress.v``
 parasitics             ``canary_tsa_slow.spef``,          ``tsa_ingress_slow.spef``,
                        ``canary_tsa_typ.spef``,           ``tsa_ingress_typ.spef``,
@@ -114,17 +117,33 @@ fast     1.32 V, -40 C        extraction with capacitance scaled by 0.88
 =======  ===================  ===============================================
 
 Each timing model is written in an OpenROAD session of its own at its
-corner, on the extraction of that corner, in mode ``func`` and with the clock
-port undriven. The constraints of each mode are the committed ones, read on
+corner, on the extraction of that corner, with the committed constraints of
+its mode. The models of mode ``func`` keep the names that the top's flow
+reads, and those of mode ``shift`` carry the mode in their names. The
+partition's models of both modes and the top's ``shift`` models leave the
+clock ports undriven. The top's ``func`` constraints drive ``clk`` and
+``pclk`` as by ``sg13g2_buf_4`` in every session, so its ``func`` models count
+that driver into each arc, 0.138 ns on ``clk`` and 0.094 ns on ``pclk`` at
+slow in the models written from run 23's databases (section 9).
+
+The partition's two models have the same arcs, and their values agree
+within 0.3 ps at each corner on run 23's databases. The kit's scan flops keep their data checks whatever the scan
+enable, and ``scan_en`` and ``test_mode`` are held in each mode and have no
+arc in either model. The top's ``shift`` models differ from its ``func``
+models by that clock driver and in the checks of ``rst_n`` and ``presetn``,
+which reach the flops straight from their pins in ``shift``.
+
+The constraints of each mode are the committed ones, read on
 the routed database with its slow and fast extraction and written out again,
 so they need no script of the project. Every port budget in them names the
 register nearest the mean clock arrival at slow and fast as its
 ``-reference_pin``.
 
-For chip-level timing the block is read as a macro by its timing model. For
-flat timing the two netlists are linked under ``canary_tsa``, the top's SPEF
-is read for the top and the partition's SPEF once for each of ``u_ingress0``
-to ``u_ingress3`` (``read_spef -path``), with the SRAM Liberty of the kit.
+For chip-level timing the block is read as a macro by its timing model of
+the mode. For flat timing the two netlists are linked under ``canary_tsa``,
+the top's SPEF is read for the top and the partition's SPEF once for each of
+``u_ingress0`` to ``u_ingress3`` (``read_spef -path``), with the SRAM Liberty
+of the kit.
 Flat timing of run 23 passes in both modes at slow, typical and fast, with its
 worst setup slack (+0.257 ns, at slow) and its worst hold slack (+0.051 ns, at
 fast) inside the partition. Hold at slow and typical is +0.143 and +0.087 ns,
@@ -136,11 +155,15 @@ budgets to a partition register (section 9).
 2.3 Checks of the hand-off set
 ------------------------------
 
-The set of run 23 was written by ``make handoff`` at the end of its
-``make signoff``. Each level was then timed in OpenSTA from the hand-off files
-alone: the netlist, the SPEF of the corner, the written constraints of the
-mode, the kit Liberty of the corner and the SRAM Liberty, and for the top the
-partition's hand-off timing model. The timer ran with on-chip variation and
+The set checked here was written by ``make handoff`` of commit 1f0fe2b from
+run 23's databases, in a development run of the hand-off outside ``make
+signoff``. Its ``func`` models, netlists, abstracts and written constraints
+are byte-identical to those of the set that run 23's ``make signoff`` wrote
+with commit 7d23515, which has no ``shift`` models. Each level was timed in
+OpenSTA from the hand-off files alone: the netlist, the SPEF of the corner,
+the written constraints of the mode, the kit Liberty of the corner and the
+SRAM Liberty, and for the top the partition's hand-off timing model of the
+same mode. The timer ran with on-chip variation and
 with the recovery, removal and clock gating checks, as sign-off does. The
 worst slacks are compared below in ns with those of sign-off run 23, which
 reads the committed constraints on the database.
@@ -169,8 +192,37 @@ fast, ``gnt_valid`` and ``rst_n`` in the partition), whose input delay counts
 from that register. With the registers that sign-off picked at each corner put
 into the written constraints, the hand-off files give the sign-off figure in
 every row. The partition views that the top's flow and sign-off read
-(``build/tsa_ingress/views``) hold the same GDS, netlist, abstract and timing
-models as the partition's hand-off set.
+(``build/tsa_ingress/views``) hold the same GDS, netlist, abstract and
+``func`` timing models as the partition's hand-off set.
+
+Sign-off times the top in both modes with the partition's ``func`` model,
+which is the one that the top's flow reads. Timed with the partition's
+``func`` models in place of its ``shift`` models, the top's ``shift`` rows
+above stay the same. The partition's model supplies the checks and the
+clock-to-output of the top's paths that end at or start from a partition pin.
+The worst of these paths over the four partitions are compared below in ns
+with sign-off run 23's worst for the same pins.
+
+=====  ======  =====  ==========  ==========  ==========  ==========
+Mode   Corner  Check  Into,       Into,       From,       From,
+                      hand-off    sign-off    hand-off    sign-off
+=====  ======  =====  ==========  ==========  ==========  ==========
+func   slow    setup  0.918       0.918       2.876       2.881
+func   slow    hold   1.606       1.611       0.279       0.279
+func   fast    setup  3.659       3.665       4.175       4.169
+func   fast    hold   0.674       0.668       0.052       0.052
+shift  slow    setup  5.108       5.108       27.681      27.686
+shift  slow    hold   1.606       1.611       0.279       0.279
+shift  fast    setup  8.255       8.255       28.980      28.974
+shift  fast    hold   0.674       0.668       0.052       0.052
+=====  ======  =====  ==========  ==========  ==========  ==========
+
+Every path that differs, by up to 0.006 ns, starts or ends at a block port
+(``ig3_data[19]``, ``scan_in[13]``, ``scan_out[13]`` and ``scan_out[7]``) and
+counts from the reference register as above. In mode ``shift`` the worst
+setup into a partition is the reset from ``rst_n`` to ``u_ingress1``, and the
+worst from a partition runs from a partition's scan output to the block's
+``scan_out[13]`` at slow and ``scan_out[7]`` at fast.
 
 The hand-off rule of commit 7d23515 was seen to stop on two bad inputs, run
 on run 23's top database outside its build folder. With the top's fast
@@ -181,6 +233,14 @@ top's functional constraints, the first session that read them (the timing
 model at slow) logged ``[WARNING STA-0366] port 'eg4_data' not found.`` and
 the hand-off session ended with that line as its error, which stops ``make``
 before ``checksums.md5`` is written.
+
+The hand-off rule of commit 1f0fe2b stops in the same way in mode ``shift``,
+run on run 23's databases outside the build folder. With the same file made
+to source the ``shift`` constraints of the top, and in a second run those of
+the partition, in place of them, the level's ``func`` models were written,
+and the first session that read the ``shift`` constraints (the ``shift``
+model at slow) logged the same warning. The hand-off session ended with it
+as its error, and ``checksums.md5`` was not written at either level.
 
 3 Pins and port budgets
 =======================
@@ -494,8 +554,12 @@ The limits of this release are listed below.
   that times the block flat sees less hold margin at the top's inputs than
   the block's own sign-off. Without the scan input delay cells, run 22 missed
   flat hold by 0.497 ns on ``scan_in[16]``.
-- The timing models are written in mode ``func``. Timing in mode ``shift``
-  at chip level needs the netlists and SPEF with the ``shift`` constraints.
+- The top's ``func`` constraints drive ``clk`` and ``pclk`` as by
+  ``sg13g2_buf_4`` also while the timing models are written, so the top's
+  ``func`` models count that driver into every arc, 0.094 to 0.143 ns at
+  slow. Written with the clock ports undriven, the top's ``func`` model at
+  slow comes within 0.2 ps of its ``shift`` model but for the reset checks
+  (development run of the hand-off on run 23's databases).
 - The testbench cannot watch the SRAM same-word rule or the depth of the
   egress header FIFO on the netlists. The reference model and the assertion
   bench on the RTL check both.

@@ -158,8 +158,10 @@ release 1.1 (run 23).
 - `scan_out` is unknown after reset on chain 16, which ends on a register
   without a functional reset; the four-state check counts it but does not
   judge it.
-- The hand-off Liberty is written in mode `func`; shift-mode timing at the
-  chip needs the netlist, SPEF and shift SDC.
+- The top's `func` SDC drives `clk` and `pclk` also while the views are
+  written, so the top's `func` Liberty counts that driver into every arc,
+  0.094 to 0.143 ns at slow; its `shift` Liberty and the partition's leave
+  the clock ports undriven.
 
 ## Hand-off views
 
@@ -168,11 +170,12 @@ sign-off reads, and runs no layout stage; `make signoff` ends with it.
 `build/canary_tsa/handoff/` comes from `9_touchup.odb`, `touchup.gds` and its
 extraction, and `build/tsa_ingress/handoff/` from `8_eco.odb`, `eco.gds` and
 its extraction. Each holds the GDS (the top's with the four partitions'
-layouts), the LEF abstract, Liberty at slow (1.08 V, 125 C), typical (1.20 V,
-25 C) and fast (1.32 V, -40 C), the final netlist, SPEF at the same three
-corners, the SDC of modes `func` and `shift`, and `checksums.md5`. Run 17
-wrote release 1.0's sets, and run 23 those of release 1.1. The integration
-notes are in `doc/integration.rst`.
+layouts), the LEF abstract, Liberty of mode `func` (`LEVEL_CORNER.lib`) and
+of mode `shift` (`LEVEL_shift_CORNER.lib`) at slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C), the final netlist, SPEF at the same
+three corners, the SDC of modes `func` and `shift`, and `checksums.md5`. Run
+17 wrote release 1.0's sets, and run 23 those of release 1.1, which have no
+`shift` Liberty. The integration notes are in `doc/integration.rst`.
 
 ## RTL freeze
 

@@ -43,12 +43,30 @@ if {![info exists ::env(WRITING_VIEWS)]} {
 # Port budgets against the mean clock arrival
 # ============================================================================
 
-# A quarter of the shift period on every port, the reset included.
 set outside [at_mean_arrival clk]
-set shift_in  [all_inputs -no_clocks]
-set shift_out [all_outputs]
 
-set_input_delay  {*}$outside -max 10.0 $shift_in
-set_input_delay  {*}$outside -min  0.0 $shift_in
-set_output_delay {*}$outside -max 10.0 $shift_out
-set_output_delay {*}$outside -min  0.0 $shift_out
+# Ports that meet top registers or the top's reset mux: a quarter of the
+# shift period
+set strip_in  [get_ports {rst_n scan_en test_mode port_id gnt_* cfg_valid cfg_write cfg_bcast cfg_part cfg_addr cfg_wdata}]
+set strip_out [get_ports {req_* dat_* cfg_rdata cfg_ack}]
+
+set_input_delay  {*}$outside -max 10.0 $strip_in
+set_input_delay  {*}$outside -min  0.0 $strip_in
+set_output_delay {*}$outside -max 10.0 $strip_out
+set_output_delay {*}$outside -min  0.0 $strip_out
+
+# Ports wired straight to die pins take the pin's quarter period plus the
+# route, as in the functional mode: 0.5 ns across the west margin and 2.5 ns
+# along the strip from the north pins.
+set ingress_in  [get_ports {ig_data ig_valid}]
+set ingress_out [get_ports ig_ready]
+
+set_input_delay  {*}$outside -max 10.5 $ingress_in
+set_input_delay  {*}$outside -min  0.0 $ingress_in
+set_output_delay {*}$outside -max 10.5 $ingress_out
+set_output_delay {*}$outside -min  0.0 $ingress_out
+
+set_input_delay  {*}$outside -max 12.5 [get_ports scan_in]
+set_input_delay  {*}$outside -min  0.0 [get_ports scan_in]
+set_output_delay {*}$outside -max 12.5 [get_ports scan_out]
+set_output_delay {*}$outside -min  0.0 [get_ports scan_out]

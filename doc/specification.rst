@@ -962,11 +962,21 @@ Partition ports                     Direction  Budget   Derivation
 ``cfg_write``, ``cfg_bcast``,                           input register
 ``cfg_part``, ``cfg_addr``,
 ``cfg_wdata``
-every port in mode ``shift``        in, out    10 ns    a quarter of the shift period
+``ig_*`` in mode ``shift``          in, out    10.5 ns  10 ns at the die pins plus at most
+                                                        0.5 ns in the west margin
+``scan_in``, ``scan_out`` in mode   in, out    12.5 ns  10 ns at the die pins plus 2.5 ns
+``shift``                                               along the strip, as in mode ``func``
+every other port in mode ``shift``  in, out    10 ns    a quarter of the shift period
 ==================================  =========  =======  ===================================
 
 The 2.4 ns kept by the partition is the period of 8.695 ns less 0.3 ns of
-uncertainty and the 6.0 ns budget.
+uncertainty and the 6.0 ns budget. In mode ``shift`` the die pins take a
+quarter of the 40 ns shift period. The ingress and scan buses run from the
+die pins to the partitions with no station (section 13.1), so their
+partition budgets add the route that mode ``func`` allows them: 0.5 ns
+across the west margin (4.0 less 3.5 ns) and 2.5 ns from the north pins
+along the strip (6.0 less 3.5 ns). The partition keeps 27.2 ns of the shift
+period on its scan ports.
 
 Flat timing across both levels (``scripts/flat_timing.sh``) measures each
 budget group of the partition SDC in the assembled design, over all four

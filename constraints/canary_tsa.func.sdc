@@ -32,8 +32,14 @@ set_case_analysis 0 [get_ports test_mode]
 # Outside drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
+
+# The clock ports stay undriven while the flow writes the timing views,
+# because write_timing_model would add that driver to every arc of the view.
+if {![info exists ::env(WRITING_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 [get_ports {clk pclk}]
+}
 
 # ============================================================================
 # Core clock ports

@@ -37,6 +37,9 @@ set_load 0.020 [all_outputs]
 # because write_timing_model would add that driver to every arc of the view.
 if {![info exists ::env(WRITING_VIEWS)]} {
     set_driving_cell -lib_cell sg13g2_buf_4 [get_ports clk]
+} else {
+    set clock_pin_slew [dict get {slow 0.19 typ 0.13 fast 0.09} $::env(VIEW_CORNER)]
+    set_input_transition $clock_pin_slew [get_ports clk]
 }
 
 # ============================================================================

@@ -120,6 +120,18 @@ set timing_driven       1
 set place_repair_timing 1
 set capture_masters     {}
 
+# Spare groups by region of the data flow, each at that unit's registers.
+# Groups follow the units' cell counts, about 1% of the placed cells in all.
+set spare_regions {
+    {name matcher   prefix u_matcher   groups 14}
+    {name crossbar  prefix u_crossbar  groups 3}
+    {name egress0   prefix u_egress0   groups 2}
+    {name egress1   prefix u_egress1   groups 2}
+    {name egress2   prefix u_egress2   groups 2}
+    {name egress3   prefix u_egress3   groups 2}
+    {name config    prefix u_config    groups 3}
+}
+
 # Three chains on clk and one on pclk. They sweep south from the north edge
 # and come back.
 set scan_chains      {clk {16 17 18} pclk {19}}

@@ -118,6 +118,8 @@ foreach macro [$block getInsts] {
 }
 puts "Registers under macro outputs: $captured"
 
+source flow/spares.tcl
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------

@@ -89,6 +89,22 @@ set anchors {
     {pattern u_map_table.* box {200 0 500 240}}
 }
 
+# Spare groups by region of the data flow, each at that unit's registers.
+# Groups follow the units' cell counts, about 1% of the placed cells in all.
+set spare_regions {
+    {name receive      prefix u_receive         groups 2}
+    {name framer       prefix u_framer          groups 3}
+    {name map_table    prefix u_map_table       groups 2}
+    {name request      prefix u_request         groups 1}
+    {name queue_write  prefix u_queue_write     groups 3}
+    {name burst_read   prefix u_burst_read      groups 2}
+    {name config       prefix u_config          groups 2}
+    {name descriptors0 prefix g_descriptors[0]  groups 2}
+    {name descriptors1 prefix g_descriptors[1]  groups 2}
+    {name descriptors2 prefix g_descriptors[2]  groups 2}
+    {name descriptors3 prefix g_descriptors[3]  groups 2}
+}
+
 # Chains by clock domain and scan port index; they sweep west from the east
 # edge and come back.
 set scan_chains      {clk {0 1 2 3}}

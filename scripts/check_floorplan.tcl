@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl : partition floorplan and scan against their targets
+# check_floorplan.tcl : partition floorplan, scan and spares against targets
 # ============================================================================
 
 # ============================================================================
@@ -18,6 +18,8 @@ set target_chains            4
 # Shift time follows the longest chain, so it may exceed the shortest by
 # at most 2% and one flop.
 set chain_spread             0.02
+
+set target_spare_group_cells 11
 
 set target_west_pattern      ig_*
 set target_max_route_layer   Metal5
@@ -691,6 +693,31 @@ check scan/enable {
         }
     }
     list [expr {$count && ![llength $loose]}] "$count scan and clock gate enables, [llength $loose] not driven by scan_en [lrange $loose 0 2]"
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+check spares/groups {
+    set block [need $placed_block placed]
+    set planned 0
+    foreach region [setting spare_regions] {
+        incr planned [dict get $region groups]
+    }
+    set groups {}
+    set cells  0
+    set loose  {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(.+)_(\d+)_\w+$} [$inst getName] -> region group]} continue
+        dict incr groups ${region}_$group
+        incr cells
+        if {![is_placed $inst]} {
+            lappend loose [$inst getName]
+        }
+    }
+    set full [expr {[dict size $groups] == $planned && $cells == $planned * $target_spare_group_cells}]
+    list [expr {$full && ![llength $loose]}] "[dict size $groups] of $planned groups, $cells cells, [llength $loose] unplaced [lrange $loose 0 2]"
 }
 
 # ============================================================================

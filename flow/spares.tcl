@@ -20,8 +20,8 @@ set spare_group {
 }
 
 # The flop is clocked from the clock port and takes the scan enable, so the
-# tree balances it and the stitching below puts it on a chain like any other
-# register. Its reset is held off. It stays free of dont_touch, which stops
+# tree balances it and the place stage's scan stitching puts it on a chain
+# like any other register. Its reset is held off. It stays free of dont_touch, which stops
 # the tree builder (ODB-0370).
 set spare_flop_pins [dict create \
     CLK     [[$block findBTerm $clock_port] getNet] \
@@ -33,8 +33,9 @@ set tie_cells [dict create high $tie_high low $tie_low]
 # ----------------------------------------------------------------------------
 # Groups by region
 # ----------------------------------------------------------------------------
-# A region's groups stand at evenly spaced members of its registers, taken
-# in order along its longer side, so the legalizer puts them among them.
+# A region's groups stand at evenly spaced instances of its unit, taken in
+# order along the unit's longer side, and are legalized among them. Only
+# registers keep their unit's name after synthesis.
 set db          [ord::get_db]
 set spare_count 0
 set spare_area  0

@@ -1144,22 +1144,34 @@ registers came 0.74 to 0.79 ns ahead of the mean of the top's registers.
 
 The clock tree stage therefore balances the registers again with their final
 buffers, after the slew steps. Registers are grouped by the clock gate that
-they hang from, or by their leaf buffer on a free branch.
+they hang from, or by their leaf buffer on a free branch. At the top each
+partition clock pin is a group as well, whose registers arrive at the pin's
+time plus the partition's mean register insertion at slow, which the
+partition's views stage writes beside its timing views. The aim is the mean
+arrival at slow of all registers of the level, the partitions' included, on
+estimated wires.
 
-* While a group has registers more than 0.15 ns after the median arrival at
-  slow on estimated wires, the builder's delay buffer ahead of it that brings
-  the most late registers into that window, less those it pushes below it,
-  is removed, one for each group a round.
-* Each group whose mean then lies before the median takes ``sg13g2_buf_2``
-  pad buffers ahead of its clock gate or leaf buffer, one for each 0.10 ns,
-  as long as its latest register stays within the window.
-* At the top each partition clock pin is such a group, with the pin's arrival
-  plus the partition's mean register insertion at slow, which the
-  partition's views stage writes beside its timing views. The partition's
-  registers and the top's registers thus share one mean.
-* The SRAM clock pins keep their early arrival, about 0.9 ns ahead of the
+* While a group has registers more than 0.15 ns after the aim, the builder's
+  delay buffer ahead of it that brings the most late registers into that
+  window, less those it pushes below it, is removed, one for each group a
+  round.
+* Each group whose mean then lies before the aim takes ``sg13g2_buf_2`` pad
+  buffers ahead of its clock gate or leaf buffer, by the delay that the
+  earlier pads gave, as long as its latest register stays within the window.
+  A pad that overshoots is removed and its group is left as it is. A chain
+  of pads ahead of a partition pin ends in ``sg13g2_buf_16``, which drives
+  the wire to the pin.
+* The stage stops when the registers of the level spread over more than
+  0.40 ns at slow after the balance, or when a partition's mean lies more
+  than 0.15 ns from the aim, and writes the figures to its report.
+* The SRAM clock pins keep their early arrival, 0.5 to 1.3 ns ahead of the
   registers, which leaves the 6.6 ns read path of section 9 its slack. The
   snapshot stages keep their trunks (section 15.2).
+
+At the top the partitions' registers outnumber the top's own by six to one,
+so the aim lies near the partitions' mean, and the balance takes the
+builder's delay buffers out from ahead of the top's registers rather than
+padding the partition pins.
 
 The partition's timing views are written with the clock slew that the top
 gives at the partition's clock pin in place of a sharp edge: 0.19, 0.13 and

@@ -714,11 +714,24 @@ if {[info exists clock_balance_window]} {
 
         # Late groups: score each delay buffer by the registers it would
         # bring into the window against those it would push below it
+        # Delay buffers ahead of an SRAM clock pin stay, because the SRAM
+        # read and write paths were timed with them
+        set kept {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni $early_clock_masters} continue
+            foreach pin $early_clock_pins {
+                foreach buffer [group_delay_buffers [$inst findITerm $pin]] {
+                    dict set kept [$buffer getName] 1
+                }
+            }
+        }
+
         set scores {}
         set reaches {}
         dict for {key group} $groups {
             set arrivals [dict get $group arrivals]
             foreach buffer [group_delay_buffers [dict get $group balance]] {
+                if {[dict exists $kept [$buffer getName]]} continue
                 set delay [expr {[pin_arrival [$buffer findITerm X]] - [pin_arrival [$buffer findITerm A]]}]
                 set gain 0
                 foreach arrival $arrivals {

@@ -28,7 +28,8 @@ set netlist  $top_out/layout/final.v
 set spef     $top_out/parasitics/$corner.spef
 set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 set view_lib build/tsa_ingress/views/tsa_ingress_$view_corner($corner).lib
-foreach input [list $netlist $spef $cell_lib $view_lib] {
+set view_clock build/tsa_ingress/views/tsa_ingress_$view_corner($corner)_clock.txt
+foreach input [list $netlist $spef $cell_lib $view_lib $view_clock] {
     if {![file readable $input]} {
         stop "$input is missing"
     }
@@ -57,6 +58,14 @@ foreach kind {min max} {
     if {![regexp $pattern $text -> view_tree($kind)]} {
         stop "$view_lib has no ${kind}_clock_tree_path"
     }
+}
+
+# The mean register insertion, measured when the view was written
+set channel [open $view_clock]
+set text [read $channel]
+close $channel
+if {![regexp {registers\s+\d+\s+min\s+\S+\s+mean\s+(\S+)} $text -> view_mean]} {
+    stop "$view_clock gives no mean insertion"
 }
 
 # ============================================================================
@@ -102,12 +111,15 @@ foreach group [lsort [dict keys $groups]] {
     puts $table [format "%-18s %-16s %9d %8.3f %8.3f %8.3f %+10.3f" $group $corner [llength $times] \
         [lindex $times 0] $average [lindex $times end] [expr {$average - $mean * 1e9}]]
 }
-puts $table [format "%-18s %-16s %9d %8s %8.3f" all $corner $count "" [expr {$mean * 1e9}]]
+set all_times [lsort -real [concat {*}[dict values $groups]]]
+puts $table [format "%-18s %-16s %9d %8.3f %8.3f %8.3f %10s" all $corner $count [lindex $all_times 0] \
+    [expr {$mean * 1e9}] [lindex $all_times end] [format "spread %.3f" [expr {[lindex $all_times end] - [lindex $all_times 0]}]]]
 
-# Each partition: its clock pin's arrival plus the view's tree. The tree
-# builder balances the pin with the latest register of the view.
+# Each partition: its clock pin's arrival plus the view's tree, whose
+# earliest and latest paths are an SRAM clock pin and the latest register,
+# and the mean register insertion that the views stage measured.
 puts $table ""
-puts $table [format "%-18s %-16s %8s %8s %8s %8s %10s" partition corner pin early late insertion "late-all"]
+puts $table [format "%-18s %-16s %8s %8s %8s %8s %8s %10s" partition corner pin slew early mean late "mean-all"]
 foreach partition {u_ingress0 u_ingress1 u_ingress2 u_ingress3} {
     set vertex [lindex [[sta::get_pin_error pin $partition/clk] vertices] 0]
     set arrival [::clock_arrival::at_vertex $vertex rise]
@@ -115,9 +127,11 @@ foreach partition {u_ingress0 u_ingress1 u_ingress2 u_ingress3} {
         stop "no clock arrival at $partition/clk"
     }
     set pin_time [expr {[dict get $arrival clk $corner] * 1e9}]
-    set late [expr {$pin_time + $view_tree(max)}]
-    puts $table [format "%-18s %-16s %8.3f %8.3f %8.3f %8.3f %+10.3f" $partition $corner $pin_time \
-        [expr {$pin_time + $view_tree(min)}] $late $view_tree(max) [expr {$late - $mean * 1e9}]]
+    set slew [get_property [get_pins $partition/clk] slew_max]
+    set register_mean [expr {$pin_time + $view_mean}]
+    puts $table [format "%-18s %-16s %8.3f %8.3f %8.3f %8.3f %8.3f %+10.3f" $partition $corner $pin_time $slew \
+        [expr {$pin_time + $view_tree(min)}] $register_mean [expr {$pin_time + $view_tree(max)}] \
+        [expr {$register_mean - $mean * 1e9}]]
 }
 close $table
 puts "clock_groups: $corner done"

@@ -182,6 +182,20 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
 # ----------------------------------------------------------------------------
+# Antenna probe
+# ----------------------------------------------------------------------------
+# The kit's antenna deck on the top's merged layout, counting a diode only
+# from the layer that joins it to the gate's net. It takes about half an hour
+# and does not build the layout.
+ANTENNA_GDS     ?= $(call view_gds,canary_tsa)
+ANTENNA_THREADS ?= $(NUM_THREADS)
+
+antenna-probe:
+	ANTENNA_THREADS=$(ANTENNA_THREADS) scripts/antenna_probe.sh $(ANTENNA_GDS) canary_tsa $(BUILD)/antenna
+
+.PHONY: antenna-probe
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step logs to build/test/STEP.log and leaves STEP.pass or STEP.fail,

@@ -1,5 +1,5 @@
 # ============================================================================
-# groute.tcl : diodes at hardened blocks, global route and repair on it
+# groute.tcl : diodes at blocks and ports, global route and repair
 # ============================================================================
 
 source flow/kit.tcl
@@ -69,6 +69,74 @@ if {$diodes} {
     global_connect
     detailed_placement
     check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Diodes at input ports
+# ----------------------------------------------------------------------------
+# The level above routes to these pins without seeing the gates behind them,
+# and a diode there counts only from the layer on which its route joins the
+# net. Each input port with loads gets a diode inside the core next to its
+# pin, so that the short route between them stays on the pin's layer or
+# below. The core's edges are nearly full of port logic, and legalization
+# pushed loose diodes up to 56 um away, so they are fixed at their pins first
+# and the other cells move aside. One that still ends far from its pin stops
+# the stage.
+if {[info exists port_diode_distance]} {
+    set core        [$block getCoreArea]
+    set row_height  [expr {round($row_pitch * $dbu)}]
+    set diode_width [$diode_master getWidth]
+    set row_orient  {}
+    foreach row [$block getRows] {
+        dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+    }
+
+    set port_diodes {}
+    set taken       {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![llength [$net getITerms]]} continue
+        set pin [$bterm getBBox]
+        set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - $diode_width)}]
+        set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - $row_height)}]
+        set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+        set step [expr {[$pin xCenter] < [$core xCenter] ? $diode_width : -$diode_width}]
+        while {[dict exists $taken $x,$y]} {
+            set x [expr {$x + $step}]
+        }
+        dict set taken $x,$y 1
+
+        set diode [odb::dbInst_create $block $diode_master "port_diode_[expr {[llength $port_diodes] / 2}]"]
+        [$diode findITerm A] connect $net
+        $diode setOrient [dict get $row_orient $y]
+        $diode setLocation $x $y
+        $diode setPlacementStatus FIRM
+        lappend port_diodes $diode $bterm
+    }
+    global_connect
+    detailed_placement
+    check_placement -verbose
+
+    set report [open $report_dir/port_diodes.txt w]
+    puts $report [format "%-16s %-8s %-16s %12s" port layer diode "distance_um"]
+    set far {}
+    foreach {diode bterm} $port_diodes {
+        set pin [$bterm getBBox]
+        set box [$diode getBBox]
+        set dx  [expr {max(0, [$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax])}]
+        set dy  [expr {max(0, [$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax])}]
+        set distance [expr {double($dx + $dy) / $dbu}]
+        set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+        puts $report [format "%-16s %-8s %-16s %12.2f" [$bterm getName] $layer [$diode getName] $distance]
+        if {$distance > $port_diode_distance} {
+            lappend far "[$bterm getName] [format %.2f $distance] um"
+        }
+    }
+    close $report
+    puts "Diodes at input ports: [expr {[llength $port_diodes] / 2}]"
+    if {[llength $far]} {
+        error "diodes more than $port_diode_distance um from their pins: [join $far {, }]"
+    }
 }
 
 # ----------------------------------------------------------------------------

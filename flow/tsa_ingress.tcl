@@ -148,6 +148,9 @@ set route_gate_wns      -0.25
 # Hardened blocks that get diodes at their pins before routing
 set antenna_guarded_masters {}
 
+# Input ports get a diode inside the core, at most this far from the pin (um)
+set port_diode_distance 15
+
 # ----------------------------------------------------------------------------
 # Final reports
 # ----------------------------------------------------------------------------

@@ -126,6 +126,72 @@ if {[info exists ::env(VIEW_MODE)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Antenna figures of the abstract
+# ----------------------------------------------------------------------------
+# write_abstract_lef leaves out antenna figures, and without them the level
+# above sees neither the gates behind a pin nor the diffusion on its net.
+# Each signal pin gets the sums of the gate and diffusion areas that the
+# cells' LEF gives the cell pins on its net.
+foreach lef [concat [list $cell_lef] $macro_lef] {
+    set channel [open $lef]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^MACRO\s+(\S+)} $line -> master]} continue
+        if {[regexp {^\s+PIN\s+(\S+)} $line -> mterm]} continue
+        if {[regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind area]
+            && ![info exists antenna($master/$mterm,$kind)]} {
+            set antenna($master/$mterm,$kind) $area
+        }
+    }
+    close $channel
+}
+
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+set pin_antennas [open $build_dir/reports/pin_antennas.txt w]
+puts $pin_antennas [format "%-16s %-6s %12s %12s %6s" pin direction gate_um2 diff_um2 diodes]
+set pin_lines {}
+set bare_pins {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    set gate   0.0
+    set diff   0.0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set key    [$master getName]/[[$iterm getMTerm] getName]
+        if {[info exists antenna($key,GATE)]} {
+            set gate [expr {$gate + $antenna($key,GATE)}]
+        }
+        if {[info exists antenna($key,DIFF)]} {
+            set diff [expr {$diff + $antenna($key,DIFF)}]
+        }
+        if {[$master getName] eq $antenna_cell} {
+            incr diodes
+        }
+    }
+    set lines {}
+    if {$diff > 0} {
+        lappend lines [format "    ANTENNADIFFAREA %.4f ;" $diff]
+    }
+    if {$gate > 0} {
+        lappend lines "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f ;" $gate]
+    }
+    dict set pin_lines [$bterm getName] $lines
+    puts $pin_antennas [format "%-16s %-6s %12.4f %12.4f %6d" [$bterm getName] [$bterm getIoType] $gate $diff $diodes]
+    if {[$bterm getIoType] eq "INPUT" && $gate > 0 && !$diodes} {
+        lappend bare_pins [$bterm getName]
+    }
+}
+close $pin_antennas
+
+# A routed level with port diodes has one on each input net, or an ECO's
+# buffer took it off the pin.
+if {$stem ne "" && [info exists port_diode_distance] && [llength $bare_pins]} {
+    error "input pins without a diode on their net: [join $bare_pins {, }]"
+}
+
+# ----------------------------------------------------------------------------
 # Timing views, netlist and abstract
 # ----------------------------------------------------------------------------
 # A name that matches nothing is only a warning to the timer, and it would
@@ -149,6 +215,22 @@ foreach corner {slow fast typ} {
 }
 write_verilog $view_dir/$design.v
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+# Antenna figures after each signal pin's USE line
+set channel [open $view_dir/$design.lef]
+set abstract [split [read -nonewline $channel] \n]
+close $channel
+set channel [open $view_dir/$design.lef w]
+foreach line $abstract {
+    puts $channel $line
+    if {[regexp {^\s+PIN\s+(\S+)} $line -> pin_name]} continue
+    if {[regexp {^\s+USE\s+SIGNAL} $line] && [dict exists $pin_lines $pin_name]} {
+        foreach antenna_line [dict get $pin_lines $pin_name] {
+            puts $channel $antenna_line
+        }
+    }
+}
+close $channel
 if {$gds ne "" && [file exists $build_dir/$gds]} {
     file copy -force $build_dir/$gds $view_dir/$design.gds
 }

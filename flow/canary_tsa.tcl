@@ -201,8 +201,7 @@ set clock_route_layers  {Metal4 TopMetal1}
 set routing_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10 TopMetal1 0.10}
 set route_gate_wns      -0.25
 
-# The partitions' abstracts carry no antenna values, so diodes guard their
-# pins and the gates that they drive.
+# Diodes guard the gates that the partitions drive.
 set antenna_guarded_masters {tsa_ingress}
 
 # ----------------------------------------------------------------------------

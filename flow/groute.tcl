@@ -27,40 +27,26 @@ proc record {label} {
 # ----------------------------------------------------------------------------
 # Diodes at hardened blocks
 # ----------------------------------------------------------------------------
-# The abstract of a hardened block has no antenna values, so neither the
-# gates behind its inputs nor the drivers behind its outputs are seen here.
-# A diode goes beside each input pin of such a block and beside each gate
-# that the block drives.
+# A hardened block guards its inputs with diodes of its own, and its abstract
+# gives each pin's gate and diffusion areas. A driver inside may still reach
+# its output pin only through a higher metal, so a diode goes beside each
+# gate that such a block drives.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes
-    set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    incr diodes
-}
-
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $antenna_guarded_masters} continue
-    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-        if {[$iterm getIoType] eq "INPUT"} {
-            # Just outside the block edge that holds the pin
-            set pin [$iterm getBBox]
-            set x [expr {[$pin xMin] <= [$box xMin] ? [$box xMin] - [$diode_master getWidth] : [$box xMax]}]
-            add_diode $net $x [$pin yMin]
-            continue
-        }
+        if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] in {POWER GROUND}} continue
         foreach load [$net getITerms] {
             if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
-            lassign [[$load getInst] getLocation] x y
-            add_diode $net $x $y
+            set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
+            [$diode findITerm A] connect $net
+            $diode setLocation {*}[[$load getInst] getLocation]
+            $diode setPlacementStatus PLACED
+            incr diodes
         }
     }
 }

@@ -45,6 +45,10 @@ if [ ! -s "$gds" ]; then
 fi
 mkdir -p "$out" || exit 2
 
+# KLayout resolves a relative report path from the layout's folder.
+out=$(cd "$out" && pwd)
+gds=$(realpath "$gds")
+
 # The kit's deck lets a diode clear a gate on every layer, also where only a
 # higher metal joins them, which is built after the lower layers charged the
 # gate. These edits count the diode for a layer only once the layers up to it

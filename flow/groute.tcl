@@ -60,14 +60,13 @@ if {$diodes} {
 # ----------------------------------------------------------------------------
 # Diodes at input ports
 # ----------------------------------------------------------------------------
-# The level above routes to these pins without seeing the gates behind them,
-# and a diode there counts only from the layer on which its route joins the
-# net. Each input port with loads gets a diode inside the core next to its
-# pin, so that the short route between them stays on the pin's layer or
-# below. The core's edges are nearly full of port logic, and legalization
-# pushed loose diodes up to 56 um away, so they are fixed at their pins first
-# and the other cells move aside. One that still ends far from its pin stops
-# the stage.
+# The level above routes to these pins, and a diode that it places counts
+# only from the layer on which its route joins the net. Each input port with
+# loads gets a diode inside the core next to its pin, so that the short route
+# between them stays on the pin's layer or below. The core's edges are nearly
+# full of port logic, and legalization pushed loose diodes up to 56 um away,
+# so they are fixed at their pins first and the other cells move aside. One
+# that still ends far from its pin stops the stage.
 if {[info exists port_diode_distance]} {
     set core        [$block getCoreArea]
     set row_height  [expr {round($row_pitch * $dbu)}]

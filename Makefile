@@ -255,6 +255,7 @@ signoff:
 	 signoff run signoff/tsa_ingress.toml -j $(SIGNOFF_BACKGROUND_CORES) $(SIGNOFF_FLAGS) \
 	     > $(BUILD)/logs/signoff_tsa_ingress.log 2>&1 & partition=$$!; \
 	 $(MAKE) --no-print-directory canary_tsa-touchup canary_tsa || status=1; \
+	 $(MAKE) --no-print-directory antenna-probe > $(BUILD)/logs/antenna_probe.log 2>&1 & probe=$$!; \
 	 wait $$partition || status=1; \
 	 cat $(BUILD)/logs/signoff_tsa_ingress.log; \
 	 signoff run signoff/canary_tsa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -270,6 +271,8 @@ signoff:
 	     && top_mw=$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/canary_tsa/report.json"))["figures"]["power_mw"])') \
 	     && POWER_PARTITION_MW=$$partition_mw scripts/power_breakdown.sh canary_tsa $$top_mw || status=1; \
 	 $(MAKE) --no-print-directory handoff || status=1; \
+	 wait $$probe || status=1; \
+	 tail -20 $(BUILD)/logs/antenna_probe.log; \
 	 exit $$status
 
 clean-%:

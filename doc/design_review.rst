@@ -524,3 +524,240 @@ is, so the top's other inputs keep the small flat hold margins that run 22
 shows (the APB inputs +0.061 ns at fast). Flat timing of the release run
 (run 23) covers the fix and passes hold at +0.143, +0.087 and +0.051 ns at
 slow, typical and fast, with no scan input among its worst paths.
+
+5 Register balance of the clock trees
+=====================================
+
+The change after release 1.1 adds a register balance to the clock tree stage
+of both levels. At the top it balances each partition clock pin by the
+partition's mean register insertion, it gives the snapshot trunks a lead of
+0.10 ns, and it writes the partition views with the clock slew of the top
+(Canary-TSA specification, sections 15.1 and 15.2). The first form of the
+change (commit fc818bb before its last edits, aiming at the median of the
+level's own registers) was reviewed against the requirements, the plan, the
+specification and the clock and budget rules of the sign-off, before any run
+on it. Nothing was run for the review. Its figures come from the reports of
+run 23 and from the register arrivals at slow of run 23's signed-off
+partition on its extraction. Where a case depends on what the balance would
+do, its rules were applied to those arrivals with 0.10 ns for each buffer
+removed or added, so those figures are estimates. The findings are listed
+below, and the fixes taken follow the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The balance can end outside its window with no error. Applied to run
+       23's partition (registers at 2.236 to 3.160 ns, median 2.521 ns), the
+       removal rounds take out ``delaybuf_18``, 19, 21, 22, 23 and 25 and
+       then find no buffer with a positive score. 140 registers in 18 leaf
+       groups of the free branch (``u_queue_write``, ``u_burst_read``,
+       ``u_framer``, descriptor FIFO counters) stay at up to 2.823 ns, which
+       is 0.18 ns past the window's top edge of 2.646 ns. Their spread lies
+       inside the builder's free tree, and each of the eight delay buffers
+       ahead of them (``delaybuf_55`` to 62) also clocks 596 registers.
+       Padding then adds 76 pads to 66 early groups and only moves
+       registers later. A pad is taken as 0.10 ns, but a ``sg13g2_buf_2``
+       gives 0.08 ns at slow behind a sharp edge and 0.16 ns behind a
+       0.17 ns slew (Liberty), and once padding has started no round can
+       take an overshoot back. The stage prints its counts and goes on, also
+       when the 60 rounds run out.
+     - moderate
+     - After the pass and after legalization, measure every group at slow
+       and stop the stage when a register lies outside the window or the
+       rounds ran out. Where removal leaves late registers, raise the target
+       to the latest of them less the window before padding. Measure the pad
+       delay from the last round, as the trunk balance does. Write each
+       group's arrivals before and after to a report, and count clock pins
+       over 0.20 ns and clock nets over 8 loads again after the pass.
+     - the new stop and balance report of the clock tree stage at both
+       levels, ``cts_clock.txt``, and the port register item of the
+       sign-off check ``clocks`` at every corner
+   * - W2
+     - At the top, a partition's pads go ahead of its own clock pin,
+       placed at the pin's driver, whenever that driver has other loads. In
+       run 23 ``clkbuf_leaf_6_clk`` (``sg13g2_buf_16``) drives
+       ``u_ingress2/clk`` and three other loads on 285 fF. The last of the 7
+       or 8 pads that close 0.74 to 0.79 ns then drives the wire from the
+       strip to the partition pin alone. A ``sg13g2_buf_2`` reaches 150 ps
+       at typical at about 70 fF, and 0.42 ns at slow at 130 fF (Liberty).
+       In V2 one ``sg13g2_buf_4`` on two partition pins gave 606 ps at slow,
+       about 0.38 pF by its table. This undoes the ``clock_block_buffer`` of
+       the leaf step and breaks the 150 ps limit on clock pin slew. The pad
+       then gives 0.4 to 0.5 ns instead of 0.10 ns, and the partition's mean
+       comes later than its view says (0.098 ns more at slow from 225 to
+       606 ps of slew, V2).
+     - serious
+     - Give each partition clock pin a driver of its own
+       (``clock_block_buffer`` beside the present driver, with the pin as
+       its only load) and put the pads ahead of that driver, so that the pin
+       keeps a ``sg13g2_buf_16`` edge. Measure the pads' delay as in W1, and
+       hold the pin's slew to the view's figure (W3).
+     - the partition pin lines of the top's clock tree report, the clock
+       slew item of the sign-off check ``clocks`` at the top, and the
+       partition rows of ``scripts/clock_groups.sh``
+   * - W3
+     - The views take a fixed clock slew of 0.19, 0.13 and 0.09 ns from
+       release 1.1's top, while the change rebuilds the top's tree and moves
+       the drivers of the partition pins (W2). Nothing compares the slew that
+       the new top gives with the figure that the views were written for.
+       The partition's mean insertion, which the top balances against, moves
+       about 0.025 ns for each 0.1 ns of slew at slow (V2: 2.467 ns at
+       225 ps, 2.565 ns at 606 ps), and the views' arcs move with it, which
+       only flat timing sees.
+     - moderate
+     - Write the slew figures into the insertion file beside the mean. The
+       top's clock tree stage reads them, measures the slew at each
+       partition pin at every corner after the balance, and stops when one
+       differs by more than 0.03 ns. Section 15.1 then gives the figure and
+       the measured slew of the release.
+     - the top's clock tree stage, and flat timing against the top's
+       sign-off of the same run
+   * - W4
+     - At the top, a partition group adds the views' mean insertion, taken
+       on the partition's extraction, to a pin arrival estimated on
+       placement, and compares it with the estimated median of the top's
+       registers. In run 23 the mean of the top's registers was 3.772 ns at
+       slow at the clock tree stage and 3.940 ns on the sign-off
+       extraction. A balance exact on the estimate thus leaves the
+       partitions about 0.17 ns ahead of the top on the extraction, the bias
+       for which the trunks now take a lead. That lead is a constant 0.10 ns
+       from run 23 (0.14 to 0.34 ns there), and the balance changes the
+       strip's tree that it was measured on. No stage compares either with
+       the extraction. The table of section 15.2 still counts a partition as
+       its pin plus the view's latest register, so a balanced partition
+       would read 0.3 to 0.5 ns late there.
+     - moderate
+     - Give the partition groups a lead from the top's own shift between
+       estimate and extraction in the last run, as for the trunks, and write
+       both leads beside the views rather than as constants. Count the
+       partition rows of section 15.2 from the mean insertion. Give
+       ``scripts/clock_groups.sh`` a limit of 0.10 ns at slow from the top's
+       mean for every partition and station, which fails the release run.
+     - ``scripts/clock_groups.sh`` on the sign-off extraction, and the
+       budget table of flat timing (section 14)
+   * - W5
+     - The balance aims at the median of the register arrivals, while the
+       port budgets, the sign-off's port register item and the partitions'
+       figure at the top all count from the mean. On run 23's partition the
+       two are 2.521 and 2.580 ns at slow. At the top a partition's mean is
+       set to the top's median, so the statement in section 15.1 that the
+       levels share one mean holds only to the gap between the top's median
+       and mean, which no report gives.
+     - minor
+     - Aim at the mean of the registers, fixed from the start of padding as
+       the median is now, and write the mean and median of each level to
+       ``cts_clock.txt``.
+     - ``cts_clock.txt`` at both levels and the partition rows of
+       ``scripts/clock_groups.sh`` (W4)
+   * - W6
+     - The SRAM clock pins belong to no group, yet they share delay buffers
+       with groups and capture from registers that the balance moves. Run
+       23's worst flat hold path, 0.051 ns at fast, runs from
+       ``u_queue_write.write_address[2]_reg`` (behind ``delaybuf_55`` to 62)
+       to ``A_ADDR[2]`` of ``u_bank1_high``, whose clock pins hang behind
+       ``delaybuf_26`` to 30 with 30 groups (1,353 registers). Each removal
+       ahead of the register takes about 0.044 ns of that hold at fast, and
+       each removal ahead of the bank takes that time from its write port's
+       setup. ``u_bank0_low`` hangs behind ``delaybuf_41`` to 43 and 51 to
+       54 (22 and 77 groups). The score counts registers only. None of these
+       buffers went in the calculation on run 23's arrivals, but nothing
+       keeps them. Section 15.1 also puts the SRAM pins about 0.9 ns ahead
+       of the registers, while run 23 has them at 1.27 to 2.06 ns against a
+       mean of 2.580 ns.
+     - moderate
+     - Leave out every delay buffer with an SRAM clock pin in its fanout,
+       stop the stage when an SRAM clock pin moves by more than 0.02 ns, and
+       report the worst hold at fast into the SRAM inputs after the balance.
+       Section 15.1 gives the four arrivals.
+     - the SRAM lines of the balance report, hold at fast and setup at slow
+       on the SRAM inputs in the partition's sign-off check ``slack``, and
+       flat timing
+   * - W7
+     - The score ignores the clock gates' enable paths, whose registers hang
+       elsewhere in the tree. In the calculation on run 23's arrivals the
+       removals move the gates of posted request slots 2 and 3 about 0.6 ns
+       earlier at slow and the entry gates of the descriptor FIFO of
+       destination 3 about 0.4 ns earlier, so each enable loses that much
+       setup. The two pads of the bank 0 read capture gate take 0.2 ns from
+       its enable's hold. No report gives the gating checks of the moved
+       gates.
+     - minor
+     - Write the worst gating setup at slow and gating hold at fast of the
+       moved gates to ``cts_timing.txt`` before and after the balance, and
+       leave out a removal or pad that makes one negative before repair.
+     - ``cts_timing.txt``, and the gating items of the sign-off check
+       ``slack`` at the partition
+   * - W8
+     - At the top the builder still meets each partition pin with the
+       view's latest path, so in run 23 the top's free registers sit behind
+       28 ``sg13g2_buf_8`` delay buffers (``delaybuf_53`` to 80) and the
+       egress gates behind 25 (``delaybuf_2`` to 26). The balance aims at
+       the top's own median, and a removal there moves every register behind
+       it, so it scores below zero. The balance therefore closes 0.74 to
+       0.79 ns by padding the partitions, which lengthens the clock paths
+       that carry the 5% derates on every path between the levels, where
+       taking the same delay out of the top's chains would shorten them.
+     - minor
+     - At the top, take the partitions' arrivals (pin plus mean insertion)
+       as the target and remove shared delay buffers ahead of the top's
+       registers first, padding only what removal cannot reach.
+     - ``cts_clock.txt`` of the top (insertion at slow), and hold at fast in
+       flat timing
+
+The review found no failing case in the hold at the partition edge, the
+pads' power, the pass's determinism, ``pclk`` or mode ``shift``. In run 23's
+flat timing the top's inputs to the partitions hold with 0.889 ns
+(``gnt_*``, ``cfg_*``) and 0.931 ns (``rst_n``) at fast, more than the
+partitions' move of about 0.3 ns at fast, and the data outputs gain that
+move. Flat timing takes a partition register as its reference, so the top's
+die pin paths move with the partitions toward what the top's own sign-off
+already times. The scan input delay cells of the touch-up and the snapshot
+input delay cells were sized for the old reference, and then cost only
+setup. About 330 pads at about 3 uW each at typical (Liberty) add about
+1 mW. The pass sorts stably and makes no random choice. It touches only
+``clk``, and in mode ``shift`` the gates are held open on the same tree.
+Routed and extracted figures of the change, a top built on the new views and
+the timing of mode ``shift`` were not reviewed.
+
+The fixes below were taken before the development run 24, and the clock
+tree stage was tried with them at both levels on run 23's placement.
+
+* W1: the balance report ``cts_balance.txt`` gives the spread, the aim and
+  each partition's offset, and the stage stops when the level's registers
+  spread over 0.40 ns at slow or a partition lies more than 0.15 ns from the
+  aim. The pad delay is measured on the pads of earlier rounds, and a pad
+  that overshoots is removed and its group left as it is. The target is not
+  raised for late registers that removal cannot reach, and clock pin slew
+  and fanout are not counted again after the pass. The sign-off check
+  ``clocks`` covers both.
+* W2: a chain of pads ahead of a partition pin ends in ``sg13g2_buf_16``,
+  which drives the wire to the pin. Where the pin is its driver's only load
+  the pads go ahead of the driver.
+* W3: the arrival table of ``scripts/clock_groups.sh`` gives the slew at each
+  partition pin at every corner, beside the figure that the views use. No
+  stage stops on a difference, so this stays open.
+* W4: the arrival table counts each partition from its mean register
+  insertion. The partition groups take no lead, and no script holds the
+  offsets to a limit, so this stays open until the extraction of run 24
+  gives the offset.
+* W5: the aim is the mean of all registers of the level, the partitions'
+  included.
+* W6: every delay buffer ahead of an SRAM clock pin is kept (commit
+  4123401), and section 15.1 gives the SRAM arrivals as 0.5 to 1.3 ns ahead
+  of the registers.
+* W7: not taken. Timing repair runs after the balance, and the gating checks
+  of the sign-off check ``slack`` cover the moved gates.
+* W8: taken with W5. At the top the partitions' registers outnumber the
+  top's six to one, so the aim lies near the partitions' mean. On run 23's
+  placement the top's balance removed 31 delay buffers ahead of the top's
+  registers and added 7 pads (4 in the final pass), and the partitions'
+  means came within 0.05 ns of the aim. The mean of the top's registers at
+  slow fell from 3.772 to 3.202 ns on estimated wires, and the hold cells of
+  the stage from 672 to 115.

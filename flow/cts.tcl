@@ -605,22 +605,25 @@ proc balance_groups {} {
         set key [$leaf getName]
         set balance [clock_input $leaf]
         set up $leaf
+        set path {}
+        set gated 0
         while {$up ne "NULL"} {
-            set master [[$up getMaster] getName]
-            if {[string match *lgcp* $master]} {
+            lappend path [$up getName]
+            if {!$gated && [string match *lgcp* [[$up getMaster] getName]]} {
                 set key [$up getName]
                 set balance [clock_input $up]
-                break
+                set gated 1
             }
             set input [clock_input $up]
             if {$input eq "NULL"} break
             set up [clock_driver $input]
         }
         if {![dict exists $groups $key]} {
-            dict set groups $key [dict create balance $balance arrivals {}]
+            dict set groups $key [dict create balance $balance arrivals {} path $path pins {}]
         }
         dict with groups $key {
             lappend arrivals [dict get $corners slow]
+            lappend pins $iterm
         }
     }
     foreach inst [$block getInsts] {
@@ -634,7 +637,15 @@ proc balance_groups {} {
                 set balance [clock_input $driver]
             }
             set count [dict get $block_clock_registers [[$inst getMaster] getName]]
-            dict set groups [$inst getName] [dict create balance $balance arrivals [lrepeat $count $arrival] block 1]
+            set path {}
+            set up [clock_driver $iterm]
+            while {$up ne "NULL"} {
+                lappend path [$up getName]
+                set input [clock_input $up]
+                if {$input eq "NULL"} break
+                set up [clock_driver $input]
+            }
+            dict set groups [$inst getName] [dict create balance $balance arrivals [lrepeat $count $arrival] block 1 path $path]
         }
     }
     return $groups
@@ -800,17 +811,66 @@ if {[info exists clock_balance_window]} {
         if {[llength $pad_delays]} {
             set pad_delay [expr {[tcl::mathop::+ {*}$pad_delays] / [llength $pad_delays]}]
         }
+        puts [format "  pads %d, delay %.3f ns" [llength $pad_delays] [expr {$pad_delay * 1e9}]]
+
+        # A pad delays every group behind its pin, and none goes ahead of
+        # an SRAM clock pin
+        set sram_paths {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni $early_clock_masters} continue
+            foreach pin $early_clock_pins {
+                set up [clock_driver [$inst findITerm $pin]]
+                while {$up ne "NULL"} {
+                    dict set sram_paths [$up getName] 1
+                    set input [clock_input $up]
+                    if {$input eq "NULL"} break
+                    set up [clock_driver $input]
+                }
+            }
+        }
+        set behind {}
         dict for {key group} $groups {
-            set arrivals [dict get $group arrivals]
+            foreach name [dict get $group path] {
+                dict lappend behind $name $key
+            }
+        }
+        set padded {}
+        dict for {key group} $groups {
+            if {[dict exists $padded $key]} continue
+            set balance [dict get $group balance]
+            set at [[$balance getInst] getName]
+            if {[dict exists $sram_paths $at]} continue
+            set others [expr {[dict exists $behind $at] ? [dict get $behind $at] : [list $key]}]
+            set arrivals {}
+            foreach other $others {
+                lappend arrivals {*}[dict get $groups $other arrivals]
+            }
             set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
             set latest [tcl::mathfunc::max {*}$arrivals]
             set count [expr {int(round(($target - $mean) / $pad_delay))}]
             while {$count > 0 && $latest + $count * $pad_delay > $high} {
                 incr count -1
             }
-            if {$count <= 0} continue
             if {[dict exists $settled $key]} continue
-            set balance [dict get $group balance]
+
+            # A register or two that a branch buffer drives beside other
+            # branches take pads at their own clock pins
+            set own_arrivals [dict get $group arrivals]
+            if {$count <= 0 && [llength $others] > 1 && [llength $own_arrivals] <= 2} {
+                set own_count [expr {int(round(($target - [mean $own_arrivals]) / $pad_delay))}]
+                while {$own_count > 0 && [tcl::mathfunc::max {*}$own_arrivals] + $own_count * $pad_delay > $high} {
+                    incr own_count -1
+                }
+                if {$own_count > 0} {
+                    foreach pin [dict get $group pins] {
+                        pad_clock_pin $pin $own_count $clock_pad_buffer
+                    }
+                    dict set padded $key 1
+                    incr changes
+                }
+                continue
+            }
+            if {$count <= 0} continue
             set point {}
             set last ""
             if {[dict exists $group block] && [[[$balance getInst] getMaster] isBlock]} {
@@ -818,6 +878,9 @@ if {[info exists clock_balance_window]} {
                 set last $clock_block_buffer
             }
             pad_clock_pin $balance $count $clock_pad_buffer $point $last
+            foreach other $others {
+                dict set padded $other 1
+            }
             incr changes
         }
         if {!$changes} break
@@ -841,6 +904,20 @@ if {[info exists clock_balance_window]} {
     set report [open $report_dir/cts_balance.txt w]
     puts $report [format "registers %d  spread %.3f ns  mean of all %.3f ns  mean of own %.3f ns  delay buffers removed %d  pads %d" \
         [llength $own] [expr {$spread * 1e9}] [expr {$target * 1e9}] [expr {[mean $own] * 1e9}] $removed $balance_pads]
+    set ranked {}
+    dict for {key group} $groups {
+        if {![dict exists $group block]} {
+            set arrivals [dict get $group arrivals]
+            lappend ranked [list [mean $arrivals] $key [llength $arrivals] \
+                [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        }
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    foreach entry [concat [lrange $ranked 0 4] [lrange $ranked end-4 end]] {
+        lassign $entry average key count earliest latest
+        puts $report [format "%-60s %5d  mean %+.3f  min %+.3f  max %+.3f ns" $key $count \
+            [expr {($average - $target) * 1e9}] [expr {($earliest - $target) * 1e9}] [expr {($latest - $target) * 1e9}]]
+    }
     dict for {key group} $groups {
         if {[dict exists $group block]} {
             set offset [expr {[lindex [dict get $group arrivals] 0] - $target}]

@@ -55,15 +55,17 @@ set clock_leaf_buffer sg13g2_buf_4
 # against the 150 ps limit on clock pins.
 set clock_leaf_slew   0.20
 
-# Register groups are balanced to within a window of the registers' median
+# Register groups are balanced to within a window of the registers' mean
 # at slow on estimated wires (seconds), and the stage stops on a wider spread,
 # which leaves room for what extraction adds within the specification's
 # 0.5 ns port register bar.
 set clock_balance_window 0.15e-9
 set clock_balance_spread 0.40e-9
 set clock_balance_rounds 60
+# The first round's pad delay is taken long, since a pad too few is added
+# in the next round, while one too many leaves its group early once removed.
 set clock_pad_buffer     sg13g2_buf_2
-set clock_pad_delay      0.10e-9
+set clock_pad_delay      0.16e-9
 
 # Sizes that a clock buffer steps up through where a clock pin behind it
 # exceeds clock_leaf_slew (flow/cts.tcl)

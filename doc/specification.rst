@@ -714,6 +714,79 @@ The partition has its ingress port (66 pins) on its west edge and its other
 180 pins on its east edge. The east edge is 0.55 mm long and offers about
 1,300 tracks on each of Metal3 and Metal5.
 
+12.6 Spare cells
+----------------
+
+Both levels carry spare cells so that a released layout can take a
+metal-only change. The place stage puts them down after global placement
+and before scan stitching and repair, in groups of 11 cells. Each group
+stands at one of a set of evenly spaced registers of one unit, so the
+groups follow the data flow. A group holds the cells below.
+
+=========================  =====  ==========================================
+Cell                       Count  Inputs
+=========================  =====  ==========================================
+``sg13g2_inv_1``           2      tied low
+``sg13g2_inv_2``           1      tied low
+``sg13g2_nand2_1``         2      tied high
+``sg13g2_nor2_1``          2      tied low
+``sg13g2_mux2_1``          1      tied high
+``sg13g2_sdfrbpq_1``       1      ``D`` low, ``RESET_B`` high, ``CLK`` on
+                                  ``clk``, ``SCE`` on ``scan_en``, on a chain
+``sg13g2_tiehi``           1      drives 8 inputs of the group
+``sg13g2_tielo``           1      drives 8 inputs of the group
+=========================  =====  ==========================================
+
+Gate outputs are left open. The gates and tie cells are marked dont_touch,
+so repair neither removes nor resizes them. The flop is not marked, because
+the tree builder stops on a dont_touch register. It is clocked from ``clk``
+before the tree is built and is stitched into a chain like every other
+register, so the tree balances it and the scan shift test flushes it. Its
+reset is held off and its data input is tied low.
+
+The partition holds 23 groups and the top 28, sized to each unit's cell
+count. The table below gives their share of each level.
+
+==========  ======  =====  =========  ==========  =========  ================
+Level       Groups  Cells  Area, um2  Of cells    Of area    Power at typical
+==========  ======  =====  =========  ==========  =========  ================
+partition   23      253    3,297      1.0%        0.7%       0.18 mW
+top         28      308    4,014      1.0%        0.8%       0.19 mW
+==========  ======  =====  =========  ==========  =========  ================
+
+The gates' inputs never change, so the spares draw leakage and the spare
+flops' clock power, which is almost all of the figure above. The four
+partitions and the top together take about 0.9 mW, 0.9% of the 101.72 mW of
+release 1.1. Power is estimated by OpenSTA on the clock tree databases of a
+development build with estimated wires, not by the sign-off workload.
+
+12.7 Antenna protection at the partition edge
+---------------------------------------------
+
+Each loaded input pin of the partition has an ``sg13g2_antennanp`` inside
+the partition's core, placed before global routing in the pin's row and
+fixed there while the other cells are legalized around it. The stage stops
+when a diode ends more than 15 um from its pin, so each diode joins its pin
+on the pin's own layer (Metal3), and the gates behind the pin never depend
+on the layers on which the top reaches it. The partition's abstract gives
+each signal pin the gate area and the diffusion area on its net
+(``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``, summed from the cell LEFs),
+so that the top's own antenna check and repair see the gates and diodes
+behind the pin. The top places a diode beside each gate that a partition
+output drives, because a driver inside the partition may reach its output
+pin only through a higher metal.
+
+Release 1.1 placed the top's diodes just outside the partition input pins
+instead. In run 23 legalization moved the diode of ``u_ingress0/gnt_dest[0]``
+13 um east and 34 um north of the pin, and the router joined it only through
+Metal4. At Metal3 the partition's gate ``hold20929`` therefore met the top's
+Metal3 route with no diode, which the kit's antenna deck, read without its
+credit for a diffusion joined only through a higher metal, gives a ratio of
+324.9 against 200. Of those 376 diodes, 24 joined their pin only through
+Metal4 and 8 only through Metal5. ``scripts/antenna_probe.sh`` runs that
+stricter reading of the deck on the top's merged layout, and ``make signoff``
+fails when it finds a gate over the ratio.
+
 13 Bus plan
 ===========
 

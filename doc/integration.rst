@@ -37,7 +37,7 @@ line). Its top is the same as run 22's up to the closing ECO, and the touch-up
 adds the four scan input delay cells, one antenna diode and their wires. Run
 22 (commit 9303e51), the earlier candidate of release 1.1, signed both levels
 off but missed flat hold by up to 0.497 ns on two core-clock scan inputs
-(section 9).
+(section 10).
 
 Release 1.0 is commit 945ca1e, built by run 18, and stays buildable from that
 commit. Its views equal those of run 17 but for the top's 128 snapshot input
@@ -124,7 +124,7 @@ partition's models of both modes and the top's ``shift`` models leave the
 clock ports undriven. The top's ``func`` constraints drive ``clk`` and
 ``pclk`` as by ``sg13g2_buf_4`` in every session, so its ``func`` models count
 that driver into each arc, 0.138 ns on ``clk`` and 0.094 ns on ``pclk`` at
-slow in the models written from run 23's databases (section 9).
+slow in the models written from run 23's databases (section 10).
 
 The partition's two models have the same arcs, and their values agree
 within 0.3 ps at each corner on run 23's databases. The kit's scan flops keep their data checks whatever the scan
@@ -150,7 +150,7 @@ fast) inside the partition. Hold at slow and typical is +0.143 and +0.087 ns,
 on a path from the matcher to an egress unit. Run 22, without the delay cells
 on ``scan_in[18:16]``, missed hold by up to 0.497 ns from ``scan_in[16]`` to
 ``u_config.rsp_rdata[17]_reg``, because flat timing references the port
-budgets to a partition register (section 9).
+budgets to a partition register (section 10).
 
 2.3 Checks of the hand-off set
 ------------------------------
@@ -466,7 +466,7 @@ every edge on the RTL and on the final netlists of run 23. Both ports have
 3.9 ns in and out against the mean clock arrival (section 3.2), and setup
 and hold at these ports pass at every corner in sign-off run 23. Each
 ``snap_in`` bit passes a ``sg13g2_dlygate4sd3_1`` ahead of its input buffer,
-which keeps the first stage's hold in flat timing (section 9).
+which keeps the first stage's hold in flat timing (section 10).
 
 7 Power
 =======
@@ -536,10 +536,92 @@ structure.
 In release 1.1 the touch-up puts two ``sg13g2_dlygate4sd3_1`` in series
 ahead of ``scan_in[16]`` and one ahead of each of ``scan_in[17]`` and
 ``scan_in[18]``, which keeps the hold of their first registers in flat timing
-(section 9). The other scan inputs have none in the final netlist of run 23.
+(section 10). The other scan inputs have none in the final netlist of run 23.
 
-9 Known limits
-==============
+9 Spare cells
+=============
+
+Both levels carry groups of spare cells for metal-only changes. Every
+instance is named ``spare_REGION_GROUP_CELL`` (for example
+``spare_framer_1_mux0``), where ``CELL`` is one of ``inv0``, ``inv1``,
+``inv2`` (``sg13g2_inv_2``), ``nand0``, ``nand1``, ``nor0``, ``nor1``,
+``mux0``, ``flop0``, ``tiehigh`` and ``tielow``. The tie nets are
+``spare_REGION_GROUP_high`` and ``spare_REGION_GROUP_low``. In the block the
+partition's spares appear under each of ``u_ingress0`` to ``u_ingress3``.
+The place stage lists each group with its position in
+``reports/spares.txt``, in core coordinates.
+
+The groups of the partition are listed below by unit, at placement in run
+24, in core coordinates of the partition.
+
+=============================  ======  ==========================================
+Unit                           Groups  Positions (x, y), um
+=============================  ======  ==========================================
+``u_receive``                  2       (45, 105), (166, 87)
+``u_framer``                   3       (136, 337), (597, 204), (810, 157)
+``u_map_table``                2       (289, 129), (437, 178)
+``u_request``                  1       (1,921, 177)
+``u_queue_write``              3       (590, 222), (2,105, 199), (2,447, 197)
+``u_burst_read``               2       (1,540, 224), (3,004, 336)
+``u_config``                   2       (2,914, 229), (3,041, 305)
+``g_descriptors[0]``           2       (1,198, 134), (1,458, 5)
+``g_descriptors[1]``           2       (660, 66), (939, 160)
+``g_descriptors[2]``           2       (2,058, 23), (2,761, 120)
+``g_descriptors[3]``           2       (1,743, 93), (2,331, 84)
+=============================  ======  ==========================================
+
+The groups of the top strip are listed below, at placement in run 24, in
+core coordinates of the top.
+
+=============================  ======  ==========================================
+Unit                           Groups  Positions (x, y), um
+=============================  ======  ==========================================
+``u_matcher``                  14      (3,207, 346), (3,181, 379), (3,219, 421),
+                                       (3,513, 486), (3,306, 582), (3,152, 628),
+                                       (3,142, 675), (3,458, 759), (3,381, 925),
+                                       (3,303, 984), (3,222, 1,027),
+                                       (3,350, 1,061), (3,478, 1,095),
+                                       (3,275, 1,158)
+``u_crossbar``                 3       (3,173, 256), (3,159, 1,260),
+                                       (3,176, 1,691)
+``u_egress0``                  2       (3,265, 1,571), (3,512, 1,650)
+``u_egress1``                  2       (3,363, 1,279), (3,481, 1,507)
+``u_egress2``                  2       (3,459, 1,157), (3,468, 1,351)
+``u_egress3``                  2       (3,196, 258), (3,253, 316)
+``u_config``                   3       (3,328, 1,758), (3,170, 1,820),
+                                       (3,294, 1,888)
+=============================  ======  ==========================================
+
+A metal-only change takes the nearest group to the logic that it changes.
+Each spare input that the change uses is cut from its tie net and wired to
+the new driver, and the spare output is wired to its loads. Base layers stay
+as they are. The uses are listed below.
+
+==========================  ======================  ==========================================
+Change                      Cells                   Wiring
+==========================  ======================  ==========================================
+Invert or buffer a net      ``inv0`` to ``inv2``    one inverter, or two in series for a
+                                                    buffer, with ``inv2`` for a larger load
+AND, OR and their inverses  ``nand0``, ``nand1``,   NAND and NOR with an inverter on the
+                                                    output or the inputs
+                            ``nor0``, ``nor1``
+Select between two nets     ``mux0``                ``A0``, ``A1`` and ``S`` from the new nets
+Add a register stage        ``flop0``               ``D`` from the new net, ``Q`` to the
+                                                    loads, ``RESET_B`` from the unit's reset
+                                                    net where the stage needs a reset
+Hold a pin at a constant    ``tiehigh``,            free after the group's last tied input is
+                                                    moved, or shared by another load
+                            ``tielow``
+==========================  ======================  ==========================================
+
+The spare flop is already clocked, balanced in the tree and on a scan chain,
+so a change that uses it keeps the chains and the clock tree as they are.
+Its ``Q`` keeps driving the next flop's ``SCD`` beside its new loads. A
+change that uses a gate moves its inputs off the tie nets, and a tie cell
+left with no input can stay in place.
+
+10 Known limits
+===============
 
 The limits of this release are listed below.
 

@@ -18,11 +18,11 @@ LEVELS := tsa_ingress canary_tsa
 tsa_ingress_SDC ?= constraints/tsa_ingress.func.sdc
 canary_tsa_SDC  ?= constraints/canary_tsa.func.sdc
 
-# Each level's views come from the database that it is signed off on: the
-# partition's ECO database, which the top reads, and the top's touch-up.
+# Each level's views come from the database that it is signed off on, its
+# touch-up, which for the partition is what the top reads.
 # Before the partition is routed they can be written from an earlier
 # checkpoint (4_place.odb, 5_cts.odb).
-tsa_ingress_ABSTRACT_SOURCE ?= 8_eco.odb
+tsa_ingress_ABSTRACT_SOURCE ?= 9_touchup.odb
 canary_tsa_ABSTRACT_SOURCE  ?= 9_touchup.odb
 
 PARTITION_VIEWS := $(addprefix $(BUILD)/tsa_ingress/views/, \
@@ -130,10 +130,10 @@ $(BUILD)/$(1)/8_eco_slow.spef $(BUILD)/$(1)/8_eco_fast.spef: $(BUILD)/$(1)/8_eco
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_files,$(level))))
 
-# The top's hold touch-up: one delay cell at each of a few hold misses that
+# Each level's touch-up: one cell at each of a few hold or slew misses that
 # the ECO's reroute left, routed without a wide reroute.
-$(eval $(call stage_rule,canary_tsa,touchup))
-$(BUILD)/canary_tsa/touchup.gds: $(BUILD)/canary_tsa/9_touchup.odb
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),touchup)))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/touchup.gds: $(BUILD)/$(level)/9_touchup.odb))
 
 # ----------------------------------------------------------------------------
 # Whole levels
@@ -251,7 +251,7 @@ SIGNOFF_FLAGS            ?=
 signoff:
 	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	 $(MAKE) --no-print-directory tsa_ingress-eco tsa_ingress || status=1; \
+	 $(MAKE) --no-print-directory tsa_ingress-touchup tsa_ingress || status=1; \
 	 signoff run signoff/tsa_ingress.toml -j $(SIGNOFF_BACKGROUND_CORES) $(SIGNOFF_FLAGS) \
 	     > $(BUILD)/logs/signoff_tsa_ingress.log 2>&1 & partition=$$!; \
 	 $(MAKE) --no-print-directory canary_tsa-touchup canary_tsa || status=1; \
@@ -259,8 +259,8 @@ signoff:
 	 wait $$partition || status=1; \
 	 cat $(BUILD)/logs/signoff_tsa_ingress.log; \
 	 signoff run signoff/canary_tsa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	 tests/scan/run.sh tsa_ingress $(BUILD)/tsa_ingress/8_eco.odb || status=1; \
-	 tests/scan/run.sh canary_tsa $(BUILD)/canary_tsa/9_touchup.odb $(BUILD)/tsa_ingress/8_eco.odb || status=1; \
+	 tests/scan/run.sh tsa_ingress $(BUILD)/tsa_ingress/9_touchup.odb || status=1; \
+	 tests/scan/run.sh canary_tsa $(BUILD)/canary_tsa/9_touchup.odb $(BUILD)/tsa_ingress/9_touchup.odb || status=1; \
 	 NETLIST="$(FINAL_NETLISTS)" tests/latency/run.sh || status=1; \
 	 NETLIST="$(FINAL_NETLISTS)" tests/reset_x/run.sh || status=1; \
 	 scripts/flat_timing.sh || status=1; \

@@ -1,11 +1,13 @@
 # ============================================================================
-# touchup.tcl : one delay cell at each hold miss left by the ECO
+# touchup.tcl : one cell at each hold or slew miss left by the ECO
 # ============================================================================
 # Reads the ECO's database and extraction. Where the extraction shows a few
-# hold misses (at most eco_touchup_limit), each missing endpoint pin gets
-# one delay cell on its own branch of the net, so that only that branch and
-# the new cell are routed again; a wide repair reroutes many nets and moves
-# the hold of their neighbours (runs 13 and 14). The result is
+# hold or slew misses (at most eco_touchup_limit), each missing pin gets one
+# cell on its own branch of the net, a delay cell for hold and a buffer
+# beside the pin for slew, so that only that branch and the new cell are
+# routed again. A wide repair reroutes many nets and moves the hold of their
+# neighbours (runs 13 and 14), and the ECO's reroute of its neighbours put
+# an SRAM address pin over its slew limit (run 24). The result is
 # 9_touchup.odb with touchup.gds and its extraction; without a miss they
 # are the ECO's own.
 
@@ -20,6 +22,7 @@ set report_dir $build_dir/reports
 # At most this many misses are touched up; more are left to the ECO.
 set eco_touchup_limit 10
 set eco_hold_cell     sg13g2_dlygate4sd1_1
+set eco_slew_cell     sg13g2_buf_4
 
 # Delayed inputs take the longer delay cell: on the trees of release 1.1 the
 # partitions' registers clock about 0.2 ns ahead of the strip's at fast, so
@@ -72,6 +75,26 @@ if {[llength $misses] > $eco_touchup_limit} {
     set misses {}
 }
 
+# Input pins over their slew limit at any corner, clock pins aside
+set slew_misses {}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+    lappend slew_misses [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set slew_misses [lsort -unique $slew_misses]
+puts $summary [format "%-16s %d slew misses on the extraction" "touch-up" [llength $slew_misses]]
+if {[llength $slew_misses] > $eco_touchup_limit} {
+    puts $summary "touch-up         more slew misses than $eco_touchup_limit, left to the next ECO"
+    set slew_misses {}
+}
+
 # Input ports whose first cell takes a delay cell ahead of it, where flat
 # timing across both levels keeps less hold than the level's own views show.
 if {![info exists eco_delayed_inputs]} {
@@ -113,7 +136,11 @@ foreach pin_name $misses {
 foreach pin_name $delayed {
     dict set cells $pin_name $eco_delayed_cell
 }
-set misses [concat $misses $delayed]
+foreach pin_name $slew_misses {
+    dict set cells $pin_name $eco_slew_cell
+    dict set counts $pin_name 1
+}
+set misses [concat $misses $delayed $slew_misses]
 if {![llength $misses]} {
     close $summary
     keep_eco_files
@@ -135,8 +162,12 @@ set touched {}
 set index 0
 foreach pin_name $misses {
     set cell [dict get $cells $pin_name]
-    set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
-    lassign [$inst getLocation] x y
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    lassign [[$iterm getInst] getLocation] x y
+    if {$pin_name in $slew_misses} {
+        set x [[$iterm getBBox] xCenter]
+        set y [[$iterm getBBox] yCenter]
+    }
     # Each further cell goes ahead of the one inserted before it.
     set load_name $pin_name
     for {set n 0} {$n < [dict get $counts $pin_name]} {incr n} {

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 level=${1:-}
 case $level in
-    tsa_ingress) database=build/tsa_ingress/8_eco.odb ;;
+    tsa_ingress) database=build/tsa_ingress/9_touchup.odb ;;
     canary_tsa)  database=build/canary_tsa/9_touchup.odb ;;
     *)
         echo "usage: scripts/power_breakdown.sh tsa_ingress|canary_tsa [REFERENCE_MW]"

@@ -7,8 +7,8 @@ design  = "designs/tsa_ingress.json"
 
 [files]
 synth = "build/tsa_ingress/1_synth.v"
-odb   = "build/tsa_ingress/8_eco.odb"
-gds   = "build/tsa_ingress/eco.gds"
+odb   = "build/tsa_ingress/9_touchup.odb"
+gds   = "build/tsa_ingress/touchup.gds"
 
 # ============================================================================
 # Modes

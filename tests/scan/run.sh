@@ -82,7 +82,7 @@ inner=""
 sources=()
 if [ "$level" = canary_tsa ]; then
     if [ -z "$partition_database" ]; then
-        for stage in 7_final 6_route 5_cts 4_place; do
+        for stage in 9_touchup 8_eco 7_final 6_route 5_cts 4_place; do
             if [ -f build/tsa_ingress/$stage.odb ]; then
                 partition_database=build/tsa_ingress/$stage.odb
                 break

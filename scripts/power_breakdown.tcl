@@ -81,10 +81,26 @@ if {[catch {read_spef $spef_file} message]} {
     stop "$spef_file was not read: $message"
 }
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_drivers]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     stop "$spef_file: no parasitic annotation report"
+}
+
+# Open outputs (spare cells, an SRAM's unused read port) drive no load
+set unannotated_drivers 0
+set names [lrange [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)(?:\nFound|$)} $annotation] 1] \n] 0 end]
+set names [lsearch -all -inline -not -exact [lmap name $names {string trim $name}] ""]
+if {[llength $names] != $listed} {
+    stop "$spef_file: the annotation report lists [llength $names] of its $listed unannotated drivers"
+}
+foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+    }
+    incr unannotated_drivers
 }
 set drivers [llength [get_pins -hierarchical * -filter "direction == output"]]
 if {$unannotated_drivers > $unannotated_limit * $drivers} {

@@ -231,6 +231,14 @@ if {[info exists eco_timing] && $eco_timing} {
 # ----------------------------------------------------------------------------
 # Changed cells and nets
 # ----------------------------------------------------------------------------
+set new_insts {}
+foreach inst [changed_cells] {
+    if {![dict exists $start_master [$inst getName]]} {
+        lappend new_insts $inst
+    }
+}
+set eco_diodes [guard_block_loads $new_insts eco_block_diode]
+puts $summary [format "%-16s %6d" "block diodes" [llength $eco_diodes]]
 set changed_insts [changed_cells]
 
 # Only new and resized cells move in legalization.

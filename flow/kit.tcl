@@ -150,6 +150,30 @@ proc set_wire_estimates {} {
     }
 }
 
+# Diodes beside the gates that a hardened block drives, for cells added
+# after global routing. A driver inside the block may reach its output pin
+# only through a higher metal, which the kit's deck credits and the strict
+# reading of it does not (run 24: an ECO hold cell on req_slice[45] at 352).
+proc guard_block_loads {insts prefix} {
+    global antenna_guarded_masters antenna_cell
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_cell]
+    set diodes {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $antenna_guarded_masters} continue
+            set diode [odb::dbInst_create $block $master "${prefix}_[llength $diodes]"]
+            [$diode findITerm A] connect [$iterm getNet]
+            $diode setLocation {*}[$inst getLocation]
+            $diode setPlacementStatus PLACED
+            lappend diodes $diode
+        }
+    }
+    return $diodes
+}
+
 proc set_session_defaults {} {
     global dont_use_cells threads
     set_thread_count $threads

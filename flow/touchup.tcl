@@ -204,6 +204,12 @@ foreach net [$block getNets] {
     }
 }
 puts $summary [format "%-16s %d delay cells" "touch-up" [llength $new_insts]]
+set touchup_diodes [guard_block_loads $new_insts touchup_block_diode]
+puts $summary [format "%-16s %d block diodes" "touch-up" [llength $touchup_diodes]]
+lappend new_insts {*}$touchup_diodes
+foreach diode $touchup_diodes {
+    lappend touched [[[$diode findITerm A] getNet] getName]
+}
 
 # Only the new cells move in legalization.
 set locked {}

@@ -19,14 +19,9 @@ set eco_max_capacitance 0.57
 # Flat timing takes a partition register as the snapshot inputs' reference,
 # whose early arrival leaves those paths a few picoseconds short of hold at
 # slow (run 17), so each snapshot input gets a delay cell ahead of its input
-# buffer.
-#
-# The top's core-clock scan inputs meet the same reference, and their first
-# registers (the configuration response behind its clock gate, and the
-# fragment counters) clock up to 0.86 ns after it at slow on the trees of
-# release 1.1: flat hold missed by 0.497 ns on scan_in[16] and by 0.023 ns on
-# scan_in[18] at fast (run 22). sg13g2_dlygate4sd3_1 gives about 0.56 ns at
-# slow and 0.24 ns at fast, so scan_in[16] takes two in series and
-# scan_in[17] and scan_in[18] one each; scan_in[19] kept +0.072 ns.
-set eco_delayed_inputs {snap_in* {scan_in\[16\]} {scan_in\[17\]} {scan_in\[18\]}}
-set eco_delayed_counts {{scan_in\[16\]} 2}
+# buffer. With the partitions' registers balanced to the top's mean, flat
+# hold at fast kept +0.245 ns with the cell and about +0.005 ns without it
+# (run 24), so the cell stays. The core-clock scan inputs kept 0.137 to
+# 0.200 ns in flat timing and 0.199 to 0.261 ns in the top's own timing
+# without their cells (run 24), which therefore went.
+set eco_delayed_inputs {snap_in*}

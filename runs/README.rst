@@ -51,6 +51,10 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``22_release_candidate.rst``            sign-off      +0.918    0         +0.009  0         0    485,850
 ``23_release_1_1.rst`` (d)              sign-off      +0.257    0         +0.051  0         0    481,108
 ``23_release_1_1.rst``                  sign-off      +0.918    0         +0.051  0         0    485,916
+``24_hand_off_hardening.rst`` (d)       clock tree    +0.102    0         +0.049  n/a       n/a  n/a
+``24_hand_off_hardening.rst`` (d)       sign-off (e)  +0.389    0         +0.049  0         0    484,111
+``24_hand_off_hardening.rst``           global route  +0.383    0         +0.005  0         n/a  n/a
+``24_hand_off_hardening.rst``           sign-off (e)  +0.960    0         +0.048  0         0    477,389
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which
@@ -63,3 +67,5 @@ repeats the settings of run 05, and gave the same figures.
 (d) The partition. Run 19 judged clock tree sizes at the clock tree stage
 only, by power, and has no row.
 
+(e) Not signed off: the partition fails one electrical item, and the top
+fails ``levels`` through it (run record 24).

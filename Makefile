@@ -156,7 +156,7 @@ extraction     = $(BUILD)/$(1)/$(if $(filter 7_%,$($(1)_ABSTRACT_SOURCE)),6_rout
 handoff_inputs = $(BUILD)/$(1)/$($(1)_ABSTRACT_SOURCE) $(call view_gds,$(1)) \
                  $(addprefix $(call extraction,$(1)),.spef _slow.spef _fast.spef) \
                  $(call handoff_sdc,$(1)) $(macro_views)
-handoff_files  = $(1).gds $(1).lef $(1).v $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef) \
+handoff_files  = $(1).gds $(1).lef $(1).v $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef $(1)_$(corner)_clock.txt) \
                  $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(foreach corner,slow typ fast,$(1)_$(mode)_$(corner).lib)) \
                  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
 

@@ -761,3 +761,13 @@ tree stage was tried with them at both levels on run 23's placement.
   means came within 0.05 ns of the aim. The mean of the top's registers at
   slow fell from 3.772 to 3.202 ns on estimated wires, and the hold cells of
   the stage from 672 to 115.
+
+Development run 24 measured the open cases on its sign-off extraction. For
+W3, the top gives 0.171 to 0.173 ns of clock slew at the partition pins at
+slow, 0.113 to 0.115 ns at typical and 0.080 to 0.082 ns at fast, against the
+views' 0.19, 0.13 and 0.09 ns. For W4, the partitions' means lie 0.07 to
+0.17 ns ahead of the top's at slow, where the balance on estimated wires
+had put them within 0.05 ns, and the snapshot stages lie within -0.016 and
++0.065 ns of it. Both stay open without a limit in a script. The stop rule
+of W1 stopped the first start of run 24 at a spread of 0.439 ns, which
+commit 3990938 mended (run record 24).

@@ -76,9 +76,10 @@ Ports                                              Connected to
 
 ``make handoff`` writes the views of the top into
 ``build/canary_tsa/handoff`` and those of the partition into
-``build/tsa_ingress/handoff``, each from the database that the level is signed off on: for the top
-``9_touchup.odb`` with ``touchup.gds``, for the partition ``8_eco.odb`` with
-``eco.gds``, each with the extraction written beside it. It starts no layout
+``build/tsa_ingress/handoff``, each from the database that the level is
+signed off on, ``9_touchup.odb`` with ``touchup.gds`` and the extraction
+written beside it. Release 1.1's partition set came from ``8_eco.odb``,
+before the partition had a touch-up stage. It starts no layout
 stage. It stops when one of those files is missing, and when the timer warns
 while it reads the constraints, because a name that matches nothing would
 drop its constraint from the written files without a trace. The file
@@ -103,7 +104,18 @@ parasitics             ``canary_tsa_slow.spef``,          ``tsa_ingress_slow.spe
                        ``canary_tsa_fast.spef``           ``tsa_ingress_fast.spef``
 constraints            ``canary_tsa.func.sdc``,           ``tsa_ingress.func.sdc``,
                        ``canary_tsa.shift.sdc``           ``tsa_ingress.shift.sdc``
+clock insertion        ``canary_tsa_CORNER_clock.txt``    ``tsa_ingress_CORNER_clock.txt``
 =====================  =================================  ===================================
+
+The clock insertion files give, at each corner, the register count and the
+earliest, mean and latest register clock arrival behind the ``clk`` pin,
+with the pin driven as the model assumes. The partition's abstract gives
+each signal pin the gate area (``ANTENNAGATEAREA``) and diffusion area
+(``ANTENNADIFFAREA``) on its net inside the partition. Every input pin has a
+diode of its own within 15 um, joined on the pin's layer, so the gates
+behind it do not depend on how the chip reaches the pin. A driver inside may
+reach an output pin only through a higher metal, so the chip should place a
+diode beside each gate that a partition output drives, as the top does.
 
 The corners of the views are listed below. The SRAM macros of the kit have
 no view at -40 C, so their -55 C view stands for the fast corner.
@@ -119,12 +131,14 @@ fast     1.32 V, -40 C        extraction with capacitance scaled by 0.88
 Each timing model is written in an OpenROAD session of its own at its
 corner, on the extraction of that corner, with the committed constraints of
 its mode. The models of mode ``func`` keep the names that the top's flow
-reads, and those of mode ``shift`` carry the mode in their names. The
-partition's models of both modes and the top's ``shift`` models leave the
-clock ports undriven. The top's ``func`` constraints drive ``clk`` and
-``pclk`` as by ``sg13g2_buf_4`` in every session, so its ``func`` models count
-that driver into each arc, 0.138 ns on ``clk`` and 0.094 ns on ``pclk`` at
-slow in the models written from run 23's databases (section 10).
+reads, and those of mode ``shift`` carry the mode in their names. Every
+model leaves the clock ports undriven (commit 84d10a0; the top's ``func``
+models written from run 23's databases still counted a ``sg13g2_buf_4``
+driver, 0.138 ns on ``clk`` and 0.094 ns on ``pclk`` at slow). The
+partition's models take the clock slew that the top gives at its pin, 0.19,
+0.13 and 0.09 ns at slow, typical and fast, as measured on release 1.1's
+top. Run 24's top gives 0.171 to 0.173, 0.113 to 0.115 and 0.080 to
+0.082 ns.
 
 The partition's two models have the same arcs, and their values agree
 within 0.3 ps at each corner on run 23's databases. The kit's scan flops keep their data checks whatever the scan
@@ -155,7 +169,7 @@ budgets to a partition register (section 10).
 2.3 Checks of the hand-off set
 ------------------------------
 
-The set checked here was written by ``make handoff`` of commit 1f0fe2b from
+The set checked here was written by ``make handoff`` of commit 75dccb4 from
 run 23's databases, in a development run of the hand-off outside ``make
 signoff``. Its ``func`` models, netlists, abstracts and written constraints
 are byte-identical to those of the set that run 23's ``make signoff`` wrote
@@ -234,7 +248,7 @@ model at slow) logged ``[WARNING STA-0366] port 'eg4_data' not found.`` and
 the hand-off session ended with that line as its error, which stops ``make``
 before ``checksums.md5`` is written.
 
-The hand-off rule of commit 1f0fe2b stops in the same way in mode ``shift``,
+The hand-off rule of commit 75dccb4 stops in the same way in mode ``shift``,
 run on run 23's databases outside the build folder. With the same file made
 to source the ``shift`` constraints of the top, and in a second run those of
 the partition, in place of them, the level's ``func`` models were written,
@@ -625,23 +639,13 @@ left with no input can stay in place.
 
 The limits of this release are listed below.
 
-- The core-clock inputs ``snap_in`` and ``scan_in[18:16]`` keep hold in
-  flat timing through their delay cells. Flat timing takes as the reference
-  of the port budgets the register nearest the mean of the whole design,
-  which is a partition register (``u_ingress0/u_burst_read.burst_first_reg``
-  at slow in run 23). The top's tree meets each partition pin with the
-  latest register of the partition's view, so the partitions' registers
-  clock about 0.75 ns ahead of the top's mean at slow (run 22, whose clock
-  trees run 23 repeats), and a chip
-  that times the block flat sees less hold margin at the top's inputs than
-  the block's own sign-off. Without the scan input delay cells, run 22 missed
-  flat hold by 0.497 ns on ``scan_in[16]``.
-- The top's ``func`` constraints drive ``clk`` and ``pclk`` as by
-  ``sg13g2_buf_4`` also while the timing models are written, so the top's
-  ``func`` models count that driver into every arc, 0.094 to 0.143 ns at
-  slow. Written with the clock ports undriven, the top's ``func`` model at
-  slow comes within 0.2 ps of its ``shift`` model but for the reset checks
-  (development run of the hand-off on run 23's databases).
+- The ``snap_in`` inputs keep hold in flat timing through their touch-up
+  delay cells. Flat timing takes as the reference of the port budgets the
+  register nearest the mean of the whole design, which is a partition
+  register. In run 24 the partitions' registers clock 0.07 to 0.17 ns ahead
+  of the top's mean at slow (release 1.1: about 0.75 ns), and without the
+  cells flat hold at fast would fall to about +0.005 ns. The cells on
+  ``scan_in[18:16]`` are taken out from commit dffd4d2 on.
 - The testbench cannot watch the SRAM same-word rule or the depth of the
   egress header FIFO on the netlists. The reference model and the assertion
   bench on the RTL check both.

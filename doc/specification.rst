@@ -1246,6 +1246,30 @@ so the aim lies near the partitions' mean, and the balance takes the
 builder's delay buffers out from ahead of the top's registers rather than
 padding the partition pins.
 
+In development run 24 the partition's balance removed 9 delay buffers and
+added 62 pads, and the top's removed 18 and added 10. The figures below are
+from that run's sign-off extraction at slow, against release 1.1 (run 23).
+The register spread is sign-off's ``clock_skew`` figure, between the
+earliest and the latest register, each midway between its early and late
+arrival.
+
+===========================================  ===========  ===========
+Figure, slow                                 Run 23       Run 24
+===========================================  ===========  ===========
+partition register spread                    0.880 ns     0.485 ns
+top register spread                          0.580 ns     0.284 ns
+top registers' mean behind ``clk``           3.940 ns     3.468 ns
+partitions' mean against the top's           -0.73 to     -0.17 to
+                                             -0.77 ns     -0.07 ns
+hold cells, partition and top                540, 1,088   455, 307
+===========================================  ===========  ===========
+
+What remains of the partition's spread lies between the bank 1 read
+capture registers of ``u_burst_read`` (0.25 ns before the mean) and the
+posted request slots (0.22 ns after), whose gate branches extract
+differently from the estimate on which the balance works. The same
+difference leaves the partitions 0.07 to 0.17 ns ahead of the top's mean.
+
 The partition's timing views are written with the clock slew that the top
 gives at the partition's clock pin in place of a sharp edge: 0.19, 0.13 and
 0.09 ns at slow, typical and fast, as measured on release 1.1's top (0.17 to

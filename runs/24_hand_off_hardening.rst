@@ -10,7 +10,7 @@ clean clone with an empty build folder, beside the locked limits. It is the
 first whole run with the register balance of the clock tree stage, the
 partition's own diodes at its input pins and the antenna figures of its
 abstract, the spare cells of both levels, the shift-mode views and the
-strict antenna probe in ``make signoff``. It took 3 hours 20 minutes on
+strict antenna probe in ``make signoff``. It took 3 hours 27 minutes on
 15 cores. It is not a release: the partition misses one electrical item,
 so the top fails ``levels`` as well, and the probe finds one gate over its
 ratio. Both faults are mended by later commits, and the mends were tried on

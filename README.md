@@ -15,6 +15,54 @@ macros each), and the top `canary_tsa`.
 
 ![canary_tsa, routed top with the four partitions, run 23](runs/23_canary_tsa_route.png)
 
+## Toward release 1.2
+
+Release 1.2 hardens the block for hand-off: clock trees balanced with their
+final buffers, antenna protection across the partition edge, spare cells,
+partition budgets that hold in flat timing, and timing models of both modes.
+It is not built yet. Run 24 (commit 3990938) was the first whole `make
+signoff` with these changes, from a clean clone beside the locked limits. It
+is not signed off: the partition failed one electrical item and the top
+failed `levels` through it (run record 24). Both faults found in run 24 are
+mended by later commits, each tried on run 24's databases but not yet in a
+whole run.
+
+- Clock trees: the clock tree stage balances the registers again after the
+  leaf sizes are set, removing the builder's delay buffers ahead of late
+  groups and padding early ones, and at the top it meets each partition pin
+  with the partition's mean register insertion (specification, section
+  15.1). In run 24 the partition's registers spread over 0.485 ns at slow
+  (release 1.1: 0.880 ns) and the top's over 0.284 ns (0.580 ns), the
+  partitions' means lie 0.07 to 0.17 ns ahead of the top's (0.73 to
+  0.77 ns), and hold cells fell from 540 to 455 in the partition and from
+  1,088 to 307 at the top.
+- Antenna: each partition input pin has its own diode inside the partition,
+  and the partition's abstract gives each pin's gate and diffusion areas
+  (specification, section 12.7). `scripts/antenna_probe.sh` reads the kit's
+  antenna deck without its credit for a diffusion joined only through a
+  higher metal, and `make signoff` runs it on the top's merged layout. In run
+  24 it found no gate over the ratio at a partition input. One ECO hold cell
+  on a partition output net stood at 352.2, which commit 050bca1 mends with
+  a diode beside every cell that the ECO or touch-up adds on such a net.
+- Spare cells: 23 groups in the partition and 28 at the top, 1% of each
+  level's cells (specification, section 12.6; integration notes, section 9).
+- Budgets: the shift-mode figures of the partition's scan and ingress ports
+  count the route from the die pins (12.5 and 10.5 ns). In run 24's flat
+  timing four figures still exceed their budget, all hold at fast with
+  positive slack (below).
+- Views: the hand-off sets hold Liberty of modes `func` and `shift` at each
+  corner, the partition's views are written with the clock slew that the top
+  gives at its pin, and no timing model counts a clock port driver.
+- Run 24's faults: an SRAM address pin of the partition 0.048 ns over its
+  slew limit after the ECO's reroute, mended by a partition touch-up stage
+  that also repairs slew misses (commit 85151f5, 0.081 ns on run 24's
+  database), and the ECO hold cell above. The power-by-group script stopped
+  on the spare cells' open outputs (commit dd2e910).
+
+On run 24 the block takes 102.25 mW (goal at most 104.9 mW), and the cell
+area is 477,389 um2 at the top and 484,111 um2 in the partition, under
+release 1.0's 506,816 and 507,967 um2.
+
 ## Release 1.1
 
 Release 1.1 is commit 7d23515, built and judged by run 23. It takes power
@@ -113,12 +161,30 @@ release 1.1 (run 23).
 
 ## Open items and known weaknesses
 
-- In release 1.1, six figures of the partition budgets are used beyond
-  their budget in flat timing while every slack stays positive: the setup
-  of `ig_ready` and `rst_n`, the hold of the data outputs in both modes, and
-  the shift-mode scan ports (specification, section 14, run 23). Release 1.0
-  exceeded six as well, with the ingress inputs in place of `ig_ready` and
-  `rst_n`.
+- Release 1.2 is not built. Run 24 failed sign-off at the partition (one
+  SRAM address slew) and the strict antenna probe (one ECO hold cell). The
+  mends (commits 85151f5 and 050bca1), the touch-up without the scan input
+  delay cells (commit dffd4d2) and the power-by-group fix (commit dd2e910)
+  were tried on run 24's databases only. The partition's touch-up stage
+  is new.
+- Four partition budget figures are used beyond their budget in run 24's
+  flat timing, all hold at fast with positive slack: `ig_data` and
+  `ig_valid` (-0.041 ns used, slack +0.243 ns) and the data outputs
+  (-0.069 ns used, slack +0.035 ns), in modes `func` and `shift`. Run 23
+  exceeded six. Whether the plan's hold figure of 0 ns or the
+  implementation is at fault is not yet decided (specification, section 14).
+- The partition's registers spread over 0.485 ns at slow in run 24, just
+  within the 0.5 ns aim. Its earliest group is the bank 1 read capture of
+  `u_burst_read` (0.25 ns before the mean) and its latest the posted
+  request slots (0.22 ns after), whose branch wires extract differently
+  from the clock tree stage's estimate. At the top the partitions' means
+  lie 0.07 to 0.17 ns ahead of the top's, for the same reason (design
+  review, W4). No script holds either figure to a limit.
+- The partition views are written for the top's clock slew at the
+  partition pin as measured on release 1.1 (0.19 ns at slow). Run 24's top
+  gives 0.171 to 0.173 ns; no stage compares the two (design review, W3).
+- Flat hold of the snapshot inputs rests on their touch-up delay cells
+  (about +0.005 ns without them at fast, run 24).
 - Two mutants of the top survive the sign-off bench. A bit of a 2^23
   counter is shown only by the four-minute run `tests/long_counter/run.sh`
   (a `make test` step), and a reservation count bit above its saturation at 8
@@ -127,55 +193,36 @@ release 1.1 (run 23).
   (`test=reset_crc`) drives `test_mode` during the run, because that reset
   shows only through the test-mode reset bypass.
 - The assertion bench (`tests/assert/run.sh`) runs on the RTL only.
-- Flat hold of the top's inputs rests on delay cells sized for flat
-  timing's reference, a partition register whose clock arrives about
-  0.75 ns ahead of the top's mean at slow (run 22, whose clock trees
-  run 23 repeats). The top balances each
-  partition pin to the latest register of the partition's view, not its
-  mean, and was not rebuilt to change that. The top's inputs without such
-  a cell keep small flat hold margins (the APB inputs +0.061 ns at fast,
-  run 23).
-- The kit's antenna deck, read without its credit for a driver that only a
-  higher metal joins, flags one gate over the ratio of 200 in the top's
-  GDS of run 23: `u_ingress0/hold20929` on the partition input
-  `gnt_dest[0]`, 324.9 after Metal3, whose route lies at the top. Two more
-  stand at 216.4 (an SRAM input of `u_ingress3`) and 201.8
-  (`u_config.frag_count[61]_reg`). The sign-off checks `antenna` and `drc`
-  pass. A diode beside the partition pins that the top drives is not yet
-  placed (run record 23).
-- The partition views are written for a sharp clock edge at `clk`, while the
-  top drives the pin with about 0.23 ns of slew at slow (design review, V2).
 - Clock gates on the top's registers that load on an enable were weighed
   (at most about 2 mW) and not taken (specification, section 18.3).
-- Hold cells rose with the smaller clock leaves: 540 in the partition against
-  228, and 1,220 against 702 at the top (run 23).
-- The snapshot stations lie up to 0.346 ns after the strip's mean at
-  slow on run 23's extraction, against the clock tree stage's 0.10 ns stop on
-  estimated wires.
 - The closing ECO reroutes every net that it touches, which moves hold by up
-  to 0.07 ns on neighbouring paths (runs 13 and 14); the touch-up stage mends
-  a few misses with one delay cell each.
+  to 0.07 ns on neighbouring paths (runs 13 and 14) and raised an SRAM
+  address slew by 0.14 ns in run 24; the touch-up stage mends a few misses
+  with one cell each.
 - `scan_out` is unknown after reset on chain 16, which ends on a register
   without a functional reset; the four-state check counts it but does not
   judge it.
-- The top's `func` SDC drives `clk` and `pclk` also while the views are
-  written, so the top's `func` Liberty counts that driver into every arc,
-  0.094 to 0.143 ns at slow; its `shift` Liberty and the partition's leave
-  the clock ports undriven.
+- The partition's spare flops are clocked and on the scan chains, and one
+  of them has the partition's slowest clock pin (137 ps at typical, run 24,
+  against 150 ps).
 
 ## Hand-off views
 
 `make handoff` writes the set for chip integration from the databases that
 sign-off reads, and runs no layout stage; `make signoff` ends with it.
 `build/canary_tsa/handoff/` comes from `9_touchup.odb`, `touchup.gds` and its
-extraction, and `build/tsa_ingress/handoff/` from `8_eco.odb`, `eco.gds` and
-its extraction. Each holds the GDS (the top's with the four partitions'
-layouts), the LEF abstract, Liberty of mode `func` (`LEVEL_CORNER.lib`) and
+extraction, and `build/tsa_ingress/handoff/` from `9_touchup.odb`,
+`touchup.gds` and its extraction (release 1.1: `8_eco.odb`). Each holds the
+GDS (the top's with the four partitions' layouts), the LEF abstract (the
+partition's with antenna figures from commit 7ce0c8f on), Liberty of
+mode `func` (`LEVEL_CORNER.lib`) and
 of mode `shift` (`LEVEL_shift_CORNER.lib`) at slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C), the final netlist, SPEF at the same
 three corners, the SDC of modes `func` and `shift`, and `checksums.md5`. Run
 17 wrote release 1.0's sets, and run 23 those of release 1.1, which have no
-`shift` Liberty. The integration notes are in `doc/integration.rst`.
+`shift` Liberty. Run 24 wrote sets with both modes and the partition's mean
+clock insertion (`tsa_ingress_CORNER_clock.txt`), but is not a release. The
+integration notes are in `doc/integration.rst`.
 
 ## RTL freeze
 

@@ -108,9 +108,16 @@ It is the input of ``hold9718``, a hold cell that the top's ECO put on
 ``req_slice[45]``, a net that a partition output drives. The top places a
 diode beside each such gate before global routing, but none beside the
 cells that later stages add. Commit 050bca1 adds one beside each new cell
-on a partition-driven net in the ECO and the touch-up (46 in the ECO of
-run 24's top). That ECO was rerun by hand on run 24's routed top; its probe
-result is in the README.
+on a partition-driven net in the ECO and the touch-up. The ECO and
+touch-up of commit 050bca1 were rerun by hand on run 24's routed top: the
+ECO added 46 such diodes and gave setup +0.960 and hold +0.047 ns on the
+flow's extraction, and the probe on the merged layout of that touch-up,
+29 minutes at 4 threads, found no gate over the ratio:
+
+.. code-block:: text
+
+   rule                   ratio     limit  location (um)
+   antenna_probe: 0 violation(s) in canary_tsa
 
 Clock trees
 -----------

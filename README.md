@@ -43,7 +43,9 @@ whole run.
   higher metal, and `make signoff` runs it on the top's merged layout. In run
   24 it found no gate over the ratio at a partition input. One ECO hold cell
   on a partition output net stood at 352.2, which commit 050bca1 mends with
-  a diode beside every cell that the ECO or touch-up adds on such a net.
+  a diode beside every cell that the ECO or touch-up adds on such a net. With
+  that commit's ECO and touch-up rerun on run 24's routed top, the probe
+  found no gate over the ratio (run record 24).
 - Spare cells: 23 groups in the partition and 28 at the top, 1% of each
   level's cells (specification, section 12.6; integration notes, section 9).
 - Budgets: the shift-mode figures of the partition's scan and ingress ports

@@ -114,7 +114,8 @@ done
 # Partition budgets
 # ----------------------------------------------------------------------------
 # Setup from the slow corner and hold from the fast corner of each mode, in
-# the form that the specification quotes. The table judges nothing.
+# the form that the specification quotes. Its last column says whether the
+# group kept its budget; the verdict of flat timing does not depend on it.
 slow=none
 fast=none
 for corner in $corners; do
@@ -124,13 +125,13 @@ for corner in $corners; do
     esac
 done
 
-budget_rule='======  ==============================  =========  =========  =======  =======  =======  ======='
-budget_layout='%-6s  %-30s  %-9s  %-9s  %-7s  %-7s  %-7s  %s\n'
+budget_rule='======  ==============================  =========  ===========  =======  =======  =======  =======  ====='
+budget_layout='%-6s  %-30s  %-9s  %-11s  %-7s  %-7s  %-7s  %-7s  %s\n'
 {
     echo "$budget_rule"
-    printf "$budget_layout" Mode "Partition ports" Direction Budget Setup Delay Hold Delay
-    printf "$budget_layout" "" "" "" "max," slack used slack used
-    printf "$budget_layout" "" "" "" min "(slow)" "(slow)" "(fast)" "(fast)"
+    printf "$budget_layout" Mode "Partition ports" Direction Budget Setup Delay Hold Delay Held
+    printf "$budget_layout" "" "" "" "max," slack used slack used ""
+    printf "$budget_layout" "" "" "" min "(slow)" "(slow)" "(fast)" "(fast)" ""
     echo "$budget_rule"
     for mode in $modes; do
         awk -v mode="$mode" -v layout="$budget_layout" \
@@ -151,6 +152,8 @@ budget_layout='%-6s  %-30s  %-9s  %-9s  %-7s  %-7s  %-7s  %s\n'
                     if (!(key in budget)) {
                         order[++count] = key
                         budget[key] = fields[3] ", " fields[4]
+                        high[key] = fields[3]
+                        low[key] = fields[4]
                     }
                     if (side == "slow") {
                         setup_slack[key] = fields[5]
@@ -170,7 +173,7 @@ budget_layout='%-6s  %-30s  %-9s  %-9s  %-7s  %-7s  %-7s  %s\n'
                 load(fast_file, "fast")
                 if (count == 0)
                     printf layout, mode, (state["slow"] state["fast"] ~ /error/ ? "error" : "not run"),
-                        "", "", "", "", "", ""
+                        "", "", "", "", "", "", ""
                 for (row = 1; row <= count; row++) {
                     key = order[row]
                     split(key, parts, " ")
@@ -198,11 +201,23 @@ budget_layout='%-6s  %-30s  %-9s  %-9s  %-7s  %-7s  %-7s  %s\n'
                     }
                     wrapped[++lines] = text
 
+                    # held: setup used at slow within the maximum and hold
+                    # used at fast at least the minimum; a port group
+                    # without timed paths has nothing to hold
+                    if (state["slow"] != "" || state["fast"] != "")
+                        held = "error"
+                    else if (setup_used[key] == "none" && hold_used[key] == "none")
+                        held = "none"
+                    else if (setup_used[key] == "none" || hold_used[key] == "none" ||
+                             setup_used[key] !~ /^-?[0-9.]+$/ || hold_used[key] !~ /^-?[0-9.]+$/)
+                        held = "error"
+                    else
+                        held = (setup_used[key] + 0 <= high[key] + 0 && hold_used[key] + 0 >= low[key] + 0) ? "yes" : "no"
                     printf layout, mode, wrapped[1], parts[1], budget[key],
                         figure("slow", setup_slack[key]), figure("slow", setup_used[key]),
-                        figure("fast", hold_slack[key]), figure("fast", hold_used[key])
+                        figure("fast", hold_slack[key]), figure("fast", hold_used[key]), held
                     for (line = 2; line <= lines; line++)
-                        printf layout, "", wrapped[line], "", "", "", "", "", ""
+                        printf layout, "", wrapped[line], "", "", "", "", "", "", ""
                 }
             }'
     done

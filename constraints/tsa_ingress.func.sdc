@@ -51,47 +51,40 @@ if {![info exists ::env(WRITING_VIEWS)]} {
 
 set outside [at_mean_arrival clk]
 
-# Every minimum is -0.10 ns: the top may launch into or capture from a
-# partition port with a register clocked up to 0.14 ns after the copy's
-# mean at fast (a partition mean up to 0.15 ns ahead of the top's and a top
-# register up to 0.20 ns after the top's mean at slow, the stop rules of
-# the register balance, scaled by 0.41 from slow to fast), less at least
-# 0.04 ns of buffer and wire on the top's shortest route to the pin.
-
 # Ingress port, west edge
 set ingress_in  [get_ports {ig_data ig_valid}]
 set ingress_out [get_ports ig_ready]
 
 set_input_delay  {*}$outside -max 4.0 $ingress_in
-set_input_delay  {*}$outside -min -0.10 $ingress_in
+set_input_delay  {*}$outside -min 0.0 $ingress_in
 set_output_delay {*}$outside -max 4.0 $ingress_out
-set_output_delay {*}$outside -min -0.10 $ingress_out
+set_output_delay {*}$outside -min 0.0 $ingress_out
 
 # Request, data and config buses to the top strip, east edge
 set east_out [get_ports {req_* dat_* cfg_rdata cfg_ack}]
 
 set_output_delay {*}$outside -max 6.0 $east_out
-set_output_delay {*}$outside -min -0.10 $east_out
+set_output_delay {*}$outside -min 0.0 $east_out
 
 # Grant and config buses from the top strip, east edge
 set east_in [get_ports {gnt_* cfg_valid cfg_write cfg_bcast cfg_part cfg_addr cfg_wdata}]
 
 set_input_delay {*}$outside -max 6.0 $east_in
-set_input_delay {*}$outside -min -0.10 $east_in
+set_input_delay {*}$outside -min 0.0 $east_in
 
 # port_id is tied to a different constant on each copy, so case analysis
 # cannot stand for it here. It is timed as an ordinary east-edge input.
 set_input_delay {*}$outside -max 6.0 [get_ports port_id]
-set_input_delay {*}$outside -min -0.10 [get_ports port_id]
+set_input_delay {*}$outside -min 0.0 [get_ports port_id]
 
 # Scan ports, east edge
 set_input_delay  {*}$outside -max 6.0 [get_ports scan_in]
-set_input_delay  {*}$outside -min -0.10 [get_ports scan_in]
+set_input_delay  {*}$outside -min 0.0 [get_ports scan_in]
 set_output_delay {*}$outside -max 6.0 [get_ports scan_out]
-set_output_delay {*}$outside -min -0.10 [get_ports scan_out]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
 
 # Core reset from the top's last distribution stage, which sits at this pin
 # and is released on a clock edge. The reset tree spans the whole 3.5 mm
 # strip, so the partition keeps 5.4 ns of the period for it.
 set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
-set_input_delay {*}$outside -min -0.10 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]

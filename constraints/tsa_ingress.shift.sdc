@@ -48,22 +48,15 @@ if {![info exists ::env(WRITING_VIEWS)]} {
 
 set outside [at_mean_arrival clk]
 
-# Every minimum is -0.10 ns: the top may launch into or capture from a
-# partition port with a register clocked up to 0.14 ns after the copy's
-# mean at fast (a partition mean up to 0.15 ns ahead of the top's and a top
-# register up to 0.20 ns after the top's mean at slow, the stop rules of
-# the register balance, scaled by 0.41 from slow to fast), less at least
-# 0.04 ns of buffer and wire on the top's shortest route to the pin.
-
 # Ports that meet top registers or the top's reset mux: a quarter of the
 # shift period
 set strip_in  [get_ports {rst_n scan_en test_mode port_id gnt_* cfg_valid cfg_write cfg_bcast cfg_part cfg_addr cfg_wdata}]
 set strip_out [get_ports {req_* dat_* cfg_rdata cfg_ack}]
 
 set_input_delay  {*}$outside -max 10.0 $strip_in
-set_input_delay  {*}$outside -min -0.10 $strip_in
+set_input_delay  {*}$outside -min  0.0 $strip_in
 set_output_delay {*}$outside -max 10.0 $strip_out
-set_output_delay {*}$outside -min -0.10 $strip_out
+set_output_delay {*}$outside -min  0.0 $strip_out
 
 # Ports wired straight to die pins take the pin's quarter period plus the
 # route, as in the functional mode: 0.5 ns across the west margin and 2.5 ns
@@ -72,11 +65,11 @@ set ingress_in  [get_ports {ig_data ig_valid}]
 set ingress_out [get_ports ig_ready]
 
 set_input_delay  {*}$outside -max 10.5 $ingress_in
-set_input_delay  {*}$outside -min -0.10 $ingress_in
+set_input_delay  {*}$outside -min  0.0 $ingress_in
 set_output_delay {*}$outside -max 10.5 $ingress_out
-set_output_delay {*}$outside -min -0.10 $ingress_out
+set_output_delay {*}$outside -min  0.0 $ingress_out
 
 set_input_delay  {*}$outside -max 12.5 [get_ports scan_in]
-set_input_delay  {*}$outside -min -0.10 [get_ports scan_in]
+set_input_delay  {*}$outside -min  0.0 [get_ports scan_in]
 set_output_delay {*}$outside -max 12.5 [get_ports scan_out]
-set_output_delay {*}$outside -min -0.10 [get_ports scan_out]
+set_output_delay {*}$outside -min  0.0 [get_ports scan_out]

@@ -26,16 +26,12 @@ sdc  = ["constraints/tsa_ingress.shift.sdc"]
 # Port budgets
 # ============================================================================
 
-# Each minimum is -0.10 ns, as derived in the partition SDCs: the clock plan
-# lets a top register clock up to 0.14 ns after the copy's mean at fast, and
-# the top's shortest route to a pin takes at least 0.04 ns.
-
 # Ingress port: 3.5 ns at the die pins plus at most 0.5 ns in the west margin
 [[timing.port]]
 name      = ["ig_*"]
 modes     = ["func"]
-input_ns  = [-0.10, 4.0]
-output_ns = [-0.10, 4.0]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
@@ -43,7 +39,7 @@ load_ff   = 20
 [[timing.port]]
 name      = ["req_*", "dat_*", "cfg_rdata", "cfg_ack", "scan_out"]
 modes     = ["func"]
-output_ns = [-0.10, 6.0]
+output_ns = [0.0, 6.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
@@ -51,7 +47,7 @@ load_ff   = 20
 [[timing.port]]
 name     = ["gnt_*", "cfg_valid", "cfg_write", "cfg_bcast", "cfg_part", "cfg_addr", "cfg_wdata", "port_id", "scan_in"]
 modes    = ["func"]
-input_ns = [-0.10, 6.0]
+input_ns = [0.0, 6.0]
 driver   = "sg13g2_buf_4"
 load_ff  = 20
 
@@ -60,7 +56,7 @@ load_ff  = 20
 [[timing.port]]
 name     = ["rst_n"]
 modes    = ["func"]
-input_ns = [-0.10, 3.0]
+input_ns = [0.0, 3.0]
 driver   = "sg13g2_buf_4"
 load_ff  = 20
 
@@ -76,8 +72,8 @@ load_ff   = 20
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [-0.10, 10.0]
-output_ns = [-0.10, 10.0]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 

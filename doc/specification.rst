@@ -1051,23 +1051,28 @@ across the west margin (4.0 less 3.5 ns) and 2.5 ns from the north pins
 along the strip (6.0 less 3.5 ns). The partition keeps 27.2 ns of the shift
 period on its scan ports.
 
-Every budget above is the maximum. The minimum is -0.10 ns at every port in
-both modes. The plan gives no hold figure, and releases 1.0 and 1.1 used
-0.0 ns, which holds only if the top register that launches into a port or
-captures from it clocks exactly at the copy's mean. The clock plan
-(section 15.1) lets a copy's mean lie up to 0.15 ns ahead of the top's mean
-and a top register lie about 0.20 ns after it at slow (the register
-balance's stop rules: 0.15 ns between the levels' means and 0.40 ns of
-spread), 0.35 ns in all. At fast the trees take 0.41 of their delay at slow
-(run 24: a copy's mean 1.35 ns at fast against 3.30 ns at slow), so a top
-register may clock 0.14 ns after the copy's mean. The top's shortest route to
-a partition pin, an edge buffer and its wire, takes at least 0.04 ns at fast.
-Data from the top may therefore reach a partition input 0.10 ns before the
-copy's mean, and a partition output must hold 0.10 ns past it. Run 24 used
--0.041 ns at the ingress inputs and -0.069 ns at the data outputs against
-the old figure of 0.0 ns. On run 24's partition the new figure leaves every
-port's own hold positive at fast (worst output +0.017 ns), so the
-partition's repair adds delay only where it keeps its 0.05 ns margin.
+Every budget above is the maximum; the minimum is 0.0 ns at every port in
+both modes. The plan gives no hold figure, and 0.0 ns holds only if the top
+register that launches into a port or captures from it clocks exactly at the
+copy's mean. The clock plan (section 15.1) lets a copy's mean lie up to
+0.15 ns ahead of the top's mean and a top register about 0.20 ns after it at
+slow (the register balance's stop rules), 0.35 ns in all, or 0.14 ns at
+fast, where the trees take 0.41 of their delay at slow (run 24: a copy's mean
+1.35 ns at fast against 3.30 ns at slow). Run 24 used -0.041 ns at the
+ingress inputs and -0.069 ns at the data outputs.
+
+A minimum of -0.10 ns at every port (commit 8bc9a84, 0.14 ns less at least
+0.04 ns of edge buffer and wire on the top's side) was built once, from a
+clean clone, to the partition's ECO, and withdrawn (commit 169b0b6). The
+partition's hold repair then delayed the east inputs too: two delay cells
+(0.51 ns at fast, 1.37 ns at slow) went onto ``cfg_wdata[2]`` ahead of
+``u_config.map_write_entry[2]``, whose clock arrives 0.09 ns after the copy's
+mean at fast but 0.35 ns before it at slow, where 0.07 ns at fast would have
+done. Its routed setup fell to -0.023 ns against the 6.0 ns budget, and the
+ECO's setup repair stopped on GRT-0703. The east inputs start at a top
+register, whose clock-to-output covers the offset, so a minimum of -0.10 ns
+is needed only where the top's path starts at a die pin or ends at a top
+register; the figures of release 1.2 stay at 0.0 ns (README, open items).
 
 Flat timing across both levels (``scripts/flat_timing.sh``) measures each
 budget group of the partition SDC in the assembled design, over all four

@@ -55,6 +55,8 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``24_hand_off_hardening.rst`` (d)       sign-off (e)  +0.389    0         +0.049  0         0    484,111
 ``24_hand_off_hardening.rst``           global route  +0.383    0         +0.005  0         n/a  n/a
 ``24_hand_off_hardening.rst``           sign-off (e)  +0.960    0         +0.048  0         0    477,389
+``25_partition_hold_minimum.rst`` (d)   route (f)     -0.023    -0.023    -0.047  n/a       n/a  n/a
+``25_partition_hold_minimum.rst`` (d)   sign-off (g)  +0.259    0         +0.022  0         n/a  n/a
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which
@@ -69,3 +71,10 @@ only, by power, and has no row.
 
 (e) Not signed off: the partition fails one electrical item, and the top
 fails ``levels`` through it (run record 24).
+
+(f) Trial A, every partition hold minimum at -0.10 ns: the extracted route
+stage; the ECO stopped (run record 25).
+
+(g) Trial B, per-bus minimums: only the checks ``sdc``, ``constrained``,
+``slack``, ``clocks`` (failed: clock slew of a spare flop leaf) and
+``electrical``.

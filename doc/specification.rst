@@ -1057,9 +1057,7 @@ register that launches into a port or captures from it clocks exactly at the
 copy's mean. The clock plan (section 15.1) lets a copy's mean lie up to
 0.15 ns ahead of the top's mean and a top register about 0.20 ns after it at
 slow (the register balance's stop rules), 0.35 ns in all, or 0.14 ns at
-fast, where the trees take 0.41 of their delay at slow (run 24: a copy's mean
-1.35 ns at fast against 3.30 ns at slow). Run 24 used -0.041 ns at the
-ingress inputs and -0.069 ns at the data outputs.
+fast, where the trees take 0.41 of their delay at slow.
 
 A minimum of -0.10 ns at every port (commit 8bc9a84, 0.14 ns less at least
 0.04 ns of edge buffer and wire on the top's side) was built once, from a
@@ -1069,10 +1067,11 @@ partition's hold repair then delayed the east inputs too: two delay cells
 ``u_config.map_write_entry[2]``, whose clock arrives 0.09 ns after the copy's
 mean at fast but 0.35 ns before it at slow, where 0.07 ns at fast would have
 done. Its routed setup fell to -0.023 ns against the 6.0 ns budget, and the
-ECO's setup repair stopped on GRT-0703. The east inputs start at a top
-register, whose clock-to-output covers the offset, so a minimum of -0.10 ns
-is needed only where the top's path starts at a die pin or ends at a top
-register; the figures of release 1.2 stay at 0.0 ns (README, open items).
+ECO's setup repair stopped on GRT-0703. A second build kept 0.0 ns at the
+east inputs, which start at a top register whose clock-to-output covers the
+offset, and took -0.10 ns only at the die pin inputs and the outputs. It
+passed setup and hold but left six clock pins of a spare flop leaf over the
+150 ps slew limit. The figures of release 1.2 stay at 0.0 ns.
 
 Flat timing across both levels (``scripts/flat_timing.sh``) measures each
 budget group of the partition SDC in the assembled design, over all four
@@ -1084,77 +1083,66 @@ period less the setup uncertainty less the required time at the cell that
 drives the pin, and for hold the hold uncertainty less that required time.
 The top keeps to a budget when its delay used at slow is at most the maximum
 and its delay used at fast is at least the minimum. The figures below are
-from run 23 (both levels, extracted parasitics), with setup at the slow
-corner and hold at the fast corner, in ns. Flat timing writes the table in
-this form to ``budgets.txt`` in its report folder, and one file per mode and
-corner with the copy and pin of every worst value. The six sessions took
-about 8 minutes in run 23.
+from release 1.2 (run 26, both levels, extracted parasitics), with setup at
+the slow corner and hold at the fast corner, in ns. Flat timing writes the
+table in this form to ``budgets.txt`` in its report folder, and one file per
+mode and corner with the copy and pin of every worst value. The six sessions
+took about 4 minutes in run 26.
 
 ======  ==============================  =========  =========  =======  =======  =======  =======
 Mode    Partition ports                 Direction  Budget     Setup    Delay    Hold     Delay
                                                    max,       slack    used     slack    used
                                                    min        (slow)   (slow)   (fast)   (fast)
 ======  ==============================  =========  =========  =======  =======  =======  =======
-func    ``ig_data``, ``ig_valid``       in         4.0, 0.0   2.963    3.968    0.294    0.010
-func    ``ig_ready``                    out        4.0, 0.0   3.361    4.060    0.429    0.302
-func    ``req_*``, ``dat_*``,           out        6.0, 0.0   4.608    2.662    0.069    -0.085
+func    ``ig_data``, ``ig_valid``       in         4.0, 0.0   3.032    3.902    0.245    -0.039
+func    ``ig_ready``                    out        4.0, 0.0   3.894    3.540    0.207    0.084
+func    ``req_*``, ``dat_*``,           out        6.0, 0.0   4.481    2.909    0.037    -0.084
         ``cfg_rdata``, ``cfg_ack``
-func    ``gnt_*``, ``cfg_valid``,       in         6.0, 0.0   3.651    2.992    0.889    0.488
+func    ``gnt_*``, ``cfg_valid``,       in         6.0, 0.0   4.254    2.319    0.644    0.269
         ``cfg_write``, ``cfg_bcast``,
         ``cfg_part``, ``cfg_addr``,
         ``cfg_wdata``
 func    ``port_id``                     in         6.0, 0.0   none     none     none     none
-func    ``scan_in``                     in         6.0, 0.0   2.455    4.287    0.409    0.082
-func    ``scan_out``                    out        6.0, 0.0   2.150    4.988    0.474    0.222
-func    ``rst_n``                       in         3.0, 0.0   0.521    3.022    0.931    0.681
-shift   every input                     in         10.0, 0.0  2.714    10.787   0.294    0.010
-shift   every output                    out        10.0, 0.0  26.955   11.488   0.069    -0.085
+func    ``scan_in``                     in         6.0, 0.0   2.415    4.244    0.347    0.038
+func    ``scan_out``                    out        6.0, 0.0   2.443    4.853    0.198    0.113
+func    ``rst_n``                       in         3.0, 0.0   1.268    2.283    0.743    0.425
+shift   east inputs, ``rst_n``,         in         10.0, 0.0  2.542    2.318    0.644    0.269
+        ``scan_en``, ``test_mode``
+shift   ``req_*``, ``dat_*``,           out        10.0, 0.0  35.786   2.909    0.037    -0.084
+        ``cfg_rdata``, ``cfg_ack``
+shift   ``ig_data``, ``ig_valid``       in         10.5, 0.0  27.837   10.402   0.245    -0.039
+shift   ``ig_ready``                    out        10.5, 0.0  28.699   10.040   0.207    0.084
+shift   ``scan_in``                     in         12.5, 0.0  27.220   10.744   0.347    0.038
+shift   ``scan_out``                    out        12.5, 0.0  27.248   11.353   0.198    0.113
 ======  ==============================  =========  =========  =======  =======  =======  =======
 
-No slack in the table is negative, and flat timing of run 23 passes setup
-and hold in both modes at every corner. Six figures exceed their budget, and
-in each case the partition's own margin covers the excess:
+No slack in the table is negative, and flat timing of run 26 passes setup
+and hold in both modes at every corner. Four figures exceed their budget,
+all hold at fast, and in each case the partition's own margin covers the
+excess:
 
-* the setup delay used by ``ig_ready`` (4.060 ns at ``u_ingress1``)
-* the setup delay used by ``rst_n`` (3.022 ns at ``u_ingress1``)
-* the hold delay used by the data outputs (-0.085 ns at
-  ``u_ingress3/dat_last``), in both modes
-* the setup delay used by the scan ports in mode ``shift`` (10.787 ns at
-  ``u_ingress1/scan_in[0]`` and 11.488 ns at ``u_ingress1/scan_out[3]``)
+* the hold delay used by the ingress inputs (-0.039 ns at
+  ``u_ingress2/ig_data[39]``), in both modes
+* the hold delay used by the data outputs (-0.084 ns at
+  ``u_ingress2/dat_valid``), in both modes
 
-The figures of ``rst_n`` and of the data outputs come from the balance
-between the levels. The partition registers clock about 0.75 ns ahead of
-the top's registers at slow (section 15.1), so a top register that launches
-into a partition or captures from it is clocked late against the mean of
-the copy, which is the reference of every budget. The reset distribution
-register that drives ``u_ingress1/rst_n`` is clocked 0.95 ns after the
-copy's mean at slow, and a ``sg13g2_buf_1`` drives the long net from it to
-the partition pin (1.32 ns). The crossbar input station that captures
-``u_ingress3/dat_last`` is clocked with a late arrival 0.43 ns after the
-copy's mean at fast, more than the top's path ahead of it makes up (a delay
-cell of the top's hold repair, 0.25 ns).
-
-The die pin budget of ``ig_ready`` counts from the reference register of
-flat timing, whose late arrival comes 0.265 ns after the mean of
-``u_ingress1`` at slow. The route from the partition pin to the die pin
-holds a delay cell of the top's hold repair (0.64 ns at slow) and the
-output buffer, 0.82 ns in all, so the top uses 0.06 ns more than the 0.5 ns
-allowed for the west margin. In mode ``shift`` the scan ports run between
-the die pins and the partitions, so the partition sees the 10 ns of the die
-pin budget plus the route and the same offset of the reference (10.787 ns).
-A delay cell of the top's hold repair on the route of
-``u_ingress1/scan_out[3]`` (1.20 ns at slow) brings that output to
-11.488 ns. The two hold figures of mode ``shift`` are those of the ingress
-inputs and the data outputs in mode ``func``. ``port_id`` is tied at the top
-and has no timed path.
-
-Run 17, whose layout is that of release 1.0 without the 128 snapshot input
-delay cells, also exceeded six figures with every slack positive: the hold
-delay used by the ingress inputs (-0.042 ns) and by the data outputs
-(-0.081 ns) at fast, in both modes, and the setup delay used by the scan
-ports in mode ``shift`` (10.736 and 11.523 ns). The ingress inputs now keep
-their budget (0.010 ns at fast), while ``ig_ready`` and ``rst_n``, which
-run 17 kept with 0.44 and 0.61 ns to spare, exceed theirs.
+Both come from the offsets of section 15.1 at fast, where the top's side of
+the path holds almost no delay. The die pin delays of the ingress inputs
+count from flat timing's reference register (in ``u_ingress0``), which
+clocks at 1.321 ns at fast with the early derate, while the mean of
+``u_ingress2``, whose pin the top reaches 0.054 ns after those of
+``u_ingress0`` and ``u_ingress1``, is 1.406 ns. The top's part of the path
+is the input buffer (0.046 ns). For the data outputs, whose worst hold
+slack is at ``u_ingress1/req_slice[1]``, the matcher register
+``u_matcher.entry_slice[129]_reg`` that captures ``u_ingress1/req_slice[1]``
+clocks at 1.531 ns at fast with the late derate, 0.18 ns after the copy's
+mean of 1.351 ns, behind a pad of the register balance and the request
+matrix's clock gate, and the top's part of the path is 0.014 ns of wire.
+This path is also the worst flat hold path of the block (+0.037 ns). The
+shift-mode scan figures of 12.5 ns (commit 6480139) and the balanced trees
+hold the setup of ``ig_ready``, ``rst_n`` and the scan ports, which release
+1.1 (run 23) used beyond budget. ``port_id`` is tied at the top and has no
+timed path.
 
 The cell estimates of the plan and the counts of the trial synthesis
 (flow/synth.tcl, slow library, ``DESC_DEPTH`` 16) are listed below. The
@@ -1269,51 +1257,56 @@ so the aim lies near the partitions' mean, and the balance takes the
 builder's delay buffers out from ahead of the top's registers rather than
 padding the partition pins.
 
-In development run 24 the partition's balance removed 9 delay buffers and
-added 62 pads, and the top's removed 18 and added 10. The figures below are
-from that run's sign-off extraction at slow, against release 1.1 (run 23).
-The register spread is sign-off's ``clock_skew`` figure, between the
-earliest and the latest register, each midway between its early and late
-arrival.
+In release 1.2 (run 26) the partition's balance removed 9 delay buffers and
+added 62 pads, and the top's removed 18 and added 10, as in development run
+24. The figures below are from run 26's sign-off extraction at slow, against
+release 1.1 (run 23). The register spread is sign-off's ``clock_skew``
+figure, between the earliest and the latest register, each midway between
+its early and late arrival.
 
 ===========================================  ===========  ===========
-Figure, slow                                 Run 23       Run 24
+Figure, slow                                 Run 23       Run 26
 ===========================================  ===========  ===========
-partition register spread                    0.880 ns     0.485 ns
-top register spread                          0.580 ns     0.284 ns
-top registers' mean behind ``clk``           3.940 ns     3.468 ns
-partitions' mean against the top's           -0.73 to     -0.17 to
-                                             -0.77 ns     -0.07 ns
-hold cells, partition and top                540, 1,088   455, 307
+partition register spread                    0.880 ns     0.486 ns
+top register spread                          0.580 ns     0.266 ns
+top registers' mean behind ``clk``           3.940 ns     3.476 ns
+partitions' mean against the top's           -0.73 to     -0.18 to
+                                             -0.77 ns     -0.08 ns
+hold and delay cells, partition and top      540, 1,220   456, 459
 ===========================================  ===========  ===========
 
 What remains of the partition's spread lies between the bank 1 read
-capture registers of ``u_burst_read`` (0.25 ns before the mean) and the
-posted request slots (0.22 ns after), whose gate branches extract
-differently from the estimate on which the balance works. The same
-difference leaves the partitions 0.07 to 0.17 ns ahead of the top's mean.
+capture registers of ``u_burst_read`` and the posted request slots, whose
+gate branches extract differently from the estimate on which the balance
+works. The same difference leaves the partitions 0.08 to 0.18 ns ahead of
+the top's mean at slow, where the stage put them within 0.05 ns. At fast
+they lie 0.05 to 0.11 ns ahead of it. The top's hold and delay cells
+include the touch-up's 128 snapshot input cells.
 
 The partition's timing views are written with the clock slew that the top
 gives at the partition's clock pin in place of a sharp edge: 0.19, 0.13 and
 0.09 ns at slow, typical and fast, as measured on release 1.1's top (0.17 to
-0.21 ns at slow).
+0.21 ns at slow). Release 1.2's top gives 0.173 to 0.175, 0.115 to 0.116 and
+0.081 to 0.083 ns (run 26).
 
-The sign-off check ``clocks`` of run 23 gives the figures below against the
+The sign-off check ``clocks`` of run 26 gives the figures below against the
 limits of 0.5 ns on port register skew and 150 ps on clock pin slew at
 typical.
 
 =================================  ==========  ==========
 Figure                             Partition   Top
 =================================  ==========  ==========
-port register skew, slow           0.232 ns    0.356 ns
-port register skew, typical        0.138 ns    0.213 ns
-port register skew, fast           0.094 ns    0.133 ns
-clock pin slew, typical            120 ps      82 ps
+port register skew, slow           0.168 ns    0.142 ns
+port register skew, typical        0.101 ns    0.090 ns
+port register skew, fast           0.078 ns    0.072 ns
+clock pin slew, typical            137 ps      95 ps
 =================================  ==========  ==========
 
-The top's worst port register is a snapshot stage (section 15.2). Release
-1.0 gave 0.183 ns of port register skew at the top at slow, and 93 ps of
-clock pin slew in the partition and 82 ps at the top (run 18).
+The top's worst port register at slow is an egress output register
+(``u_egress0.eg_data[26]_reg``), and the partition's slowest clock pin a
+spare flop (section 12.6). Release 1.1 gave 0.356 ns of port register skew
+at the top at slow, at a snapshot stage, and 120 and 82 ps of clock pin slew
+(run 23).
 
 15.2 Snapshot trunks
 --------------------
@@ -1344,35 +1337,34 @@ The 60 um beside each stage take no cell, so the strip's own logic stays in
 the strip. The arrivals of each group, measured by ``scripts/clock_groups.sh``
 on the sign-off extraction, are listed below against the mean of all the
 top's registers, at slow, typical and fast. A partition's row is its clock
-pin plus the insertion delay of its view, which is the view's latest
-register. The figures are from run 23, and the last column gives release
-1.0's at slow from run 17 (run 18 gave the same table).
+pin plus the mean insertion delay of its view. The figures are from release
+1.2 (run 26), and the last column gives release 1.1's at slow from run 23,
+whose partition rows counted the view's latest register.
 
 ==================  ======  ======  ======  ======
 Group               slow    typ     fast    slow,
-                                            run 17
+                                            run 23
 ==================  ======  ======  ======  ======
-strip               -0.032  -0.019  -0.012  -0.015
-stage 1, 63:0       +0.286  +0.170  +0.106  +0.168
-stage 2, 63:0       +0.232  +0.135  +0.086  +0.054
-stage 3, 63:0       +0.147  +0.090  +0.065  +0.006
-stage 1, 127:64     +0.346  +0.207  +0.129  +0.137
-stage 2, 127:64     +0.291  +0.172  +0.109  +0.141
-stage 3, 127:64     +0.153  +0.095  +0.069  +0.171
-``u_ingress0``      -0.311  -0.211  -0.179  -0.217
-``u_ingress1``      -0.280  -0.182  -0.154  -0.203
-``u_ingress2``      -0.281  -0.189  -0.165  -0.112
-``u_ingress3``      -0.270  -0.179  -0.156  -0.122
+strip               -0.003  -0.001  -0.001  -0.032
+stage 1, 63:0       +0.059  +0.027  +0.008  +0.286
+stage 2, 63:0       +0.029  +0.010  +0.001  +0.232
+stage 3, 63:0       -0.025  -0.021  -0.014  +0.147
+stage 1, 127:64     +0.059  +0.032  +0.017  +0.346
+stage 2, 127:64     +0.031  +0.017  +0.012  +0.291
+stage 3, 127:64     -0.012  -0.008  +0.001  +0.153
+``u_ingress0``      -0.174  -0.111  -0.106  -0.311
+``u_ingress1``      -0.176  -0.112  -0.107  -0.280
+``u_ingress2``      -0.080  -0.043  -0.052  -0.281
+``u_ingress3``      -0.080  -0.043  -0.052  -0.270
 ==================  ======  ======  ======  ======
 
-The mean of the top's 3,284 registers is 3.940 ns at slow, 2.459 ns at
-typical and 1.661 ns at fast (release 1.0: 3,313 registers, 3.009, 1.927 and
-1.336 ns). At the clock tree stage of run 23, on estimated wires, every stage
-lay within 0.04 ns of the strip's mean at slow. On the extraction the stages
-come 0.147 to 0.346 ns after the mean at slow (release 1.0: 0.006 to
-0.171 ns), within the 0.5 ns limit on port register skew, and the registers
-of one stage lie within 0.021 ns of each other. In run 15, before the
-trunks, stage 1 of bits 127:64 clocked 0.838 ns after the mean at slow.
+The mean of the top's 3,312 registers is 3.476 ns at slow, 2.168 ns at
+typical and 1.460 ns at fast (release 1.1: 3,284 registers, 3.940, 2.459 and
+1.661 ns). On the extraction the stages lie from 0.025 ns before to
+0.059 ns after the mean at slow (release 1.1: 0.147 to 0.346 ns after), and
+the registers of one stage lie within 0.021 ns of each other. In run 15,
+before the trunks, stage 1 of bits 127:64 clocked 0.838 ns after the mean at
+slow.
 
 15.3 Gates and crossings
 ------------------------

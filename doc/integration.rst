@@ -16,32 +16,62 @@ APB clock and the scan ports sit at the east end of the north edge. Function,
 floorplan and bus plan are given in the Canary-TSA specification, and the
 ports and registers in the Canary-TSA interface.
 
-Release 1.1 is commit 7d23515, built by run 23 from a clean checkout with
-``make signoff``. It keeps the ports, outline, pin sides, budgets and bus
-latencies of release 1.0 and takes power and area out of the block. The clock
-trees of both levels use smaller buffers, the snapshot trunks start behind the
-first buffer of the top's tree, and the partitions no longer receive bits 31:3
-of the configuration write data, which they never read. The touch-up stage
-puts delay cells ahead of the snapshot inputs and of the core-clock scan
-inputs ``scan_in[18:16]`` (sections 6 and 8).
+Release 1.2 is commit 502bb76, built by run 26 from a clean checkout with
+``make signoff`` beside the locked limits. It keeps the ports, outline, pin
+positions, port budgets and bus latencies of release 1.1 and prepares the
+block for chip integration. The changes that an integrator sees are listed
+below.
 
-Both levels end in SIGNOFF PASS in run 23, with 29 checks passed for the
+- The clock trees of both levels are balanced again with their final
+  buffers, and the top meets each partition clock pin so that the
+  partitions' registers and the top's share one mean. In run 26 the
+  partitions' means lie 0.08 to 0.18 ns ahead of the top's at slow, against
+  0.73 to 0.77 ns in release 1.1 (section 4.1).
+- Each partition input pin has a diode of its own inside the partition, and
+  the partition's abstract gives the gate and diffusion areas behind each
+  signal pin (section 2.2).
+- Both levels carry groups of spare cells for metal-only changes
+  (section 9).
+- The hand-off sets add timing models of mode ``shift`` and a clock
+  insertion file at each corner (section 2.2).
+- The partition has a touch-up stage after its closing ECO, and its views
+  come from it. In run 26 it put one ``sg13g2_buf_4`` beside the SRAM pin
+  ``u_bank1_low.u_macro/B_ADDR[4]``, whose slew the ECO's reroute had
+  raised. The top's touch-up puts delay cells ahead of the 128 snapshot
+  inputs only, and none ahead of a scan input (sections 6 and 8).
+
+Both levels end in SIGNOFF PASS in run 26, with 29 checks passed for the
 partition and 30 for the top. Sign-off with the release bars (``signoff run
-... --release``) on the same databases also ends in SIGNOFF PASS, with 30
-checks passed for the partition and 31 for the top. Flat timing of run 23
-passes in both modes at slow, typical and fast. On the throughput workload at
-typical the block takes 101.72 mW against 116.54 mW in release 1.0. The
-partition of run 23 is byte-identical to that of run 22 (database, GDS,
-netlist, abstract and timing models, and the extraction but for its date
-line). Its top is the same as run 22's up to the closing ECO, and the touch-up
-adds the four scan input delay cells, one antenna diode and their wires. Run
-22 (commit 9303e51), the earlier candidate of release 1.1, signed both levels
-off but missed flat hold by up to 0.497 ns on two core-clock scan inputs
-(section 10).
+... --release``) on the same build also ends in SIGNOFF PASS, with 30 checks
+passed for the partition and 31 for the top. Flat timing of run 26 passes in
+both modes at slow, typical and fast. The scan flush of all 20 chains, the
+latency bench on the final netlists, the four-state reset check, the
+floorplan and scan check (22 of 22) and the strict antenna probe on the top's
+merged layout pass as well. Flat timing gives +0.390 ns of setup at slow and
++0.037 ns of hold at fast (run 23: +0.257 and +0.051 ns). On the throughput
+workload at typical the block takes 102.29 mW (run 23: 101.72 mW), within the
+goal of 104.9 mW. The figures of each level in sign-off run 26 are listed
+below against those of release 1.1 (run 23).
 
-Release 1.0 is commit 945ca1e, built by run 18, and stays buildable from that
-commit. Its views equal those of run 17 but for the top's 128 snapshot input
-delay cells.
+==============================  ========  ==========  ========  ==========
+Figure                          Top,      Partition,  Top,      Partition,
+                                run 26    run 26      run 23    run 23
+==============================  ========  ==========  ========  ==========
+setup slack at slow, ns         +0.931    +0.390      +0.918    +0.257
+hold slack at fast, ns          +0.048    +0.049      +0.051    +0.051
+register spread at slow, ns     0.266     0.486       0.580     0.880
+port register skew at slow, ns  0.142     0.168       0.356     0.232
+clock pin slew at typical, ps   95        137         82        120
+cell area, um2                  478,000   484,125     485,916   481,108
+static IR drop                  0.418%    0.111%      0.426%    0.109%
+==============================  ========  ==========  ========  ==========
+
+Release 1.1 is commit 7d23515, built by run 23. It took power and area out
+of release 1.0 through smaller clock tree buffers, snapshot trunks rooted
+behind the first buffer of the top's tree and a configuration write data
+port narrowed to bits 2:0. Its hand-off sets have no ``shift`` models and no
+clock insertion files. Release 1.0 is commit 945ca1e, built by run 18, and
+stays buildable from that commit.
 
 2 Instance and views
 ====================
@@ -111,11 +141,13 @@ The clock insertion files give, at each corner, the register count and the
 earliest, mean and latest register clock arrival behind the ``clk`` pin,
 with the pin driven as the model assumes. The partition's abstract gives
 each signal pin the gate area (``ANTENNAGATEAREA``) and diffusion area
-(``ANTENNADIFFAREA``) on its net inside the partition. Every input pin has a
-diode of its own within 15 um, joined on the pin's layer, so the gates
-behind it do not depend on how the chip reaches the pin. A driver inside may
-reach an output pin only through a higher metal, so the chip should place a
-diode beside each gate that a partition output drives, as the top does.
+(``ANTENNADIFFAREA``) on its net inside the partition. Every loaded input pin
+(all but ``test_mode``) has a diode of its own within 15 um, joined on the
+pin's layer, so the gates behind it do not depend on how the chip reaches
+the pin. Run 26 placed 93 such diodes, the farthest 9.84 um from its pin. A
+driver inside may reach an output pin only through a higher metal, so the
+chip should place a diode beside each gate that a partition output drives,
+as the top does.
 
 The corners of the views are listed below. The SRAM macros of the kit have
 no view at -40 C, so their -55 C view stands for the fast corner.
@@ -137,15 +169,16 @@ models written from run 23's databases still counted a ``sg13g2_buf_4``
 driver, 0.138 ns on ``clk`` and 0.094 ns on ``pclk`` at slow). The
 partition's models take the clock slew that the top gives at its pin, 0.19,
 0.13 and 0.09 ns at slow, typical and fast, as measured on release 1.1's
-top. Run 24's top gives 0.171 to 0.173, 0.113 to 0.115 and 0.080 to
-0.082 ns.
+top. Run 26's top gives 0.173 to 0.175, 0.115 to 0.116 and 0.081 to
+0.083 ns.
 
 The partition's two models have the same arcs, and their values agree
-within 0.3 ps at each corner on run 23's databases. The kit's scan flops keep their data checks whatever the scan
-enable, and ``scan_en`` and ``test_mode`` are held in each mode and have no
-arc in either model. The top's ``shift`` models differ from its ``func``
-models by that clock driver and in the checks of ``rst_n`` and ``presetn``,
-which reach the flops straight from their pins in ``shift``.
+within 0.3 ps at each corner in run 26's hand-off set. The kit's scan flops
+keep their data checks whatever the scan enable, and ``scan_en`` and
+``test_mode`` are held in each mode and have no arc in either model. The
+top's ``shift`` models differ from its ``func`` models only in the checks of
+``rst_n`` and ``presetn``, which reach the flops straight from their pins in
+``shift``.
 
 The constraints of each mode are the committed ones, read on
 the routed database with its slow and fast extraction and written out again,
@@ -158,85 +191,93 @@ the mode. For flat timing the two netlists are linked under ``canary_tsa``,
 the top's SPEF is read for the top and the partition's SPEF once for each of
 ``u_ingress0`` to ``u_ingress3`` (``read_spef -path``), with the SRAM Liberty
 of the kit.
-Flat timing of run 23 passes in both modes at slow, typical and fast, with its
-worst setup slack (+0.257 ns, at slow) and its worst hold slack (+0.051 ns, at
-fast) inside the partition. Hold at slow and typical is +0.143 and +0.087 ns,
-on a path from the matcher to an egress unit. Run 22, without the delay cells
-on ``scan_in[18:16]``, missed hold by up to 0.497 ns from ``scan_in[16]`` to
-``u_config.rsp_rdata[17]_reg``, because flat timing references the port
-budgets to a partition register (section 10).
+Flat timing of run 26 passes in both modes at slow, typical and fast. Its
+worst setup slack (+0.390 ns, at slow) lies inside a partition, from an SRAM
+output to its read capture register. Its worst hold slack (+0.037 ns, at
+fast) lies on the request bus from ``u_ingress1`` into the matcher, and hold
+at slow and typical is +0.117 and +0.085 ns. Flat timing references the port
+budgets to the register nearest the mean of the whole design, which is a
+partition register (section 10).
 
 2.3 Checks of the hand-off set
 ------------------------------
 
-The set checked here was written by ``make handoff`` of commit 75dccb4 from
-run 23's databases, in a development run of the hand-off outside ``make
-signoff``. Its ``func`` models, netlists, abstracts and written constraints
-are byte-identical to those of the set that run 23's ``make signoff`` wrote
-with commit 7d23515, which has no ``shift`` models. Each level was timed in
-OpenSTA from the hand-off files alone: the netlist, the SPEF of the corner,
-the written constraints of the mode, the kit Liberty of the corner and the
-SRAM Liberty, and for the top the partition's hand-off timing model of the
-same mode. The timer ran with on-chip variation and
-with the recovery, removal and clock gating checks, as sign-off does. The
-worst slacks are compared below in ns with those of sign-off run 23, which
-reads the committed constraints on the database.
+The sets checked here are those that ``make signoff`` of run 26 wrote with
+commit 502bb76, and ``checksums.md5`` verifies at both levels. Each level was
+timed in OpenSTA from the hand-off files alone: the netlist, the SPEF of the
+corner, the written constraints of the mode, the kit Liberty of the corner
+and the SRAM Liberty, and for the top the partition's hand-off timing model
+of the same mode. One ``sta`` session for each level, mode and corner linked
+the netlist, read the constraints and then the SPEF, and timed with on-chip
+variation and with the recovery, removal and clock gating checks, as
+sign-off does. Every driver that the SPEF leaves without parasitics has no
+load: 313 in the partition and 255 at the top, which are spare cell outputs,
+the SRAMs' unused read ports and ``apb_pwdata[31:3]``. The worst slacks are
+compared below in ns with those of sign-off run 26, which reads the
+committed constraints on the database. Setup includes the recovery checks
+and the output paths, and hold the removal checks, as in sign-off's figures.
 
 ===========  =====  ======  ==========  ==========  ==========  ==========
 Level        Mode   Corner  Setup,      Setup,      Hold,       Hold,
                             hand-off    sign-off    hand-off    sign-off
 ===========  =====  ======  ==========  ==========  ==========  ==========
-top          func   slow    0.918       0.918       0.143       0.143
-top          func   fast    3.510       3.516       0.051       0.051
-top          shift  slow    3.273       3.273       0.143       0.143
-top          shift  fast    6.743       6.743       0.051       0.051
-partition    func   slow    0.257       0.257       0.172       0.172
-partition    func   fast    1.720       1.718       0.051       0.051
-partition    shift  slow    24.999      25.000      0.172       0.172
-partition    shift  fast    27.846      27.844      0.051       0.051
+top          func   slow    0.931       0.931       0.127       0.127
+top          func   fast    3.438       3.441       0.048       0.048
+top          shift  slow    3.425       3.425       0.127       0.127
+top          shift  fast    6.798       6.798       0.048       0.048
+partition    func   slow    0.390       0.390       0.156       0.156
+partition    func   fast    1.712       1.709       0.049       0.049
+partition    shift  slow    24.975      24.974      0.156       0.156
+partition    shift  fast    26.586      26.583      0.049       0.049
 ===========  =====  ======  ==========  ==========  ==========  ==========
 
-The differences of up to 0.006 ns come from the reference register. The
+The differences of up to 0.004 ns come from the reference register. The
 written constraints name one register for slow and fast together, while
 sign-off picks the register nearest the mean at each corner. For ``clk`` the
-top's written constraints refer to ``u_crossbar.station_data[109]_reg`` and
-the partition's to ``g_descriptors[3].u_fifo.entry_bits[4]_reg``. Every path
-that differs starts at an input port (``snap_in[30]`` for the top's setup at
-fast, ``gnt_valid`` and ``rst_n`` in the partition), whose input delay counts
-from that register. With the registers that sign-off picked at each corner put
-into the written constraints, the hand-off files give the sign-off figure in
-every row. The partition views that the top's flow and sign-off read
-(``build/tsa_ingress/views``) hold the same GDS, netlist, abstract and
-``func`` timing models as the partition's hand-off set.
+top's written constraints refer to ``u_snapshot.snap_out[67]_reg`` and the
+partition's to ``u_map_table.g_entry[22].entry[0]_reg``. Every path that
+differs starts at an input port (``snap_in[111]`` for the top's setup at
+fast, ``gnt_valid``, ``rst_n`` and ``scan_in[2]`` in the partition), whose
+input delay counts from that register. With the registers that sign-off
+picked at each corner put into a copy of the written constraints, the
+hand-off files give the sign-off figure in every row to 0.1 ps. The
+partition views that the top's flow and sign-off read
+(``build/tsa_ingress/views``) hold the same GDS, netlist, abstract, ``func``
+timing models and clock insertion files as the partition's hand-off set.
 
 Sign-off times the top in both modes with the partition's ``func`` model,
 which is the one that the top's flow reads. Timed with the partition's
-``func`` models in place of its ``shift`` models, the top's ``shift`` rows
-above stay the same. The partition's model supplies the checks and the
-clock-to-output of the top's paths that end at or start from a partition pin.
-The worst of these paths over the four partitions are compared below in ns
-with sign-off run 23's worst for the same pins.
+``func`` models in place of its ``shift`` models, the top's ``shift``
+figures above and below change by at most 0.06 ps. The partition's model
+supplies the checks and the clock-to-output of the top's paths that end at
+or start from a partition pin. The worst of these paths over the four
+partitions are compared below in ns with sign-off run 26's worst for the
+same pins, taken from its list of endpoint slacks.
 
 =====  ======  =====  ==========  ==========  ==========  ==========
 Mode   Corner  Check  Into,       Into,       From,       From,
                       hand-off    sign-off    hand-off    sign-off
 =====  ======  =====  ==========  ==========  ==========  ==========
-func   slow    setup  0.918       0.918       2.876       2.881
-func   slow    hold   1.606       1.611       0.279       0.279
-func   fast    setup  3.659       3.665       4.175       4.169
-func   fast    hold   0.674       0.668       0.052       0.052
-shift  slow    setup  5.108       5.108       27.681      27.686
-shift  slow    hold   1.606       1.611       0.279       0.279
-shift  fast    setup  8.255       8.255       28.980      28.974
-shift  fast    hold   0.674       0.668       0.052       0.052
+func   slow    setup  1.816       1.816       2.525       2.529
+func   slow    hold   0.921       0.925       0.151       0.151
+func   fast    setup  3.912       3.916       4.002       3.998
+func   fast    hold   0.379       0.376       0.048       0.048
+shift  slow    setup  5.274       5.274       27.330      27.334
+shift  slow    hold   0.921       0.925       0.151       0.151
+shift  fast    setup  8.265       8.265       28.807      28.803
+shift  fast    hold   0.379       0.376       0.048       0.048
 =====  ======  =====  ==========  ==========  ==========  ==========
 
-Every path that differs, by up to 0.006 ns, starts or ends at a block port
-(``ig3_data[19]``, ``scan_in[13]``, ``scan_out[13]`` and ``scan_out[7]``) and
-counts from the reference register as above. In mode ``shift`` the worst
-setup into a partition is the reset from ``rst_n`` to ``u_ingress1``, and the
-worst from a partition runs from a partition's scan output to the block's
-``scan_out[13]`` at slow and ``scan_out[7]`` at fast.
+Every path that differs, by up to 0.004 ns, starts or ends at a block port
+(``ig2_data[28]``, ``scan_in[14]`` and ``scan_out[15]``) and counts from the
+reference register as above. In mode ``func`` the worst setup into a
+partition is the core reset from its last distribution stage to
+``u_ingress1/rst_n`` at slow and ``scan_in[14]`` into ``u_ingress3`` at
+fast, and the worst hold from a partition is the request bus into the
+matcher. In mode ``shift`` the worst setup into a partition is the reset
+from ``rst_n`` to ``u_ingress1``. In both modes the worst setup from a
+partition runs from ``u_ingress3/scan_out[3]`` to the block's
+``scan_out[15]``.
 
 The hand-off rule of commit 7d23515 was seen to stop on two bad inputs, run
 on run 23's top database outside its build folder. With the top's fast
@@ -263,7 +304,8 @@ as its error, and ``checksums.md5`` was not written at either level.
 --------
 
 Pins follow the data flow. Their sides, layers and positions in the abstract
-of run 23 are listed below, in um from the lower left corner of the die.
+of run 26, the same as in run 23, are listed below, in um from the lower left
+corner of the die.
 
 =======  ========================================  ==================  ==========================
 Side     Pins                                      Layers              Position
@@ -351,57 +393,64 @@ Clock      Mode ``func``     Mode ``shift``    Registers
 -----------------
 
 The top's tree starts at the ``clk`` pin at mid height and runs up and down
-the strip. Its builder takes each partition clock pin as a sink with the
-insertion delay of the partition's timing view, which is the view's latest
-register. The snapshot stations are clocked from a buffered trunk along each
-snapshot channel, which starts behind ``clkbuf_0_clk``, the first buffer of
-the tree, and is balanced to the mean of the strip's registers at slow (the
-Canary-TSA specification, section 15.2). The mean arrival of the top's
-register groups, measured by ``scripts/clock_groups.sh`` on the sign-off
-extraction of run 23, is listed below in ns after the ``clk`` pin. Stations
-``low`` carry bits 63:0 and ``high`` bits 127:64, numbered by stage. The
-partitions' clock pins are not counted as registers.
+the strip. The clock tree stage then balances the registers of the strip and
+of the partitions together with their final buffers. Each partition clock
+pin counts as a group whose registers arrive at the pin's time plus the mean
+insertion of the partition's clock insertion file, and the aim is the mean
+of all registers at slow (the Canary-TSA specification, section 15.1). The
+snapshot stations are clocked from a buffered trunk along each snapshot
+channel, which starts behind ``clkbuf_0_clk``, the first buffer of the tree,
+and is balanced to the mean of the strip's registers at slow (section 15.2).
+The mean arrival of the top's register groups, measured by
+``scripts/clock_groups.sh`` on the sign-off extraction of run 26, is listed
+below in ns after the ``clk`` pin. Stations ``low`` carry bits 63:0 and
+``high`` bits 127:64, numbered by stage. The partitions' clock pins are not
+counted as registers.
 
 =================  =========  =========  =========  =========  ==========
 Registers          Count      Slow,      Slow,      Typ,       Fast,
-                              run 23     run 23,    run 23     run 23
+                              run 26     run 26,    run 26     run 26
                                          from all
 =================  =========  =========  =========  =========  ==========
-top strip          2,900      3.908      -0.032     2.440      1.648
-station low 1      64         4.226      +0.286     2.629      1.766
-station low 2      64         4.172      +0.232     2.594      1.746
-station low 3      64         4.087      +0.147     2.548      1.726
-station high 1     64         4.286      +0.346     2.666      1.790
-station high 2     64         4.231      +0.291     2.631      1.769
-station high 3     64         4.093      +0.153     2.553      1.730
-all                3,284      3.940                 2.459      1.661
+top strip          2,928      3.473      -0.003     2.167      1.460
+station low 1      64         3.534      +0.059     2.195      1.468
+station low 2      64         3.505      +0.029     2.179      1.462
+station low 3      64         3.451      -0.025     2.147      1.446
+station high 1     64         3.535      +0.059     2.200      1.477
+station high 2     64         3.507      +0.031     2.185      1.472
+station high 3     64         3.464      -0.012     2.160      1.461
+all                3,312      3.476                 2.168      1.460
 =================  =========  =========  =========  =========  ==========
 
-Every station lies from 0.147 to 0.346 ns after the mean at slow, within the
-0.5 ns limit on port register skew, and the registers of one station lie
-within 0.021 ns of each other.
+Every station lies within 0.025 ns before and 0.059 ns after the mean at
+slow, well within the 0.5 ns limit on port register skew, and the registers
+of one station lie within 0.021 ns of each other.
 
 The partitions' registers see the arrival at their clock pin plus the tree
-inside the partition, which their timing view of run 23 gives as an early
-and a late clock tree path (0.973 and 2.772 ns at slow, 0.635 and 1.721 ns
-at typ, 0.445 and 1.139 ns at fast). The arrival at each partition pin and at its
-latest register in run 23 are listed below in ns after the ``clk`` pin.
+inside the partition. The partition's clock insertion file of run 26 places
+its 4,449 registers 2.208 to 2.693 ns behind the pin at slow, with a mean of
+2.470 ns (1.548 ns at typ and 1.028 ns at fast). Its timing view gives an
+early and a late clock tree path of 1.066 and 2.693 ns at slow, 0.690 and
+1.684 ns at typ and 0.477 and 1.115 ns at fast. The arrival at each
+partition pin and the mean arrival at its registers in run 26 are listed
+below in ns after the ``clk`` pin.
 
 ===========  =========  =========  =========  =========  =========  =========
-Partition    Pin,       Latest,    Pin,       Latest,    Pin,       Latest,
+Partition    Pin,       Mean,      Pin,       Mean,      Pin,       Mean,
              slow,      slow,      typ,       typ,       fast,      fast,
-             run 23     run 23     run 23     run 23     run 23     run 23
+             run 26     run 26     run 26     run 26     run 26     run 26
 ===========  =========  =========  =========  =========  =========  =========
-u_ingress0   0.857      3.629      0.527      2.248      0.342      1.481
-u_ingress1   0.888      3.660      0.556      2.277      0.367      1.506
-u_ingress2   0.888      3.659      0.549      2.270      0.356      1.495
-u_ingress3   0.898      3.670      0.559      2.280      0.365      1.504
+u_ingress0   0.832      3.302      0.509      2.057      0.326      1.354
+u_ingress1   0.830      3.300      0.508      2.056      0.325      1.353
+u_ingress2   0.926      3.396      0.577      2.125      0.380      1.408
+u_ingress3   0.926      3.396      0.577      2.125      0.380      1.408
 ===========  =========  =========  =========  =========  =========  =========
 
-The latest partition registers lie 0.27 to 0.31 ns ahead of the mean of the
-top's registers at slow. ``pclk`` reaches its 59 registers with a mean
-arrival of 0.757 ns at slow, 0.473 ns at typ and 0.317 ns at fast (sign-off
-run 23).
+The partitions' means lie 0.08 to 0.18 ns ahead of the mean of the top's
+registers at slow, 0.04 to 0.11 ns at typ and 0.05 to 0.11 ns at fast
+(release 1.1: about 0.75 ns at slow). ``pclk`` reaches its 59 registers with
+a mean arrival of 0.774 ns at slow, 0.483 ns at typ and 0.322 ns at fast
+(sign-off run 26).
 
 4.2 What the chip supplies
 --------------------------
@@ -410,17 +459,27 @@ The chip drives ``clk`` and ``pclk`` with the periods above and a duty cycle
 of 50%, which the constraints assume. Registers take data on the rising
 edge. The block was closed with 0.3 ns of setup and 0.05 ns of hold
 uncertainty on both clocks, which must cover the jitter of the supplied
-clocks. The pins load the chip's clock driver with 64.0 fF (``clk``) and
-38.8 fF (``pclk``) in the slow timing model of run 23.
+clocks. The pins load the chip's clock driver with 66.4 fF (``clk``) and
+45.0 fF (``pclk``) in the slow timing model of run 26.
 
 Every port budget counts from the mean arrival at the block's registers, so
 the chip's registers that exchange data with the block must be clocked at
-that time, 3.940 ns after the ``clk`` pin at slow, 2.459 ns at typ and
-1.661 ns at fast, and 0.757, 0.473 and 0.317 ns after the ``pclk`` pin. The
-timing model gives a wider span for ``clk`` (0.857 to 4.296 ns at slow),
-from the earliest partition pin to the latest station register. A chip tree
-that balances to that late end clocks its registers about 0.36 ns after the
-mean and shifts every port budget by as much.
+that time. Sign-off run 26, which drives each clock pin by
+``sg13g2_buf_4``, puts it 3.476 ns after the ``clk`` pin at slow, 2.168 ns
+at typ and 1.460 ns at fast, and 0.774, 0.483 and 0.322 ns after the
+``pclk`` pin. The clock insertion files leave the pin undriven, as the
+timing models do, and give 3.329, 2.084 and 1.415 ns for ``clk``.
+
+The clock tree path arcs of ``clk`` in the timing models of run 26 do not
+give this mean. The rising ``max_clock_tree_path`` is 0.781 ns at slow and
+0.495 ns at typ, which is the arrival at the latest partition clock pin,
+without the registers of the top or those behind the pin. The falling one (3.631 and 2.324 ns)
+and the rising one at fast (1.501 ns) do count the top's registers, and the
+``min_clock_tree_path`` (0.686, 0.426 and 0.280 ns) is the earliest
+partition pin. A chip tree that balanced the block to its rising
+``max_clock_tree_path`` at slow would clock the chip's registers about
+2.5 ns ahead of the block's mean. The chip should take the block's clock
+insertion from the clock insertion file (section 10).
 
 5 Resets
 ========
@@ -437,7 +496,7 @@ core       ``rst_n``    Behind the synchronizer two distribution stages drive ea
                         partition and the top logic, so all of them leave reset on
                         the same edge, the fourth after the first edge that samples
                         ``rst_n`` high at the pin (4 on the RTL and on the final
-                        netlists, run 23). ``igN_ready`` rises a few cycles later.
+                        netlists, run 26). ``igN_ready`` rises a few cycles later.
                         Every map entry is then invalid, so the map tables must be
                         written before traffic is stored. The core side of the APB
                         bridge arms once it samples the APB request low, within
@@ -476,11 +535,13 @@ n, stage 2 after n + 1 and stage 3, which drives ``snap_out``, after n + 2.
 The monitor's receiver samples it on edge n + 3, three cycles edge to edge.
 The stages have no functional reset, so every word leaves three cycles after
 it entered, through a core reset too. The latency testbench measured 3 at
-every edge on the RTL and on the final netlists of run 23. Both ports have
+every edge on the RTL and on the final netlists of run 26. Both ports have
 3.9 ns in and out against the mean clock arrival (section 3.2), and setup
-and hold at these ports pass at every corner in sign-off run 23. Each
-``snap_in`` bit passes a ``sg13g2_dlygate4sd3_1`` ahead of its input buffer,
-which keeps the first stage's hold in flat timing (section 10).
+and hold at these ports pass at every corner in sign-off run 26. The
+touch-up puts a ``sg13g2_dlygate4sd3_1`` right behind each ``snap_in`` pin,
+which keeps the first stage's hold in flat timing (section 10). In the final
+netlist of run 26 it drives a hold cell of the top's repair on 120 of the
+bits and the input buffer on the other 8.
 
 7 Power
 =======
@@ -506,32 +567,32 @@ points comes on top. The shares and measured drops are listed below.
 ===========  ======  ======================================  ==========================
 Level        Share   Measured from                           Worst drop
 ===========  ======  ======================================  ==========================
-partition    1.5%    its TopMetal1 pins under the straps     0.109% (1.31 mV, ``VDD``),
-                                                             run 23
-top          1.5%    both ends of every TopMetal2 strap      0.426% (5.11 mV, ``VSS``),
-                                                             run 23
+partition    1.5%    its TopMetal1 pins under the straps     0.111% (1.33 mV, ``VDD``),
+                                                             run 26
+top          1.5%    both ends of every TopMetal2 strap      0.418% (5.02 mV, ``VSS``),
+                                                             run 26
 ===========  ======  ======================================  ==========================
 
-The worst drop of the top lies at a trunk clock buffer in the channel
-between partitions 2 and 3 (x = 1,792.28 um, y = 518.16 um), beside the
-strap that is not fed. The worst ``VDD`` drop of the top is 0.339%
-(4.07 mV). The two levels together use 0.535% of the 3%. On the throughput
-workload sign-off run 23 gives 101.72 mW for the block, of which 70.30 mW are
-the four partitions at 17.57 mW each.
+The worst drop of the top lies at a pad buffer of a snapshot clock trunk in
+the channel between partitions 2 and 3 (x = 1,798.52 um, y = 518.16 um),
+beside the strap that is not fed. The worst ``VDD`` drop of the top is
+0.327% (3.93 mV). The two levels together use 0.53% of the 3%. On the
+throughput workload sign-off run 26 gives 102.29 mW for the block, of which
+71.60 mW are the four partitions at 17.90 mW each.
 
 8 Scan
 ======
 
 Every flip-flop is a scan flop, and no chain mixes the two clocks. The chains
-and their lengths, as traced through the final databases of run 23, are
+and their lengths, as traced through the final databases of run 26, are
 listed below.
 
 ===========  =====  ======  ============================  ==============================
 Chains       Count  Clock   Ports                         Length
 ===========  =====  ======  ============================  ==============================
-partition p  4      clk     ``scan_in[4p+3:4p]``,         1,106, 1,107, 1,106 and 1,107
+partition p  4      clk     ``scan_in[4p+3:4p]``,         1,112, 1,112, 1,112 and 1,113
                             ``scan_out[4p+3:4p]``
-top          3      clk     ``scan_in[18:16]``,           1,094, 1,095 and 1,095
+top          3      clk     ``scan_in[18:16]``,           1,104, 1,104 and 1,104
                             ``scan_out[18:16]``
 top          1      pclk    ``scan_in[19]``,              59
                             ``scan_out[19]``
@@ -544,13 +605,13 @@ so ``rst_n`` and ``presetn`` reach every flop from their pins and must be
 held high while shifting. Capture is timed in mode ``func`` with ``scan_en``
 at 0. The scan shift simulation (``tests/scan/run.sh``) flushed random
 patterns, zeros included, through all 20 chains of the final databases of run
-23 and passed. The Canary-TSA specification, section 17, gives the test
+26 and passed. The Canary-TSA specification, section 17, gives the test
 structure.
 
-In release 1.1 the touch-up puts two ``sg13g2_dlygate4sd3_1`` in series
-ahead of ``scan_in[16]`` and one ahead of each of ``scan_in[17]`` and
-``scan_in[18]``, which keeps the hold of their first registers in flat timing
-(section 10). The other scan inputs have none in the final netlist of run 23.
+In release 1.2 the touch-up puts no delay cell ahead of a scan input, since
+the partitions now clock near the top's mean. In the final netlist of run 26
+the top's hold repair leaves one ``sg13g2_dlygate4sd3_1`` ahead of the input
+buffer of each of ``scan_in[18:16]``, and the other scan inputs have none.
 
 9 Spare cells
 =============
@@ -566,7 +627,7 @@ The place stage lists each group with its position in
 ``reports/spares.txt``, in core coordinates.
 
 The groups of the partition are listed below by unit, at placement in run
-24, in core coordinates of the partition.
+26, in core coordinates of the partition.
 
 =============================  ======  ==========================================
 Unit                           Groups  Positions (x, y), um
@@ -584,7 +645,7 @@ Unit                           Groups  Positions (x, y), um
 ``g_descriptors[3]``           2       (1,743, 93), (2,331, 84)
 =============================  ======  ==========================================
 
-The groups of the top strip are listed below, at placement in run 24, in
+The groups of the top strip are listed below, at placement in run 26, in
 core coordinates of the top.
 
 =============================  ======  ==========================================
@@ -642,20 +703,28 @@ The limits of this release are listed below.
 - The ``snap_in`` inputs keep hold in flat timing through their touch-up
   delay cells. Flat timing takes as the reference of the port budgets the
   register nearest the mean of the whole design, which is a partition
-  register. In run 24 the partitions' registers clock 0.07 to 0.17 ns ahead
-  of the top's mean at slow (release 1.1: about 0.75 ns), and without the
-  cells flat hold at fast would fall to about +0.005 ns. The cells on
-  ``scan_in[18:16]`` are taken out from commit dffd4d2 on.
+  register. In run 26 the partitions' registers clock 0.08 to 0.18 ns ahead
+  of the top's mean at slow. Run 24, with about the same offset, put flat
+  hold at fast without the cells at about +0.005 ns (an estimate).
+- Four partition budget figures are used beyond their minimum of 0.0 ns in
+  run 26's flat timing, all hold at fast with positive slack: ``ig_data``
+  and ``ig_valid`` (-0.039 ns used, slack +0.245 ns) and the data outputs
+  (-0.084 ns used, slack +0.037 ns), in modes ``func`` and ``shift``. The
+  Canary-TSA specification, section 14, explains why the minimum stays.
+- The rising ``max_clock_tree_path`` of ``clk`` in the top's timing models
+  of run 26 stops at the partition clock pins at slow and typical
+  (section 4.2). The cause in the model writer has not been found.
 - The testbench cannot watch the SRAM same-word rule or the depth of the
   egress header FIFO on the netlists. The reference model and the assertion
   bench on the RTL check both.
-- Sign-off run 23 of the top leaves two surviving mutants, bit 23 of an
+- Sign-off run 26 of the top leaves two surviving mutants, bit 23 of an
   event counter, which only the long counter run
   (``tests/long_counter/run.sh``) reaches, and a reservation count bit that
-  cannot show once the count stops at 8. The partition's sign-off run 23
+  cannot show once the count stops at 8. The partition's sign-off run 26
   leaves none.
 - The closing ECO reroutes every net that it touches, which moves hold by up
-  to 0.07 ns on neighbouring paths (runs 13 and 14). A touch-up stage mends
-  the misses left with one delay cell each, and in run 23 it found none.
+  to 0.07 ns on neighbouring paths (runs 13 and 14) and can raise a slew. The
+  touch-up stage of each level mends a few misses with one cell each. In run
+  26 the top's found none, and the partition's mended one SRAM address slew.
 - ``scan_out`` of chain 16 is unknown after reset, because it ends on a
   register without a functional reset.

@@ -34,9 +34,11 @@ PARTITION_VIEWS := $(addprefix $(BUILD)/tsa_ingress/views/, \
 # ----------------------------------------------------------------------------
 rtl_files = $(shell echo 'source flow/kit.tcl; source flow/$(1).tcl; puts $$rtl_files' | tclsh)
 
-# The top also reads the partition's views, and its GDS at the end.
-macro_views = $(if $(filter canary_tsa,$(1)),$(PARTITION_VIEWS))
-macro_gds   = $(if $(filter canary_tsa,$(1)),$(BUILD)/tsa_ingress/views/tsa_ingress.gds)
+# The top also reads the partition's views, and its GDS at the end. Its
+# touch-up reads the partition's register insertion at fast as well.
+macro_views   = $(if $(filter canary_tsa,$(1)),$(PARTITION_VIEWS))
+macro_gds     = $(if $(filter canary_tsa,$(1)),$(BUILD)/tsa_ingress/views/tsa_ingress.gds)
+touchup_views = $(if $(filter canary_tsa,$(1)),$(BUILD)/tsa_ingress/views/tsa_ingress_fast_clock.txt)
 
 # The views stage copies the layout that belongs to its source database.
 view_gds = $(BUILD)/$(1)/$(if $(filter 9_%,$($(1)_ABSTRACT_SOURCE)),touchup.gds,$(if $(filter 8_%,$($(1)_ABSTRACT_SOURCE)),eco.gds,final.gds))
@@ -53,7 +55,7 @@ views_inputs     = $(BUILD)/$(1)/$($(1)_ABSTRACT_SOURCE) $($(1)_SDC) $(call view
 eco_inputs       = $(wildcard flow/$(1)_eco.tcl) $(BUILD)/$(1)/7_final.odb $(BUILD)/$(1)/6_route_slow.spef $(BUILD)/$(1)/6_route_fast.spef \
                    $($(1)_SDC) $(macro_views) $(macro_gds) flow/stream.py
 touchup_inputs   = $(wildcard flow/$(1)_eco.tcl) $(BUILD)/$(1)/8_eco.odb $(BUILD)/$(1)/8_eco_slow.spef $(BUILD)/$(1)/8_eco_fast.spef \
-                   $($(1)_SDC) $(macro_views) $(macro_gds) flow/stream.py
+                   $($(1)_SDC) $(macro_views) $(touchup_views) $(macro_gds) flow/stream.py
 
 synth_tool     = $(YOSYS) -c
 floorplan_tool = $(OPENROAD)
@@ -110,7 +112,7 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
-$(filter %.lib %.txt,$(PARTITION_VIEWS)): $(BUILD)/tsa_ingress/views/tsa_ingress.lef
+$(filter %.lib %.txt,$(PARTITION_VIEWS)) $(call touchup_views,canary_tsa): $(BUILD)/tsa_ingress/views/tsa_ingress.lef
 $(BUILD)/tsa_ingress/final.gds: $(BUILD)/tsa_ingress/7_final.odb
 $(BUILD)/canary_tsa/final.gds: $(BUILD)/canary_tsa/7_final.odb
 $(BUILD)/tsa_ingress/views/tsa_ingress.gds: $(BUILD)/tsa_ingress/views/tsa_ingress.lef

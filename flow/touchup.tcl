@@ -1,5 +1,5 @@
 # ============================================================================
-# touchup.tcl : one cell at each hold or slew miss left by the ECO
+# touchup.tcl : one cell at each hold, slew or budget miss
 # ============================================================================
 # Reads the ECO's database and extraction. Where the extraction shows a few
 # hold or slew misses (at most eco_touchup_limit), each missing pin gets one
@@ -7,9 +7,10 @@
 # beside the pin for slew, so that only that branch and the new cell are
 # routed again. A wide repair reroutes many nets and moves the hold of their
 # neighbours (runs 13 and 14), and the ECO's reroute of its neighbours put
-# an SRAM address pin over its slew limit (run 24). The result is
-# 9_touchup.odb with touchup.gds and its extraction; without a miss they
-# are the ECO's own.
+# an SRAM address pin over its slew limit (run 24). A level with hardened
+# blocks can also name block pins whose hold budget it keeps
+# (eco_budget_ports). The result is 9_touchup.odb with touchup.gds and its
+# extraction; without a miss they are the ECO's own.
 
 source flow/kit.tcl
 source flow/$::env(LEVEL).tcl
@@ -128,6 +129,299 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts $summary [format "%-16s %d input pins delayed" "touch-up" [llength $delayed]]
+
+# ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+# eco_budget_ports names the block pins whose budget this level keeps, each
+# group with its direction and the block's maximum and minimum (ns). A pin
+# whose hold figure at fast lies below the minimum plus
+# eco_budget_hold_margin takes the first cell of eco_budget_cells that
+# brings it there, as long as its setup figure at slow stays within the
+# maximum less eco_budget_setup_margin. Other pins are reported, not forced.
+if {![info exists eco_budget_ports]} {
+    set eco_budget_ports {}
+}
+
+# Delay that the level uses outside a block pin at one scene, the worse of
+# rise and fall, counted as flat timing counts it (specification, section
+# 14); through one load of the pin where one is given
+proc budget_used {pin direction side scene {load ""}} {
+    global budget_mean budget_shift budget_period eco_budget_uncertainty
+    set mean [dict get $budget_mean [lindex [split $pin /] 0] $scene]
+    set uncertainty [dict get $eco_budget_uncertainty [expr {$side eq "max" ? "setup" : "hold"}]]
+    set worst ""
+    foreach edge {rise fall} {
+        set through [list -${edge}_[expr {$direction eq "in" ? "to" : "through"}] [get_pins $pin]]
+        if {$load ne ""} {
+            lappend through -through [get_pins $load]
+        }
+        foreach path_end [find_timing_paths {*}$through -path_delay $side -scenes $scene] {
+            set arrival ""
+            foreach point [get_property $path_end points] {
+                if {[get_full_name [get_property $point pin]] eq $pin} {
+                    set arrival [get_property $point arrival]
+                }
+            }
+            if {$arrival eq ""} continue
+            set slack [get_property $path_end slack]
+            if {[[get_property $path_end startpoint] is_top_level_port]} {
+                set arrival [expr {$arrival + [dict get $budget_shift $scene]}]
+            }
+            if {$direction eq "in"} {
+                set used [expr {$arrival - $mean}]
+            } elseif {$side eq "max"} {
+                set used [expr {$budget_period + $mean - $uncertainty - ($arrival + $slack)}]
+            } else {
+                set used [expr {$mean + $uncertainty - ($arrival - $slack)}]
+            }
+            if {$worst eq "" || ($side eq "max" ? $used > $worst : $used < $worst)} {
+                set worst $used
+            }
+        }
+    }
+    return $worst
+}
+
+# Delay of a new cell on the paths through it at one scene, the larger of
+# rise and fall for setup and the smaller for hold
+proc cell_delay {name side scene} {
+    set worst ""
+    foreach edge {rise fall} {
+        foreach path_end [find_timing_paths -${edge}_through [get_pins $name/X] -path_delay $side -scenes $scene] {
+            set times {}
+            foreach point [get_property $path_end points] {
+                dict set times [get_full_name [get_property $point pin]] [get_property $point arrival]
+            }
+            if {![dict exists $times $name/A] || ![dict exists $times $name/X]} continue
+            set delay [expr {[dict get $times $name/X] - [dict get $times $name/A]}]
+            if {$worst eq "" || ($side eq "max" ? $delay > $worst : $delay < $worst)} {
+                set worst $delay
+            }
+        }
+    }
+    return $worst
+}
+
+# Takes a trial cell out and joins its loads to its input net again.
+# remove_buffers keeps a buffer that drives a block pin (RSZ-0097).
+proc remove_trial {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+proc figure {value} {
+    return [expr {$value eq "" ? "none" : [format %.3f $value]}]
+}
+
+# Setup figure at slow and hold figure at fast of every budget pin, with the
+# index of its group in eco_budget_ports
+proc budget_figures {} {
+    global budget_copies eco_budget_ports
+    set figures {}
+    foreach copy $budget_copies {
+        set index 0
+        foreach group $eco_budget_ports {
+            set direction [dict get $group direction]
+            set pins {}
+            foreach pattern [dict get $group pins] {
+                lappend pins {*}[get_pins -quiet [$copy getName]/$pattern]
+            }
+            foreach pin [lsort -unique $pins] {
+                set pin_name [get_full_name $pin]
+                dict set figures $pin_name [list $index [budget_used $pin_name $direction max slow] \
+                                                [budget_used $pin_name $direction min fast]]
+            }
+            incr index
+        }
+    }
+    return $figures
+}
+
+# Worst figures of each group, with the pins that gave them
+proc budget_summary {label figures} {
+    global summary eco_budget_ports
+    set index 0
+    foreach group $eco_budget_ports {
+        set setup ""
+        set hold ""
+        dict for {pin_name entry} $figures {
+            lassign $entry group_index pin_setup pin_hold
+            if {$group_index != $index} continue
+            if {$pin_setup ne "" && ($setup eq "" || $pin_setup > [lindex $setup 0])} {
+                set setup [list $pin_setup $pin_name]
+            }
+            if {$pin_hold ne "" && ($hold eq "" || $pin_hold < [lindex $hold 0])} {
+                set hold [list $pin_hold $pin_name]
+            }
+        }
+        puts $summary [format "%-16s budget %-34s setup %6s at %-26s hold %6s at %s" $label \
+            [join [dict get $group pins] ,] [figure [lindex $setup 0]] [lindex $setup 1] \
+            [figure [lindex $hold 0]] [lindex $hold 1]]
+        incr index
+    }
+}
+
+set budget_loads {}
+set budget_cells {}
+if {[llength $eco_budget_ports]} {
+    # Every path search between the two unrelated clocks repeats this warning.
+    suppress_message STA 1010
+    set budget_report [open $report_dir/touchup_budgets.txt w]
+    set budget_period [get_property [get_clocks $clock_port] period]
+
+    # Mean register arrival of each block instance: the arrival at its clock
+    # pin, midway between early and late, plus the mean register insertion
+    # that its views measured
+    lassign [::clock_arrival::measure $clock_port] clock_name own_pins own_means
+    set budget_mean {}
+    foreach corner $corners {
+        set register_sum($corner) [expr {[dict get $own_means $corner] * 1e9 * [dict size $own_pins]}]
+        set register_count($corner) [dict size $own_pins]
+    }
+    set budget_copies {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lappend budget_copies $inst
+        set clock_pin ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock_pin [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $clock_pin] vertices] 0] rise]
+        foreach corner $corners {
+            set file $partition_views/[[$inst getMaster] getName]_${corner}_clock.txt
+            set channel [open $file]
+            set text [read $channel]
+            close $channel
+            if {![regexp {registers\s+(\d+)\s+min\s+\S+\s+mean\s+(\S+)} $text -> registers insertion]} {
+                error "touch-up: no mean clock insertion in $file"
+            }
+            set mean [expr {[dict get $arrival $clock_name $corner] * 1e9 + $insertion}]
+            dict set budget_mean [$inst getName] $corner $mean
+            set register_sum($corner) [expr {$register_sum($corner) + $mean * $registers}]
+            incr register_count($corner) $registers
+            puts $budget_report [format "# %-12s %-5s clock pin %7.3f  insertion %7.3f  mean %7.3f ns" \
+                [$inst getName] $corner [expr {$mean - $insertion}] $insertion $mean]
+        }
+    }
+
+    # This level's port delays count from its register nearest its own mean.
+    # Flat timing takes the register nearest the mean of all registers, the
+    # blocks' included, so paths from a die pin move by the difference.
+    set budget_shift {}
+    set reference [lindex [array get ::clock_arrival::chosen $clock_name,*] 1]
+    set reference_arrival [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1]
+    foreach corner $corners {
+        set all_mean [expr {$register_sum($corner) / $register_count($corner)}]
+        set own_reference [expr {[dict get $reference_arrival $clock_name $corner] * 1e9}]
+        dict set budget_shift $corner [expr {$all_mean - $own_reference}]
+        puts $budget_report [format "# %-5s reference %s %7.3f  mean of all registers %7.3f  shift %+7.3f ns" \
+            $corner [get_full_name $reference] $own_reference $all_mean [dict get $budget_shift $corner]]
+    }
+
+    set figures [budget_figures]
+    budget_summary "touch-up" $figures
+
+    # Trial cells go in and out again before the routing session starts, so
+    # a net that keeps none is left as it was routed.
+    set layout "%-26s %-4s %7s %7s  %-30s %-20s %7s %7s  %s"
+    puts $budget_report [format $layout pin dir setup hold load cell setup hold result]
+    set not_held {}
+    set short_of_margin 0
+    dict for {pin_name entry} $figures {
+        lassign $entry index setup hold
+        set group [lindex $eco_budget_ports $index]
+        set direction [dict get $group direction]
+        set target [expr {[dict get $group min] + $eco_budget_hold_margin}]
+        set ceiling [expr {[dict get $group max] - $eco_budget_setup_margin}]
+        if {$hold eq "" || $hold >= $target} {
+            puts $budget_report [format $layout $pin_name $direction [figure $setup] [figure $hold] - - - - kept]
+            continue
+        }
+
+        # Loads on this level's side whose paths fall short
+        set loads {}
+        if {$direction eq "in"} {
+            lappend loads [list $pin_name $setup $hold]
+        } else {
+            foreach iterm [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                set load_hold [budget_used $pin_name out min fast $load_name]
+                if {$load_hold eq "" || $load_hold >= $target} continue
+                lappend loads [list $load_name [budget_used $pin_name out max slow $load_name] $load_hold]
+            }
+        }
+
+        foreach load_entry $loads {
+            lassign $load_entry load_name load_setup load_hold
+            if {$load_name in $misses || $load_name in $delayed} continue
+            set load_iterm [sta::sta_to_db_pin [get_pins $load_name]]
+            lassign [[$load_iterm getInst] getLocation] x y
+            if {[[[$load_iterm getInst] getMaster] isBlock]} {
+                set x [[$load_iterm getBBox] xCenter]
+                set y [[$load_iterm getBBox] yCenter]
+            }
+            set wire [[$load_iterm getNet] getWire]
+            set chosen ""
+            foreach cell $eco_budget_cells {
+                set load [get_pins $load_name]
+                insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load] -load_pins $load \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name budget_trial -net_name budget_trial_net
+                set trial_name [[[[$load_iterm getNet] getFirstOutput] getInst] getName]
+                set hold_after [expr {$load_hold + [cell_delay $trial_name min fast]}]
+                set setup_after [expr {$load_setup + [cell_delay $trial_name max slow]}]
+                remove_trial $trial_name
+                if {[[$load_iterm getNet] getWire] ne $wire} {
+                    error "touch-up: the trial of $cell at $load_name changed the routing of its net"
+                }
+                if {$setup_after > $ceiling} {
+                    set result "setup over"
+                    break
+                }
+                set result "hold short"
+                if {$hold_after >= $target} {
+                    set chosen $cell
+                    set result "delayed"
+                    break
+                }
+            }
+            puts $budget_report [format $layout $pin_name $direction [figure $setup] [figure $hold] \
+                $load_name $cell [figure $setup_after] [figure $hold_after] $result]
+            if {$chosen eq "" && $load_hold >= [dict get $group min]} {
+                incr short_of_margin
+                continue
+            }
+            if {$chosen eq ""} {
+                lappend not_held [list $pin_name $load_name $load_setup $load_hold $cell $setup_after $hold_after]
+                continue
+            }
+            lappend budget_loads $load_name
+            dict set budget_cells $load_name $chosen
+        }
+    }
+    close $budget_report
+    puts $summary [format "%-16s %d budget loads delayed, %d held without margin, %d not held" "touch-up" \
+        [llength $budget_loads] $short_of_margin [llength $not_held]]
+    foreach entry $not_held {
+        lassign $entry pin_name load_name load_setup load_hold cell setup_after hold_after
+        puts $summary [format "%-16s not held %s at %s  setup %s  hold %s ns, with %s %s and %s" "touch-up" \
+            $pin_name $load_name [figure $load_setup] [figure $load_hold] $cell [figure $setup_after] [figure $hold_after]]
+    }
+}
+
 set cells {}
 foreach pin_name $misses {
     dict set cells $pin_name $eco_hold_cell
@@ -140,7 +434,11 @@ foreach pin_name $slew_misses {
     dict set cells $pin_name $eco_slew_cell
     dict set counts $pin_name 1
 }
-set misses [concat $misses $delayed $slew_misses]
+foreach pin_name $budget_loads {
+    dict set cells $pin_name [dict get $budget_cells $pin_name]
+    dict set counts $pin_name 1
+}
+set misses [concat $misses $delayed $slew_misses $budget_loads]
 if {![llength $misses]} {
     close $summary
     keep_eco_files
@@ -164,7 +462,8 @@ foreach pin_name $misses {
     set cell [dict get $cells $pin_name]
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     lassign [[$iterm getInst] getLocation] x y
-    if {$pin_name in $slew_misses} {
+    set block_pin [expr {$pin_name in $budget_loads && [[[$iterm getInst] getMaster] isBlock]}]
+    if {$pin_name in $slew_misses || $block_pin} {
         set x [[$iterm getBBox] xCenter]
         set y [[$iterm getBBox] yCenter]
     }
@@ -282,6 +581,19 @@ puts $summary [format "%-16s setup WNS %7.3f  TNS %8.3f  hold WNS %7.3f ns  mark
     [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] $markers $antenna_nets]
+
+# Budgets on the new extraction
+if {[llength $eco_budget_ports]} {
+    set figures [budget_figures]
+    budget_summary "touched up" $figures
+    set budget_report [open $report_dir/touchup_budgets.txt a]
+    puts $budget_report "# after routing and extraction"
+    dict for {pin_name entry} $figures {
+        lassign $entry index setup hold
+        puts $budget_report [format "%-26s %7s %7s" $pin_name [figure $setup] [figure $hold]]
+    }
+    close $budget_report
+}
 close $summary
 report_checks -path_delay min -scenes fast -group_path_count 10 \
     -format full_clock_expanded > $report_dir/touchup_hold_paths.txt

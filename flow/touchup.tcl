@@ -273,6 +273,8 @@ proc budget_summary {label figures} {
 
 set budget_loads {}
 set budget_cells {}
+set budget_groups {}
+set budget_places {}
 if {[llength $eco_budget_ports]} {
     # Every path search between the two unrelated clocks repeats this warning.
     suppress_message STA 1010
@@ -335,8 +337,8 @@ if {[llength $eco_budget_ports]} {
 
     # Trial cells go in and out again before the routing session starts, so
     # a net that keeps none is left as it was routed.
-    set layout "%-26s %-4s %7s %7s  %-30s %-20s %7s %7s  %s"
-    puts $budget_report [format $layout pin dir setup hold load cell setup hold result]
+    set layout "%-26s %-4s %7s %7s  %5s  %-20s %7s %7s  %s"
+    puts $budget_report [format $layout pin dir setup hold loads cell setup hold result]
     set not_held {}
     set short_of_margin 0
     dict for {pin_name entry} $figures {
@@ -350,75 +352,96 @@ if {[llength $eco_budget_ports]} {
             continue
         }
 
-        # Loads on this level's side whose paths fall short
+        # Loads on this level's side whose paths fall short, and the place
+        # of their cell: beside a block pin, or amid the loads
         set loads {}
+        set load_setup ""
+        set load_hold ""
         if {$direction eq "in"} {
-            lappend loads [list $pin_name $setup $hold]
+            set loads [list $pin_name]
+            set load_setup $setup
+            set load_hold $hold
+            set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+            set x [[$iterm getBBox] xCenter]
+            set y [[$iterm getBBox] yCenter]
         } else {
+            set x 0
+            set y 0
             foreach iterm [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-                set load_hold [budget_used $pin_name out min fast $load_name]
-                if {$load_hold eq "" || $load_hold >= $target} continue
-                lappend loads [list $load_name [budget_used $pin_name out max slow $load_name] $load_hold]
+                set through_hold [budget_used $pin_name out min fast $load_name]
+                if {$through_hold eq "" || $through_hold >= $target} continue
+                if {$load_name in $misses || $load_name in $delayed} continue
+                set through_setup [budget_used $pin_name out max slow $load_name]
+                if {$load_hold eq "" || $through_hold < $load_hold} {
+                    set load_hold $through_hold
+                }
+                if {$load_setup eq "" || $through_setup > $load_setup} {
+                    set load_setup $through_setup
+                }
+                # A list of names reaches get_pins without the netlist's escapes.
+                lappend loads [string map {\\ {}} $load_name]
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
             }
+            if {![llength $loads]} continue
+            set x [expr {$x / [llength $loads]}]
+            set y [expr {$y / [llength $loads]}]
         }
 
-        foreach load_entry $loads {
-            lassign $load_entry load_name load_setup load_hold
-            if {$load_name in $misses || $load_name in $delayed} continue
-            set load_iterm [sta::sta_to_db_pin [get_pins $load_name]]
-            lassign [[$load_iterm getInst] getLocation] x y
-            if {[[[$load_iterm getInst] getMaster] isBlock]} {
-                set x [[$load_iterm getBBox] xCenter]
-                set y [[$load_iterm getBBox] yCenter]
+        set load_iterm [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
+        set wire [[$load_iterm getNet] getWire]
+        set chosen ""
+        foreach cell $eco_budget_cells {
+            set load_pins [get_pins $loads]
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $load_pins 0]] -load_pins $load_pins \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name budget_trial -net_name budget_trial_net
+            set trial_name [[[[$load_iterm getNet] getFirstOutput] getInst] getName]
+            set hold_after [expr {$load_hold + [cell_delay $trial_name min fast]}]
+            set setup_after [expr {$load_setup + [cell_delay $trial_name max slow]}]
+            remove_trial $trial_name
+            if {[[$load_iterm getNet] getWire] ne $wire} {
+                error "touch-up: the trial of $cell ahead of $loads changed the routing of its net"
             }
-            set wire [[$load_iterm getNet] getWire]
-            set chosen ""
-            foreach cell $eco_budget_cells {
-                set load [get_pins $load_name]
-                insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load] -load_pins $load \
-                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                    -buffer_name budget_trial -net_name budget_trial_net
-                set trial_name [[[[$load_iterm getNet] getFirstOutput] getInst] getName]
-                set hold_after [expr {$load_hold + [cell_delay $trial_name min fast]}]
-                set setup_after [expr {$load_setup + [cell_delay $trial_name max slow]}]
-                remove_trial $trial_name
-                if {[[$load_iterm getNet] getWire] ne $wire} {
-                    error "touch-up: the trial of $cell at $load_name changed the routing of its net"
-                }
-                if {$setup_after > $ceiling} {
-                    set result "setup over"
-                    break
-                }
-                set result "hold short"
-                if {$hold_after >= $target} {
-                    set chosen $cell
-                    set result "delayed"
-                    break
-                }
+            if {$setup_after > $ceiling} {
+                set result "setup over"
+                break
             }
-            puts $budget_report [format $layout $pin_name $direction [figure $setup] [figure $hold] \
-                $load_name $cell [figure $setup_after] [figure $hold_after] $result]
-            if {$chosen eq "" && $load_hold >= [dict get $group min]} {
-                incr short_of_margin
-                continue
+            set result "hold short"
+            if {$hold_after >= $target} {
+                set chosen $cell
+                set result "delayed"
+                break
             }
-            if {$chosen eq ""} {
-                lappend not_held [list $pin_name $load_name $load_setup $load_hold $cell $setup_after $hold_after]
-                continue
-            }
-            lappend budget_loads $load_name
-            dict set budget_cells $load_name $chosen
         }
+        puts $budget_report [format $layout $pin_name $direction [figure $setup] [figure $hold] \
+            [llength $loads] $cell [figure $setup_after] [figure $hold_after] $result]
+        if {$chosen eq "" && $load_hold >= [dict get $group min]} {
+            incr short_of_margin
+            continue
+        }
+        if {$chosen eq ""} {
+            lappend not_held [list $pin_name $load_setup $load_hold $cell $setup_after $hold_after]
+            continue
+        }
+
+        # The cell is keyed by its first load.
+        set key [lindex $loads 0]
+        lappend budget_loads $key
+        dict set budget_cells $key $chosen
+        dict set budget_groups $key $loads
+        dict set budget_places $key [list $x $y]
     }
     close $budget_report
-    puts $summary [format "%-16s %d budget loads delayed, %d held without margin, %d not held" "touch-up" \
+    puts $summary [format "%-16s %d budget pins delayed, %d held without margin, %d not held" "touch-up" \
         [llength $budget_loads] $short_of_margin [llength $not_held]]
     foreach entry $not_held {
-        lassign $entry pin_name load_name load_setup load_hold cell setup_after hold_after
-        puts $summary [format "%-16s not held %s at %s  setup %s  hold %s ns, with %s %s and %s" "touch-up" \
-            $pin_name $load_name [figure $load_setup] [figure $load_hold] $cell [figure $setup_after] [figure $hold_after]]
+        lassign $entry pin_name load_setup load_hold cell setup_after hold_after
+        puts $summary [format "%-16s not held %-26s setup %s  hold %s ns, with %s %s and %s" "touch-up" \
+            $pin_name [figure $load_setup] [figure $load_hold] $cell [figure $setup_after] [figure $hold_after]]
     }
 }
 
@@ -462,30 +485,33 @@ foreach pin_name $misses {
     set cell [dict get $cells $pin_name]
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     lassign [[$iterm getInst] getLocation] x y
-    set block_pin [expr {$pin_name in $budget_loads && [[[$iterm getInst] getMaster] isBlock]}]
-    if {$pin_name in $slew_misses || $block_pin} {
+    if {$pin_name in $slew_misses} {
         set x [[$iterm getBBox] xCenter]
         set y [[$iterm getBBox] yCenter]
     }
+    set load_names $pin_name
+    if {[dict exists $budget_groups $pin_name]} {
+        set load_names [dict get $budget_groups $pin_name]
+        lassign [dict get $budget_places $pin_name] x y
+    }
     # Each further cell goes ahead of the one inserted before it.
-    set load_name $pin_name
     for {set n 0} {$n < [dict get $counts $pin_name]} {incr n} {
-        set pin [get_pins $load_name]
-        set net [get_nets -of_objects $pin]
+        set pin [get_pins $load_names]
+        set net [get_nets -of_objects [lindex $pin 0]]
         lappend touched [get_full_name $net]
         insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name hold_touchup_$index -net_name hold_touchup_net_$index
         set driver NULL
-        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        foreach iterm [[[sta::sta_to_db_pin [lindex $pin 0]] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
         }
         if {$driver eq "NULL" || ![string match hold_touchup_* [$driver getName]]} {
-            error "touch-up: no delay cell drives $load_name after insert_buffer"
+            error "touch-up: no delay cell drives $load_names after insert_buffer"
         }
-        set load_name [$driver getName]/A
+        set load_names [$driver getName]/A
         puts $summary [format "%-16s %s behind %s" "touch-up" $cell $pin_name]
         incr index
     }

@@ -57,10 +57,13 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``24_hand_off_hardening.rst``           sign-off (e)  +0.960    0         +0.048  0         0    477,389
 ``25_partition_hold_minimum.rst`` (d)   route (f)     -0.023    -0.023    -0.047  n/a       n/a  n/a
 ``25_partition_hold_minimum.rst`` (d)   sign-off (g)  +0.259    0         +0.022  0         n/a  n/a
-``26_release_1_2.rst`` (d)              route         +0.389    0         -0.028  0         0    n/a
-``26_release_1_2.rst`` (d)              sign-off      +0.390    0         +0.049  0         0    484,125
-``26_release_1_2.rst``                  global route  +0.383    0         +0.005  0         n/a  n/a
-``26_release_1_2.rst``                  sign-off      +0.931    0         +0.048  0         0    478,000
+``26_release_candidate.rst`` (d)        route         +0.389    0         -0.028  0         0    n/a
+``26_release_candidate.rst`` (d)        sign-off      +0.390    0         +0.049  0         0    484,125
+``26_release_candidate.rst``            global route  +0.383    0         +0.005  0         n/a  n/a
+``26_release_candidate.rst``            sign-off      +0.931    0         +0.048  0         0    478,000
+``27_release_1_2.rst`` (d)              sign-off      +0.390    0         +0.049  0         0    484,125
+``27_release_1_2.rst``                  touch-up      +0.907    0         +0.043  n/a       0    n/a
+``27_release_1_2.rst``                  sign-off      +0.907    0         +0.043  0         0    483,276
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

@@ -1,18 +1,21 @@
 .. ============================================================================
-.. runs/26_release_1_2.rst : release 1.2 at commit 502bb76
+.. runs/26_release_1_2.rst : first release candidate of 1.2
 .. ============================================================================
 
-Run 26: release 1.2
-===================
+Run 26: first release candidate of 1.2
+======================================
 
-Run 26 is release 1.2: ``make signoff SIGNOFF_FLAGS=--record`` of commit
+Run 26 was the first release candidate of 1.2: ``make signoff SIGNOFF_FLAGS=--record`` of commit
 502bb76 from a clean clone with an empty build folder, placed beside the
 locked limits so that the check ``lock`` is judged, and then ``signoff run
 --release`` on each level of the same build with its own ``--out``. The
 partition's release check was started once its sign-off run had ended, while
 the top was still being built, and the top's once ``make signoff`` had ended.
 ``make signoff`` took 1 hour 36 minutes on 15 cores (NUM_THREADS 4, the
-router at 8) and ended without an error.
+router at 8) and ended without an error. Every check passed, but flat
+timing still used four partition budget figures beyond their minimum
+(below). The top's touch-up of commit 741032e holds two of them, and run 27
+of that commit is release 1.2 (run record 27).
 
 Commit 502bb76 differs from run 24's commit 3990938 by the partition's
 touch-up stage (85151f5), the diodes beside the ECO's and touch-up's cells on

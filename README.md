@@ -13,57 +13,70 @@ The design has two levels: the hardened ingress partition `tsa_ingress`,
 placed four times (`u_ingress0` to `u_ingress3`, four 512x32 two-port SRAM
 macros each), and the top `canary_tsa`.
 
-![canary_tsa, routed top with the four partitions, run 23](runs/23_canary_tsa_route.png)
+![canary_tsa, routed top with the four partitions, run 27](runs/27_canary_tsa_route.png)
 
-## Toward release 1.2
+## Release 1.2
 
-Release 1.2 hardens the block for hand-off: clock trees balanced with their
-final buffers, antenna protection across the partition edge, spare cells,
-partition budgets that hold in flat timing, and timing models of both modes.
-It is not built yet. Run 24 (commit 3990938) was the first whole `make
-signoff` with these changes, from a clean clone beside the locked limits. It
-is not signed off: the partition failed one electrical item and the top
-failed `levels` through it (run record 24). Both faults found in run 24 are
-mended by later commits, each tried on run 24's databases but not yet in a
-whole run.
+Release 1.2 is commit 741032e, built and judged by run 27. It hardens the
+block for hand-off without giving up a target or goal of release 1.1. Run 27
+built every level with `make signoff SIGNOFF_FLAGS=--record` from a clean
+clone with an empty build folder, placed beside the locked limits so that
+the check `lock` is judged, and then ran `signoff run --release` on each
+level of the same build. Both levels end in **SIGNOFF PASS** (partition 29
+checks, top 30), and the release check passes at the partition (30 checks)
+and at the top (31 checks). Flat timing across both levels passes in both
+modes at slow, typical and fast, and the scan flush of all chains, the
+latency bench on the final netlists, the four-state reset check, the
+floorplan check (22 of 22) and the strict antenna probe pass. Nothing stands
+in `signoff/pending`. `runs/signoff.csv` holds run 27's recorded figures.
+Commits after 741032e change documents and run records only.
+
+What release 1.2 changes, with run 27's figures (run record 27):
 
 - Clock trees: the clock tree stage balances the registers again after the
-  leaf sizes are set, removing the builder's delay buffers ahead of late
-  groups and padding early ones, and at the top it meets each partition pin
-  with the partition's mean register insertion (specification, section
-  15.1). In run 24 the partition's registers spread over 0.485 ns at slow
-  (release 1.1: 0.880 ns) and the top's over 0.284 ns (0.580 ns), the
-  partitions' means lie 0.07 to 0.17 ns ahead of the top's (0.73 to
-  0.77 ns), and hold cells fell from 540 to 455 in the partition and from
-  1,088 to 307 at the top.
-- Antenna: each partition input pin has its own diode inside the partition,
-  and the partition's abstract gives each pin's gate and diffusion areas
-  (specification, section 12.7). `scripts/antenna_probe.sh` reads the kit's
-  antenna deck without its credit for a diffusion joined only through a
-  higher metal, and `make signoff` runs it on the top's merged layout. In run
-  24 it found no gate over the ratio at a partition input. One ECO hold cell
-  on a partition output net stood at 352.2, which commit 050bca1 mends with
-  a diode beside every cell that the ECO or touch-up adds on such a net. With
-  that commit's ECO and touch-up rerun on run 24's routed top, the probe
-  found no gate over the ratio (run record 24).
-- Spare cells: 23 groups in the partition and 28 at the top, 1% of each
-  level's cells (specification, section 12.6; integration notes, section 9).
+  leaf sizes are set, and at the top it meets each partition pin with the
+  partition's mean register insertion (specification, section 15.1). The
+  partition's registers spread over 0.486 ns at slow (release 1.1:
+  0.880 ns) and the top's over 0.262 ns (0.580 ns), and the partitions'
+  means lie 0.09 to 0.19 ns ahead of the top's (0.73 to 0.77 ns). Hold
+  cells fall from 540 to 455 in the partition and from 1,088 to 331 at the
+  top.
+- Antenna: each partition input pin has its own diode inside the
+  partition, the partition's abstract gives each pin's gate and diffusion
+  areas, and the top's ECO and touch-up put a diode beside each cell that
+  they add on a partition-driven net (specification, section 12.7).
+  `scripts/antenna_probe.sh` reads the kit's antenna deck without its
+  credit for a diffusion joined only through a higher metal; on run 27's
+  merged layout it finds no gate over the ratio (release 1.1: three).
+- Spare cells: 23 groups (253 cells) in the partition and 28 (308 cells) at
+  the top, 1% of each level's cells, clocked and on the scan chains
+  (specification, section 12.6; integration notes, section 9).
 - Budgets: the shift-mode figures of the partition's scan and ingress ports
-  count the route from the die pins (12.5 and 10.5 ns). In run 24's flat
-  timing four figures still exceed their budget, all hold at fast with
-  positive slack (below).
+  count the route from the die pins (12.5 and 10.5 ns), and the top's
+  touch-up puts 318 delay cells on the top's side of the partition data
+  outputs so that their hold figure keeps the partition's minimum of 0.0 ns
+  (+0.006 ns used at fast, -0.084 ns without them). Flat timing uses two
+  figures beyond budget where release 1.1 used six, the hold of the
+  ingress inputs at fast in both modes, with positive slack (open items).
 - Views: the hand-off sets hold Liberty of modes `func` and `shift` at each
   corner, the partition's views are written with the clock slew that the top
   gives at its pin, and no timing model counts a clock port driver.
-- Run 24's faults: an SRAM address pin of the partition 0.048 ns over its
-  slew limit after the ECO's reroute, mended by a partition touch-up stage
-  that also repairs slew misses (commit 85151f5, 0.081 ns on run 24's
-  database), and the ECO hold cell above. The power-by-group script stopped
-  on the spare cells' open outputs (commit dd2e910).
+- A touch-up stage at the partition too, which mends up to ten hold or slew
+  misses that the ECO's reroute leaves with one cell each. In run 27 it put
+  one `sg13g2_buf_4` at an SRAM address pin.
 
-On run 24 the block takes 102.25 mW (goal at most 104.9 mW), and the cell
-area is 477,389 um2 at the top and 484,111 um2 in the partition, under
-release 1.0's 506,816 and 507,967 um2.
+On the throughput workload at typical the block takes 102.41 mW (goal at
+most 104.9 mW; release 1.1: 101.72 mW), and the cell area is 483,276 um2 at
+the top and 484,125 um2 in the partition, spare and budget cells included,
+under release 1.0's 506,816 and 507,967 um2.
+
+Three whole runs came before it:
+
+| Run | Commit | Result |
+|---|---|---|
+| 24 | 3990938 | partition failed one SRAM address slew after the ECO's reroute, the probe one ECO hold cell; mended by 85151f5 and 050bca1 (run record 24) |
+| 25 | 8bc9a84 and a trial branch | two negative hold minimums for the partition budgets, built to the partition's touch-up; neither taken (run record 25) |
+| 26 | 502bb76 | every check and the release check pass at both levels, four budget figures used beyond their minimum; the top's budget cells of 741032e hold two (run record 26) |
 
 ## Release 1.1
 
@@ -79,7 +92,7 @@ levels passes in both modes at slow, typical and fast, and the scan flush of
 all 20 chains, the latency bench on the final netlists, the four-state reset
 check and the floorplan check (21 of 21) pass. Nothing stands in
 `signoff/pending`. `runs/signoff.csv` holds run 23's recorded figures.
-Commits after 7d23515 change documents and run records only.
+It stays buildable from that commit.
 
 On the throughput workload at typical the block takes 101.72 mW against
 116.54 mW in release 1.0 (goal at most 104.9 mW), and the cell area falls to
@@ -135,58 +148,72 @@ the commands that `make signoff` uses (run record 18). Commits up to
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`, with
-the commit of each run. `runs/signoff.csv` holds the figures that run 23's
-sign-off recorded. Release 1.0's figures (run 18) stand beside those of
-release 1.1 (run 23).
+the commit of each run. `runs/signoff.csv` holds the figures that run 27's
+sign-off recorded. The figures of releases 1.1 (run 23) and 1.0 (run 18)
+stand beside those of release 1.2 (run 27).
 
-| Target | Limit | Release 1.1, run 23 (7d23515) | Release 1.0, run 18 (945ca1e) |
-|---|---|---|---|
-| Block power, workload, typical | at most 104.9 mW | **101.72 mW**: top's own cells 31.43 mW, partition 17.57 mW each | 116.54 mW: 36.18 and 20.09 mW |
-| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 485,916 um2, partition 481,108 um2 | 506,816 and 507,967 um2 |
-| Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.918 ns, partition +0.257 ns at sign-off; flat +0.257 ns | +0.818, +0.321; flat +0.321 ns |
-| Hold at fast (50 ps uncertainty) | >= 0 | top +0.051 ns, partition +0.051 ns at sign-off; flat +0.051 ns | +0.013, +0.007; flat +0.007 ns |
-| Hold, flat across both levels, slow and typical | >= 0 | +0.143 ns at slow, +0.087 ns at typical | +0.141 and +0.042 ns |
-| Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; flat timing passes in both; 4,426 scan flops a partition, 3,343 registers at the top, 20 chains flushed | met; 3,401 registers at the top |
-| Port delays: ingress and egress 3.5 ns, snapshot 3.9 ns, APB 10 ns | met | in the SDC of each mode; slack, sdc and constrained pass | met |
-| Port register skew, every corner | 0.5 ns | top 0.356 ns, partition 0.232 ns (slow) | 0.183 ns top |
-| Clock slew at typical | 150 ps | 82 ps top, 120 ps partition | 82 and 93 ps |
-| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (bench at both levels); 3.815 (reference model) | 3.821 |
-| Uncontended grant loop | <= 8 cycles | 4 to 5 on RTL and final netlists | 4 to 5 |
-| Data path, grant to egress | <= 10 cycles | 7, and 8 with a start delay, on RTL and final netlists | 7 and 8 |
-| Snapshot bus | exactly 3 cycles | 3 on RTL and final netlists | 3 |
-| Partition starting utilization | 52% | 51.6% of the free core | 51.6% |
-| Channels between partitions | <= 60 um | 49.14 um | 49.14 um |
-| Outline | about 1.6 : 1, frozen | 3,544.32 x 2,109.24 um (1.68 : 1) | the same |
-| Static IR drop per rail | 3%, 1.5% a level | partition 0.109% (VDD), top 0.426% (VSS), sum 0.535% | 0.111%, 0.492%, 0.603% |
-| Size | about 79,000 placed cells, 16 SRAMs | 85,316 cells at both levels with four partitions; 16 macros | 85,374 |
-| DRC and LVS | clean | clean at both levels | clean |
+| Target | Limit | Release 1.2, run 27 (741032e) | Release 1.1, run 23 (7d23515) | Release 1.0, run 18 (945ca1e) |
+| --- | --- | --- | --- | --- |
+| Block power, workload, typical | at most 104.9 mW | **102.41 mW**: top's own cells 30.80 mW, partition 17.90 mW each | 101.72 mW: 31.43 and 17.57 mW | 116.54 mW: 36.18 and 20.09 mW |
+| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 483,276 um2, partition 484,125 um2, spare and budget cells included | 485,916 and 481,108 um2 | 506,816 and 507,967 um2 |
+| Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.907 ns, partition +0.390 ns at sign-off; flat +0.390 ns | +0.918, +0.257; flat +0.257 ns | +0.818, +0.321; flat +0.321 ns |
+| Hold at fast (50 ps uncertainty) | >= 0 | top +0.043 ns, partition +0.049 ns at sign-off; flat +0.043 ns | +0.051, +0.051; flat +0.051 ns | +0.013, +0.007; flat +0.007 ns |
+| Hold, flat across both levels, slow and typical | >= 0 | +0.139 ns at slow, +0.086 ns at typical | +0.143 and +0.087 ns | +0.141 and +0.042 ns |
+| Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; flat timing passes in both; 4,449 scan flops a partition and 3,371 at the top, spare flops included; the partition's 4 chains and the block's 20 flushed | met; 4,426 and 3,343 scan flops | met; 3,401 registers at the top |
+| Port delays: ingress and egress 3.5 ns, snapshot 3.9 ns, APB 10 ns | met | in the SDC of each mode; slack, sdc and constrained pass | met | met |
+| Port register skew, every corner | 0.5 ns | top 0.137 ns, partition 0.168 ns (slow) | 0.356 and 0.232 ns | 0.183 ns top |
+| Clock slew at typical | 150 ps | 87 ps top, 137 ps partition | 82 and 120 ps | 82 and 93 ps |
+| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (bench at both levels); 3.815 (reference model) | 3.821 | 3.821 |
+| Uncontended grant loop | <= 8 cycles | 4 to 5 on RTL and final netlists | 4 to 5 | 4 to 5 |
+| Data path, grant to egress | <= 10 cycles | 7, and 8 with a start delay, on RTL and final netlists | 7 and 8 | 7 and 8 |
+| Snapshot bus | exactly 3 cycles | 3 on RTL and final netlists | 3 | 3 |
+| Partition starting utilization | 52% | 51.6% of the free core | 51.6% | 51.6% |
+| Channels between partitions | <= 60 um | 49.14 um | 49.14 um | 49.14 um |
+| Outline | about 1.6 : 1, frozen | 3,544.32 x 2,109.24 um (1.68 : 1) | the same | the same |
+| Static IR drop per rail | 3%, 1.5% a level | partition 0.111% (VDD), top 0.418% (VSS), sum 0.529% | 0.109%, 0.426%, 0.535% | 0.111%, 0.492%, 0.603% |
+| Size | about 79,000 placed cells, 16 SRAMs | 85,316 cells at both levels with four partitions; 16 macros | 85,316 | 85,374 |
+| DRC and LVS | clean | clean at both levels | clean | clean |
 
 ## Open items and known weaknesses
 
-- Release 1.2 is not built. Run 24 failed sign-off at the partition (one
-  SRAM address slew) and the strict antenna probe (one ECO hold cell). The
-  mends (commits 85151f5 and 050bca1), the touch-up without the scan input
-  delay cells (commit dffd4d2) and the power-by-group fix (commit dd2e910)
-  were tried on run 24's databases only. The partition's touch-up stage
-  is new.
-- Four partition budget figures are used beyond their budget in run 24's
-  flat timing, all hold at fast with positive slack: `ig_data` and
-  `ig_valid` (-0.041 ns used, slack +0.243 ns) and the data outputs
-  (-0.069 ns used, slack +0.035 ns), in modes `func` and `shift`. Run 23
-  exceeded six. Whether the plan's hold figure of 0 ns or the
-  implementation is at fault is not yet decided (specification, section 14).
-- The partition's registers spread over 0.485 ns at slow in run 24, just
+- Two partition budget figures are used beyond their budget in run 27's
+  flat timing: the hold of `ig_data` and `ig_valid` at fast (-0.041 ns
+  used, slack +0.244 ns), in modes `func` and `shift`. Three attempts
+  missed it: a partition minimum of -0.10 ns at every port and one only at
+  the die pin inputs and outputs (run record 25), and delay cells on the
+  top's side (run record 27), which held the data outputs. The top's side of
+  these paths is one input buffer, and the pins of `u_ingress2` and
+  `u_ingress3` have about 0.2 ns of setup room at slow against 0.04 ns of
+  hold needed at fast. Every cell of the kit delays about three times as
+  much at slow as at fast, so a cell that holds the one breaks the other.
+  The figure comes from the plan, whose die pin window counts from one
+  reference register while the copies' means differ by 0.06 ns at fast
+  (specification, section 14).
+- The partition's registers spread over 0.486 ns at slow in run 27, 14 ps
   within the 0.5 ns aim. Its earliest group is the bank 1 read capture of
-  `u_burst_read` (0.25 ns before the mean) and its latest the posted
-  request slots (0.22 ns after), whose branch wires extract differently
-  from the clock tree stage's estimate. At the top the partitions' means
-  lie 0.07 to 0.17 ns ahead of the top's, for the same reason (design
-  review, W4). No script holds either figure to a limit.
+  `u_burst_read` and its latest the posted request slots, whose branch
+  wires extract differently from the clock tree stage's estimate. At the
+  top the partitions' means lie 0.09 to 0.19 ns ahead of the top's, for the
+  same reason, where the stage put them within 0.05 ns on estimated wires
+  (design review, W4). No script holds either figure to a limit.
 - The partition views are written for the top's clock slew at the
-  partition pin as measured on release 1.1 (0.19 ns at slow). Run 24's top
-  gives 0.171 to 0.173 ns; no stage compares the two (design review, W3).
+  partition pin as measured on release 1.1 (0.19 ns at slow). Run 27's top
+  gives 0.164 to 0.168 ns; no stage compares the two (design review, W3).
 - Flat hold of the snapshot inputs rests on their touch-up delay cells
   (about +0.005 ns without them at fast, run 24).
+- The top's electrical margins are thin on long crossbar nets: the slew at
+  `u_egress0.in_data[52]_reg/D` is 2.367 ns at slow against the register's
+  limit of 2.507 ns in run 27 (2.503 ns in run 26), and a reroute around
+  more budget cells put `in_data[51]` at 2.567 ns in a trial (run record
+  27). The touch-up repairs slew misses only where it finds them before it
+  reroutes.
+- The top's timing models give a rising `max_clock_tree_path` of `clk`
+  that stops at the partition clock pins at slow and typical; the
+  integration notes (section 4.2) give the block's insertion from the clock
+  insertion files instead.
+- The ECO's setup repair has had no miss to mend in a release build. The
+  one time it had, in run 25's trial A, it stopped on `GRT-0703` (no routed
+  segment at a pin) after the ECO's hold repair.
 - Two mutants of the top survive the sign-off bench. A bit of a 2^23
   counter is shown only by the four-minute run `tests/long_counter/run.sh`
   (a `make test` step), and a reservation count bit above its saturation at 8
@@ -200,12 +227,12 @@ release 1.1 (run 23).
 - The closing ECO reroutes every net that it touches, which moves hold by up
   to 0.07 ns on neighbouring paths (runs 13 and 14) and raised an SRAM
   address slew by 0.14 ns in run 24; the touch-up stage mends a few misses
-  with one cell each.
+  with one cell each (one in run 27's partition).
 - `scan_out` is unknown after reset on chain 16, which ends on a register
   without a functional reset; the four-state check counts it but does not
   judge it.
 - The partition's spare flops are clocked and on the scan chains, and one
-  of them has the partition's slowest clock pin (137 ps at typical, run 24,
+  of them has the partition's slowest clock pin (137 ps at typical, run 27,
   against 150 ps).
 
 ## Hand-off views
@@ -220,11 +247,11 @@ partition's with antenna figures from commit 7ce0c8f on), Liberty of
 mode `func` (`LEVEL_CORNER.lib`) and
 of mode `shift` (`LEVEL_shift_CORNER.lib`) at slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C), the final netlist, SPEF at the same
-three corners, the SDC of modes `func` and `shift`, and `checksums.md5`. Run
-17 wrote release 1.0's sets, and run 23 those of release 1.1, which have no
-`shift` Liberty. Run 24 wrote sets with both modes and the partition's mean
-clock insertion (`tsa_ingress_CORNER_clock.txt`), but is not a release. The
-integration notes are in `doc/integration.rst`.
+three corners, the SDC of modes `func` and `shift`, the mean clock
+insertion of each corner (`LEVEL_CORNER_clock.txt`) and `checksums.md5`.
+Run 27 wrote release 1.2's sets, run 23 those of release 1.1, which have no
+`shift` Liberty, and run 17 those of release 1.0. The integration notes are
+in `doc/integration.rst`.
 
 ## RTL freeze
 
@@ -248,7 +275,7 @@ sign-off and judges every level. `build/` holds all results.
 | `make test` | the CI checks (`.ci/run` calls it, about 7 minutes): bench, mutants and coverage at both levels, the partition flow through placement with its gate, `signoff --early` on both levels, the floorplan and scan check, the latency bench and the four-state reset check on the RTL, the assertion bench, the long counter run and the APB reset bench |
 | `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `views`; the top also `touchup`) |
 | `make canary_tsa` | the top with its views, after the partition |
-| `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table, the power breakdown of each level and the hand-off views; 152 minutes on 15 cores for release 1.0's rebuild, 3 hours 16 minutes for release 1.1 (run 23) |
+| `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table, the power breakdown of each level and the hand-off views; 1 hour 45 minutes on 15 cores for release 1.2 (run 27) |
 | `make handoff` | the hand-off views of both levels from their signed-off databases |
 | `python3 model/throughput.py` | the reference model's throughput figures |
 

@@ -1083,66 +1083,73 @@ period less the setup uncertainty less the required time at the cell that
 drives the pin, and for hold the hold uncertainty less that required time.
 The top keeps to a budget when its delay used at slow is at most the maximum
 and its delay used at fast is at least the minimum. The figures below are
-from release 1.2 (run 26, both levels, extracted parasitics), with setup at
+from release 1.2 (run 27, both levels, extracted parasitics), with setup at
 the slow corner and hold at the fast corner, in ns. Flat timing writes the
 table in this form to ``budgets.txt`` in its report folder, and one file per
 mode and corner with the copy and pin of every worst value. The six sessions
-took about 4 minutes in run 26.
+took about 4 minutes in run 27.
 
 ======  ==============================  =========  =========  =======  =======  =======  =======
 Mode    Partition ports                 Direction  Budget     Setup    Delay    Hold     Delay
                                                    max,       slack    used     slack    used
                                                    min        (slow)   (slow)   (fast)   (fast)
 ======  ==============================  =========  =========  =======  =======  =======  =======
-func    ``ig_data``, ``ig_valid``       in         4.0, 0.0   3.032    3.902    0.245    -0.039
-func    ``ig_ready``                    out        4.0, 0.0   3.894    3.540    0.207    0.084
-func    ``req_*``, ``dat_*``,           out        6.0, 0.0   4.481    2.909    0.037    -0.084
+func    ``ig_data``, ``ig_valid``       in         4.0, 0.0   3.029    3.907    0.244    -0.041
+func    ``ig_ready``                    out        4.0, 0.0   3.895    3.539    0.204    0.082
+func    ``req_*``, ``dat_*``,           out        6.0, 0.0   4.475    2.930    0.082    0.006
         ``cfg_rdata``, ``cfg_ack``
-func    ``gnt_*``, ``cfg_valid``,       in         6.0, 0.0   4.254    2.319    0.644    0.269
+func    ``gnt_*``, ``cfg_valid``,       in         6.0, 0.0   4.232    2.340    0.627    0.258
         ``cfg_write``, ``cfg_bcast``,
         ``cfg_part``, ``cfg_addr``,
         ``cfg_wdata``
 func    ``port_id``                     in         6.0, 0.0   none     none     none     none
-func    ``scan_in``                     in         6.0, 0.0   2.415    4.244    0.347    0.038
-func    ``scan_out``                    out        6.0, 0.0   2.443    4.853    0.198    0.113
-func    ``rst_n``                       in         3.0, 0.0   1.268    2.283    0.743    0.425
-shift   east inputs, ``rst_n``,         in         10.0, 0.0  2.542    2.318    0.644    0.269
+func    ``scan_in``                     in         6.0, 0.0   2.427    4.236    0.351    0.040
+func    ``scan_out``                    out        6.0, 0.0   2.472    4.837    0.197    0.111
+func    ``rst_n``                       in         3.0, 0.0   1.223    2.326    0.762    0.440
+shift   east inputs, ``rst_n``,         in         10.0, 0.0  2.532    2.340    0.627    0.258
         ``scan_en``, ``test_mode``
-shift   ``req_*``, ``dat_*``,           out        10.0, 0.0  35.786   2.909    0.037    -0.084
+shift   ``req_*``, ``dat_*``,           out        10.0, 0.0  35.780   2.930    0.082    0.006
         ``cfg_rdata``, ``cfg_ack``
-shift   ``ig_data``, ``ig_valid``       in         10.5, 0.0  27.837   10.402   0.245    -0.039
-shift   ``ig_ready``                    out        10.5, 0.0  28.699   10.040   0.207    0.084
-shift   ``scan_in``                     in         12.5, 0.0  27.220   10.744   0.347    0.038
-shift   ``scan_out``                    out        12.5, 0.0  27.248   11.353   0.198    0.113
+shift   ``ig_data``, ``ig_valid``       in         10.5, 0.0  27.834   10.407   0.244    -0.041
+shift   ``ig_ready``                    out        10.5, 0.0  28.700   10.039   0.204    0.082
+shift   ``scan_in``                     in         12.5, 0.0  27.232   10.736   0.351    0.040
+shift   ``scan_out``                    out        12.5, 0.0  27.277   11.337   0.197    0.111
 ======  ==============================  =========  =========  =======  =======  =======  =======
 
-No slack in the table is negative, and flat timing of run 26 passes setup
-and hold in both modes at every corner. Four figures exceed their budget,
-all hold at fast, and in each case the partition's own margin covers the
-excess:
+No slack in the table is negative, and flat timing of run 27 passes setup
+and hold in both modes at every corner. The hold of the ingress inputs at
+fast exceeds its budget in both modes (-0.041 ns at ``u_ingress2``), and
+the partition's own margin covers the excess.
 
-* the hold delay used by the ingress inputs (-0.039 ns at
-  ``u_ingress2/ig_data[39]``), in both modes
-* the hold delay used by the data outputs (-0.084 ns at
-  ``u_ingress2/dat_valid``), in both modes
-
-Both come from the offsets of section 15.1 at fast, where the top's side of
-the path holds almost no delay. The die pin delays of the ingress inputs
-count from flat timing's reference register (in ``u_ingress0``), which
-clocks at 1.321 ns at fast with the early derate, while the mean of
-``u_ingress2``, whose pin the top reaches 0.054 ns after those of
-``u_ingress0`` and ``u_ingress1``, is 1.406 ns. The top's part of the path
-is the input buffer (0.046 ns). For the data outputs, whose worst hold
-slack is at ``u_ingress1/req_slice[1]``, the matcher register
+Both hold figures at fast come from the offsets of section 15.1, where the
+top's side of the path holds almost no delay. The die pin delays of the
+ingress inputs count from flat timing's reference register (in
+``u_ingress0``), which clocks at 1.321 ns at fast with the early derate,
+while the mean of ``u_ingress2``, whose pin the top reaches 0.054 ns after
+those of ``u_ingress0`` and ``u_ingress1``, is 1.406 ns (run 26). The top's
+part of the path is the input buffer (0.046 ns). At the data outputs of
+release 1.2's first candidate (run 26), the matcher register
 ``u_matcher.entry_slice[129]_reg`` that captures ``u_ingress1/req_slice[1]``
-clocks at 1.531 ns at fast with the late derate, 0.18 ns after the copy's
-mean of 1.351 ns, behind a pad of the register balance and the request
-matrix's clock gate, and the top's part of the path is 0.014 ns of wire.
-This path is also the worst flat hold path of the block (+0.037 ns). The
-shift-mode scan figures of 12.5 ns (commit 6480139) and the balanced trees
-hold the setup of ``ig_ready``, ``rst_n`` and the scan ports, which release
-1.1 (run 23) used beyond budget. ``port_id`` is tied at the top and has no
-timed path.
+clocked 0.18 ns after the copy's mean at fast with the late derate, behind
+0.014 ns of wire, and the group used -0.084 ns.
+
+The top therefore keeps the minimum at the data outputs itself. Its
+touch-up times each copy pin's figure from the top's own timing with the
+partition's views, and puts the smallest of ``sg13g2_buf_1``,
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_dlygate4sd2_1`` that brings the hold
+figure 0.02 ns above the minimum, while the setup figure stays 0.02 ns under
+the maximum, ahead of the pin's short loads (318 cells in run 27). The
+ingress inputs of ``u_ingress2`` and ``u_ingress3`` have about 0.2 ns of
+setup room at slow and need 0.04 ns at fast, and every cell of the kit
+delays about three times as much at slow as at fast, so no cell holds both
+(run record 27). A minimum of -0.10 ns at these ports, as in the second
+build above, would hold them, but that build moved the partition's hold
+repair enough to break its clock slew.
+
+The shift-mode scan figures of 12.5 ns (commit 6480139) and the balanced
+trees hold the setup of ``ig_ready``, ``rst_n`` and the scan ports, which
+release 1.1 (run 23) used beyond budget. ``port_id`` is tied at the top and
+has no timed path.
 
 The cell estimates of the plan and the counts of the trial synthesis
 (flow/synth.tcl, slow library, ``DESC_DEPTH`` 16) are listed below. The
@@ -1281,13 +1288,18 @@ gate branches extract differently from the estimate on which the balance
 works. The same difference leaves the partitions 0.08 to 0.18 ns ahead of
 the top's mean at slow, where the stage put them within 0.05 ns. At fast
 they lie 0.05 to 0.11 ns ahead of it. The top's hold and delay cells
-include the touch-up's 128 snapshot input cells.
+include the touch-up's 128 snapshot input cells. Run 27, the build of
+release 1.2, differs from run 26 only in the top's touch-up, whose reroute
+moved the top's clock wires by up to 0.02 ns: the top's registers spread
+over 0.262 ns, the partitions' means lie 0.09 to 0.19 ns ahead of the top's
+at slow, and its 318 budget cells (section 14) join the hold and delay
+cells.
 
 The partition's timing views are written with the clock slew that the top
 gives at the partition's clock pin in place of a sharp edge: 0.19, 0.13 and
 0.09 ns at slow, typical and fast, as measured on release 1.1's top (0.17 to
-0.21 ns at slow). Release 1.2's top gives 0.173 to 0.175, 0.115 to 0.116 and
-0.081 to 0.083 ns (run 26).
+0.21 ns at slow). Release 1.2's top gives 0.164 to 0.168, 0.109 to 0.112 and
+0.077 to 0.080 ns (run 27).
 
 The sign-off check ``clocks`` of run 26 gives the figures below against the
 limits of 0.5 ns on port register skew and 150 ps on clock pin slew at

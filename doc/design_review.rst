@@ -772,12 +772,18 @@ had put them within 0.05 ns, and the snapshot stages lie within -0.016 and
 of W1 stopped the first start of run 24 at a spread of 0.439 ns, which
 commit 3990938 mended (run record 24).
 
-Release 1.2 (run 26) measured the open cases again on its sign-off
-extraction. For W3, the top gives 0.173 to 0.175 ns of clock slew at the
-partition pins at slow, 0.115 to 0.116 ns at typical and 0.081 to 0.083 ns
-at fast, against the views' 0.19, 0.13 and 0.09 ns. For W4, the partitions'
-means lie 0.08 to 0.18 ns ahead of the top's at slow and 0.05 to 0.11 ns at
-fast, and the snapshot stages within -0.025 and +0.059 ns of it. At fast
-these offsets, with the derates, are the cause of the two partition budget
-figures that flat timing still uses beyond their minimum (specification,
-section 14). Both cases stay open without a limit in a script.
+Run 26, the first candidate of release 1.2, measured the open cases again on
+its sign-off extraction. For W3, the top gives 0.173 to 0.175 ns of clock
+slew at the partition pins at slow, 0.115 to 0.116 ns at typical and 0.081
+to 0.083 ns at fast, against the views' 0.19, 0.13 and 0.09 ns. For W4, the
+partitions' means lie 0.08 to 0.18 ns ahead of the top's at slow and 0.05 to
+0.11 ns at fast, and the snapshot stages within -0.025 and +0.059 ns of it.
+At fast these offsets, with the derates, are the cause of the two partition
+budget figures that flat timing still uses beyond their minimum
+(specification, section 14). Both cases stay open without a limit in a
+script.
+
+Release 1.2 (run 27) gives 0.164 to 0.168 ns of slew at the partition pins
+at slow and puts the partitions' means 0.09 to 0.19 ns ahead of the top's;
+its touch-up holds the data outputs' budget with delay cells on the top's
+side, and only the ingress inputs' figure stays beyond its minimum.

@@ -1264,12 +1264,12 @@ so the aim lies near the partitions' mean, and the balance takes the
 builder's delay buffers out from ahead of the top's registers rather than
 padding the partition pins.
 
-In release 1.2 (run 26) the partition's balance removed 9 delay buffers and
-added 62 pads, and the top's removed 18 and added 10, as in development run
-24. The figures below are from run 26's sign-off extraction at slow, against
-release 1.1 (run 23). The register spread is sign-off's ``clock_skew``
-figure, between the earliest and the latest register, each midway between
-its early and late arrival.
+In run 26, the first candidate of release 1.2, the partition's balance
+removed 9 delay buffers and added 62 pads, and the top's removed 18 and
+added 10, as in development run 24. The figures below are from run 26's
+sign-off extraction at slow, against release 1.1 (run 23). The register
+spread is sign-off's ``clock_skew`` figure, between the earliest and the
+latest register, each midway between its early and late arrival.
 
 ===========================================  ===========  ===========
 Figure, slow                                 Run 23       Run 26
@@ -1346,12 +1346,13 @@ the tree.
   when a stage lies more than 0.10 ns from that aim after legalization.
 
 The 60 um beside each stage take no cell, so the strip's own logic stays in
-the strip. The arrivals of each group, measured by ``scripts/clock_groups.sh``
-on the sign-off extraction, are listed below against the mean of all the
-top's registers, at slow, typical and fast. A partition's row is its clock
-pin plus the mean insertion delay of its view. The figures are from release
-1.2 (run 26), and the last column gives release 1.1's at slow from run 23,
-whose partition rows counted the view's latest register.
+the strip. The arrivals of each group, measured by
+``scripts/clock_groups.sh`` on the sign-off extraction, are listed below
+against the mean of all the top's registers, at slow, typical and fast. A
+partition's row is its clock pin plus the mean insertion delay of its view.
+The figures are from run 26, the first candidate of release 1.2, whose tree
+run 27 keeps within 0.02 ns, and the last column gives release 1.1's at slow
+from run 23, whose partition rows counted the view's latest register.
 
 ==================  ======  ======  ======  ======
 Group               slow    typ     fast    slow,

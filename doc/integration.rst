@@ -16,16 +16,19 @@ APB clock and the scan ports sit at the east end of the north edge. Function,
 floorplan and bus plan are given in the Canary-TSA specification, and the
 ports and registers in the Canary-TSA interface.
 
-Release 1.2 is commit 502bb76, built by run 26 from a clean checkout with
-``make signoff`` beside the locked limits. It keeps the ports, outline, pin
-positions, port budgets and bus latencies of release 1.1 and prepares the
-block for chip integration. The changes that an integrator sees are listed
-below.
+Release 1.2 is commit 741032e, built by run 27 from a clean checkout with
+``make signoff`` beside the locked limits. Its first candidate, run 26 of
+commit 502bb76, passed every check but left the partition's data outputs
+using -0.084 ns of their hold budget in flat timing, beyond the minimum of
+0.0 ns. Run 27 differs from it only in the top's touch-up stage. Release
+1.2 keeps the ports, outline, pin positions, port budgets and bus latencies
+of release 1.1 and prepares the block for chip integration. The changes that
+an integrator sees are listed below.
 
 - The clock trees of both levels are balanced again with their final
   buffers, and the top meets each partition clock pin so that the
-  partitions' registers and the top's share one mean. In run 26 the
-  partitions' means lie 0.08 to 0.18 ns ahead of the top's at slow, against
+  partitions' registers and the top's share one mean. In run 27 the
+  partitions' means lie 0.09 to 0.19 ns ahead of the top's at slow, against
   0.73 to 0.77 ns in release 1.1 (section 4.1).
 - Each partition input pin has a diode of its own inside the partition, and
   the partition's abstract gives the gate and diffusion areas behind each
@@ -35,34 +38,40 @@ below.
 - The hand-off sets add timing models of mode ``shift`` and a clock
   insertion file at each corner (section 2.2).
 - The partition has a touch-up stage after its closing ECO, and its views
-  come from it. In run 26 it put one ``sg13g2_buf_4`` beside the SRAM pin
+  come from it. In run 27 it put one ``sg13g2_buf_4`` beside the SRAM pin
   ``u_bank1_low.u_macro/B_ADDR[4]``, whose slew the ECO's reroute had
   raised. The top's touch-up puts delay cells ahead of the 128 snapshot
-  inputs only, and none ahead of a scan input (sections 6 and 8).
+  inputs and none ahead of a scan input (sections 6 and 8).
+- The top's touch-up also keeps the partition's hold budget minimum at the
+  data outputs (``req_*``, ``dat_*``, ``cfg_rdata``, ``cfg_ack``) in flat
+  timing. In run 27 it put one budget cell ahead of the short loads of each
+  of 318 partition output pins, 146 ``sg13g2_buf_1``, 142
+  ``sg13g2_dlygate4sd1_1`` and 30 ``sg13g2_dlygate4sd2_1``, with 318 diodes
+  beside them (section 10).
 
-Both levels end in SIGNOFF PASS in run 26, with 29 checks passed for the
+Both levels end in SIGNOFF PASS in run 27, with 29 checks passed for the
 partition and 30 for the top. Sign-off with the release bars (``signoff run
 ... --release``) on the same build also ends in SIGNOFF PASS, with 30 checks
-passed for the partition and 31 for the top. Flat timing of run 26 passes in
+passed for the partition and 31 for the top. Flat timing of run 27 passes in
 both modes at slow, typical and fast. The scan flush of all 20 chains, the
 latency bench on the final netlists, the four-state reset check, the
 floorplan and scan check (22 of 22) and the strict antenna probe on the top's
 merged layout pass as well. Flat timing gives +0.390 ns of setup at slow and
-+0.037 ns of hold at fast (run 23: +0.257 and +0.051 ns). On the throughput
-workload at typical the block takes 102.29 mW (run 23: 101.72 mW), within the
-goal of 104.9 mW. The figures of each level in sign-off run 26 are listed
++0.043 ns of hold at fast (run 23: +0.257 and +0.051 ns). On the throughput
+workload at typical the block takes 102.41 mW (run 23: 101.72 mW), within the
+goal of 104.9 mW. The figures of each level in sign-off run 27 are listed
 below against those of release 1.1 (run 23).
 
 ==============================  ========  ==========  ========  ==========
 Figure                          Top,      Partition,  Top,      Partition,
-                                run 26    run 26      run 23    run 23
+                                run 27    run 27      run 23    run 23
 ==============================  ========  ==========  ========  ==========
-setup slack at slow, ns         +0.931    +0.390      +0.918    +0.257
-hold slack at fast, ns          +0.048    +0.049      +0.051    +0.051
-register spread at slow, ns     0.266     0.486       0.580     0.880
-port register skew at slow, ns  0.142     0.168       0.356     0.232
-clock pin slew at typical, ps   95        137         82        120
-cell area, um2                  478,000   484,125     485,916   481,108
+setup slack at slow, ns         +0.907    +0.390      +0.918    +0.257
+hold slack at fast, ns          +0.043    +0.049      +0.051    +0.051
+register spread at slow, ns     0.262     0.486       0.580     0.880
+port register skew at slow, ns  0.137     0.168       0.356     0.232
+clock pin slew at typical, ps   87        137         82        120
+cell area, um2                  483,276   484,125     485,916   481,108
 static IR drop                  0.418%    0.111%      0.426%    0.109%
 ==============================  ========  ==========  ========  ==========
 
@@ -144,7 +153,7 @@ each signal pin the gate area (``ANTENNAGATEAREA``) and diffusion area
 (``ANTENNADIFFAREA``) on its net inside the partition. Every loaded input pin
 (all but ``test_mode``) has a diode of its own within 15 um, joined on the
 pin's layer, so the gates behind it do not depend on how the chip reaches
-the pin. Run 26 placed 93 such diodes, the farthest 9.84 um from its pin. A
+the pin. Run 27 placed 93 such diodes, the farthest 9.84 um from its pin. A
 driver inside may reach an output pin only through a higher metal, so the
 chip should place a diode beside each gate that a partition output drives,
 as the top does.
@@ -169,11 +178,11 @@ models written from run 23's databases still counted a ``sg13g2_buf_4``
 driver, 0.138 ns on ``clk`` and 0.094 ns on ``pclk`` at slow). The
 partition's models take the clock slew that the top gives at its pin, 0.19,
 0.13 and 0.09 ns at slow, typical and fast, as measured on release 1.1's
-top. Run 26's top gives 0.173 to 0.175, 0.115 to 0.116 and 0.081 to
-0.083 ns.
+top. Run 27's top gives 0.164 to 0.168, 0.109 to 0.112 and 0.077 to
+0.080 ns.
 
 The partition's two models have the same arcs, and their values agree
-within 0.3 ps at each corner in run 26's hand-off set. The kit's scan flops
+within 0.3 ps at each corner in run 27's hand-off set. The kit's scan flops
 keep their data checks whatever the scan enable, and ``scan_en`` and
 ``test_mode`` are held in each mode and have no arc in either model. The
 top's ``shift`` models differ from its ``func`` models only in the checks of
@@ -191,19 +200,21 @@ the mode. For flat timing the two netlists are linked under ``canary_tsa``,
 the top's SPEF is read for the top and the partition's SPEF once for each of
 ``u_ingress0`` to ``u_ingress3`` (``read_spef -path``), with the SRAM Liberty
 of the kit.
-Flat timing of run 26 passes in both modes at slow, typical and fast. Its
+Flat timing of run 27 passes in both modes at slow, typical and fast. Its
 worst setup slack (+0.390 ns, at slow) lies inside a partition, from an SRAM
-output to its read capture register. Its worst hold slack (+0.037 ns, at
-fast) lies on the request bus from ``u_ingress1`` into the matcher, and hold
-at slow and typical is +0.117 and +0.085 ns. Flat timing references the port
-budgets to the register nearest the mean of the whole design, which is a
-partition register (section 10).
+output to its read capture register. Its worst hold slack (+0.043 ns, at
+fast) lies on a scan path of the top strip from ``u_config`` into the
+crossbar, and hold at slow and typical is +0.139 and +0.086 ns. The
+partitions' data outputs, whose request bus into the matcher was the worst in
+run 26 (+0.037 ns), have at least +0.082 ns. Flat timing references the
+port budgets to the register nearest the mean of the whole design, which is
+a partition register (section 10).
 
 2.3 Checks of the hand-off set
 ------------------------------
 
-The sets checked here are those that ``make signoff`` of run 26 wrote with
-commit 502bb76, and ``checksums.md5`` verifies at both levels. Each level was
+The sets checked here are those that ``make signoff`` of run 27 wrote with
+commit 741032e, and ``checksums.md5`` verifies at both levels. Each level was
 timed in OpenSTA from the hand-off files alone: the netlist, the SPEF of the
 corner, the written constraints of the mode, the kit Liberty of the corner
 and the SRAM Liberty, and for the top the partition's hand-off timing model
@@ -213,7 +224,7 @@ variation and with the recovery, removal and clock gating checks, as
 sign-off does. Every driver that the SPEF leaves without parasitics has no
 load: 313 in the partition and 255 at the top, which are spare cell outputs,
 the SRAMs' unused read ports and ``apb_pwdata[31:3]``. The worst slacks are
-compared below in ns with those of sign-off run 26, which reads the
+compared below in ns with those of sign-off run 27, which reads the
 committed constraints on the database. Setup includes the recovery checks
 and the output paths, and hold the removal checks, as in sign-off's figures.
 
@@ -221,22 +232,22 @@ and the output paths, and hold the removal checks, as in sign-off's figures.
 Level        Mode   Corner  Setup,      Setup,      Hold,       Hold,
                             hand-off    sign-off    hand-off    sign-off
 ===========  =====  ======  ==========  ==========  ==========  ==========
-top          func   slow    0.931       0.931       0.127       0.127
-top          func   fast    3.438       3.441       0.048       0.048
-top          shift  slow    3.425       3.425       0.127       0.127
-top          shift  fast    6.798       6.798       0.048       0.048
+top          func   slow    0.907       0.907       0.139       0.139
+top          func   fast    3.441       3.444       0.043       0.043
+top          shift  slow    3.422       3.422       0.139       0.139
+top          shift  fast    6.796       6.796       0.043       0.043
 partition    func   slow    0.390       0.390       0.156       0.156
 partition    func   fast    1.712       1.709       0.049       0.049
 partition    shift  slow    24.975      24.974      0.156       0.156
 partition    shift  fast    26.586      26.583      0.049       0.049
 ===========  =====  ======  ==========  ==========  ==========  ==========
 
-The differences of up to 0.004 ns come from the reference register. The
+The differences of up to 0.003 ns come from the reference register. The
 written constraints name one register for slow and fast together, while
 sign-off picks the register nearest the mean at each corner. For ``clk`` the
 top's written constraints refer to ``u_snapshot.snap_out[67]_reg`` and the
 partition's to ``u_map_table.g_entry[22].entry[0]_reg``. Every path that
-differs starts at an input port (``snap_in[111]`` for the top's setup at
+differs starts at an input port (``snap_in[93]`` for the top's setup at
 fast, ``gnt_valid``, ``rst_n`` and ``scan_in[2]`` in the partition), whose
 input delay counts from that register. With the registers that sign-off
 picked at each corner put into a copy of the written constraints, the
@@ -248,28 +259,28 @@ timing models and clock insertion files as the partition's hand-off set.
 Sign-off times the top in both modes with the partition's ``func`` model,
 which is the one that the top's flow reads. Timed with the partition's
 ``func`` models in place of its ``shift`` models, the top's ``shift``
-figures above and below change by at most 0.06 ps. The partition's model
+figures above and below change by at most 0.04 ps. The partition's model
 supplies the checks and the clock-to-output of the top's paths that end at
 or start from a partition pin. The worst of these paths over the four
-partitions are compared below in ns with sign-off run 26's worst for the
+partitions are compared below in ns with sign-off run 27's worst for the
 same pins, taken from its list of endpoint slacks.
 
 =====  ======  =====  ==========  ==========  ==========  ==========
 Mode   Corner  Check  Into,       Into,       From,       From,
                       hand-off    sign-off    hand-off    sign-off
 =====  ======  =====  ==========  ==========  ==========  ==========
-func   slow    setup  1.816       1.816       2.525       2.529
-func   slow    hold   0.921       0.925       0.151       0.151
-func   fast    setup  3.912       3.916       4.002       3.998
-func   fast    hold   0.379       0.376       0.048       0.048
-shift  slow    setup  5.274       5.274       27.330      27.334
-shift  slow    hold   0.921       0.925       0.151       0.151
-shift  fast    setup  8.265       8.265       28.807      28.803
-shift  fast    hold   0.379       0.376       0.048       0.048
+func   slow    setup  1.777       1.777       2.563       2.570
+func   slow    hold   0.928       0.935       0.285       0.285
+func   fast    setup  3.914       3.917       4.016       4.013
+func   fast    hold   0.381       0.379       0.098       0.098
+shift  slow    setup  5.267       5.267       27.368      27.375
+shift  slow    hold   0.928       0.935       0.285       0.285
+shift  fast    setup  8.262       8.262       28.821      28.818
+shift  fast    hold   0.381       0.379       0.098       0.098
 =====  ======  =====  ==========  ==========  ==========  ==========
 
-Every path that differs, by up to 0.004 ns, starts or ends at a block port
-(``ig2_data[28]``, ``scan_in[14]`` and ``scan_out[15]``) and counts from the
+Every path that differs, by up to 0.007 ns, starts or ends at a block port
+(``ig3_data[28]``, ``scan_in[14]`` and ``scan_out[15]``) and counts from the
 reference register as above. In mode ``func`` the worst setup into a
 partition is the core reset from its last distribution stage to
 ``u_ingress1/rst_n`` at slow and ``scan_in[14]`` into ``u_ingress3`` at
@@ -304,7 +315,7 @@ as its error, and ``checksums.md5`` was not written at either level.
 --------
 
 Pins follow the data flow. Their sides, layers and positions in the abstract
-of run 26, the same as in run 23, are listed below, in um from the lower left
+of run 27, the same as in run 23, are listed below, in um from the lower left
 corner of the die.
 
 =======  ========================================  ==================  ==========================
@@ -402,55 +413,55 @@ snapshot stations are clocked from a buffered trunk along each snapshot
 channel, which starts behind ``clkbuf_0_clk``, the first buffer of the tree,
 and is balanced to the mean of the strip's registers at slow (section 15.2).
 The mean arrival of the top's register groups, measured by
-``scripts/clock_groups.sh`` on the sign-off extraction of run 26, is listed
+``scripts/clock_groups.sh`` on the sign-off extraction of run 27, is listed
 below in ns after the ``clk`` pin. Stations ``low`` carry bits 63:0 and
 ``high`` bits 127:64, numbered by stage. The partitions' clock pins are not
 counted as registers.
 
 =================  =========  =========  =========  =========  ==========
 Registers          Count      Slow,      Slow,      Typ,       Fast,
-                              run 26     run 26,    run 26     run 26
+                              run 27     run 27,    run 27     run 27
                                          from all
 =================  =========  =========  =========  =========  ==========
-top strip          2,928      3.473      -0.003     2.167      1.460
-station low 1      64         3.534      +0.059     2.195      1.468
-station low 2      64         3.505      +0.029     2.179      1.462
-station low 3      64         3.451      -0.025     2.147      1.446
-station high 1     64         3.535      +0.059     2.200      1.477
-station high 2     64         3.507      +0.031     2.185      1.472
-station high 3     64         3.464      -0.012     2.160      1.461
-all                3,312      3.476                 2.168      1.460
+top strip          2,928      3.481      -0.002     2.172      1.463
+station low 1      64         3.531      +0.048     2.193      1.466
+station low 2      64         3.502      +0.019     2.177      1.460
+station low 3      64         3.448      -0.035     2.145      1.445
+station high 1     64         3.540      +0.056     2.203      1.479
+station high 2     64         3.512      +0.028     2.188      1.474
+station high 3     64         3.468      -0.015     2.163      1.463
+all                3,312      3.483                 2.173      1.463
 =================  =========  =========  =========  =========  ==========
 
-Every station lies within 0.025 ns before and 0.059 ns after the mean at
+Every station lies within 0.035 ns before and 0.056 ns after the mean at
 slow, well within the 0.5 ns limit on port register skew, and the registers
 of one station lie within 0.021 ns of each other.
 
 The partitions' registers see the arrival at their clock pin plus the tree
-inside the partition. The partition's clock insertion file of run 26 places
+inside the partition. The partition's clock insertion file of run 27 places
 its 4,449 registers 2.208 to 2.693 ns behind the pin at slow, with a mean of
 2.470 ns (1.548 ns at typ and 1.028 ns at fast). Its timing view gives an
 early and a late clock tree path of 1.066 and 2.693 ns at slow, 0.690 and
 1.684 ns at typ and 0.477 and 1.115 ns at fast. The arrival at each
-partition pin and the mean arrival at its registers in run 26 are listed
+partition pin and the mean arrival at its registers in run 27 are listed
 below in ns after the ``clk`` pin.
 
 ===========  =========  =========  =========  =========  =========  =========
 Partition    Pin,       Mean,      Pin,       Mean,      Pin,       Mean,
              slow,      slow,      typ,       typ,       fast,      fast,
-             run 26     run 26     run 26     run 26     run 26     run 26
+             run 27     run 27     run 27     run 27     run 27     run 27
 ===========  =========  =========  =========  =========  =========  =========
-u_ingress0   0.832      3.302      0.509      2.057      0.326      1.354
-u_ingress1   0.830      3.300      0.508      2.056      0.325      1.353
-u_ingress2   0.926      3.396      0.577      2.125      0.380      1.408
-u_ingress3   0.926      3.396      0.577      2.125      0.380      1.408
+u_ingress0   0.821      3.291      0.502      2.050      0.321      1.349
+u_ingress1   0.822      3.292      0.503      2.051      0.322      1.350
+u_ingress2   0.921      3.391      0.574      2.122      0.379      1.407
+u_ingress3   0.923      3.393      0.576      2.124      0.380      1.408
 ===========  =========  =========  =========  =========  =========  =========
 
-The partitions' means lie 0.08 to 0.18 ns ahead of the mean of the top's
-registers at slow, 0.04 to 0.11 ns at typ and 0.05 to 0.11 ns at fast
+The partitions' means lie 0.09 to 0.19 ns ahead of the mean of the top's
+registers at slow, 0.05 to 0.12 ns at typ and 0.05 to 0.11 ns at fast
 (release 1.1: about 0.75 ns at slow). ``pclk`` reaches its 59 registers with
 a mean arrival of 0.774 ns at slow, 0.483 ns at typ and 0.322 ns at fast
-(sign-off run 26).
+(sign-off run 27).
 
 4.2 What the chip supplies
 --------------------------
@@ -459,23 +470,25 @@ The chip drives ``clk`` and ``pclk`` with the periods above and a duty cycle
 of 50%, which the constraints assume. Registers take data on the rising
 edge. The block was closed with 0.3 ns of setup and 0.05 ns of hold
 uncertainty on both clocks, which must cover the jitter of the supplied
-clocks. The pins load the chip's clock driver with 66.4 fF (``clk``) and
-45.0 fF (``pclk``) in the slow timing model of run 26.
+clocks. The pins load the chip's clock driver with 67.4 fF (``clk``) and
+45.0 fF (``pclk``) in the slow timing model of run 27.
 
 Every port budget counts from the mean arrival at the block's registers, so
 the chip's registers that exchange data with the block must be clocked at
-that time. Sign-off run 26, which drives each clock pin by
-``sg13g2_buf_4``, puts it 3.476 ns after the ``clk`` pin at slow, 2.168 ns
-at typ and 1.460 ns at fast, and 0.774, 0.483 and 0.322 ns after the
+that time. Sign-off run 27, which drives each clock pin by
+``sg13g2_buf_4``, puts it 3.483 ns after the ``clk`` pin at slow, 2.173 ns
+at typ and 1.463 ns at fast, and 0.774, 0.483 and 0.322 ns after the
 ``pclk`` pin. The clock insertion files leave the pin undriven, as the
-timing models do, and give 3.329, 2.084 and 1.415 ns for ``clk``.
+timing models do, and give 3.334, 2.088 and 1.416 ns for ``clk``.
 
-The clock tree path arcs of ``clk`` in the timing models of run 26 do not
-give this mean. The rising ``max_clock_tree_path`` is 0.781 ns at slow and
-0.495 ns at typ, which is the arrival at the latest partition clock pin,
-without the registers of the top or those behind the pin. The falling one (3.631 and 2.324 ns)
-and the rising one at fast (1.501 ns) do count the top's registers, and the
-``min_clock_tree_path`` (0.686, 0.426 and 0.280 ns) is the earliest
+The clock tree path arcs of ``clk`` in the timing models of run 27 do not
+give this mean. The rising ``max_clock_tree_path`` is 0.777 ns at slow,
+which is the arrival at the latest partition clock pin, without the
+registers of the top or those behind the pin. At typ and fast it is 2.179
+and 1.503 ns, the latest register of the clock insertion file, and the
+falling one at slow and typ (3.636 and 2.327 ns) counts the top's registers
+too. In run 26 the rising one stopped at the partition pins at typ as well.
+The ``min_clock_tree_path`` (0.675, 0.419 and 0.275 ns) is the earliest
 partition pin. A chip tree that balanced the block to its rising
 ``max_clock_tree_path`` at slow would clock the chip's registers about
 2.5 ns ahead of the block's mean. The chip should take the block's clock
@@ -496,7 +509,7 @@ core       ``rst_n``    Behind the synchronizer two distribution stages drive ea
                         partition and the top logic, so all of them leave reset on
                         the same edge, the fourth after the first edge that samples
                         ``rst_n`` high at the pin (4 on the RTL and on the final
-                        netlists, run 26). ``igN_ready`` rises a few cycles later.
+                        netlists, run 27). ``igN_ready`` rises a few cycles later.
                         Every map entry is then invalid, so the map tables must be
                         written before traffic is stored. The core side of the APB
                         bridge arms once it samples the APB request low, within
@@ -535,12 +548,12 @@ n, stage 2 after n + 1 and stage 3, which drives ``snap_out``, after n + 2.
 The monitor's receiver samples it on edge n + 3, three cycles edge to edge.
 The stages have no functional reset, so every word leaves three cycles after
 it entered, through a core reset too. The latency testbench measured 3 at
-every edge on the RTL and on the final netlists of run 26. Both ports have
+every edge on the RTL and on the final netlists of run 27. Both ports have
 3.9 ns in and out against the mean clock arrival (section 3.2), and setup
-and hold at these ports pass at every corner in sign-off run 26. The
+and hold at these ports pass at every corner in sign-off run 27. The
 touch-up puts a ``sg13g2_dlygate4sd3_1`` right behind each ``snap_in`` pin,
 which keeps the first stage's hold in flat timing (section 10). In the final
-netlist of run 26 it drives a hold cell of the top's repair on 120 of the
+netlist of run 27 it drives a hold cell of the top's repair on 120 of the
 bits and the input buffer on the other 8.
 
 7 Power
@@ -568,23 +581,24 @@ points comes on top. The shares and measured drops are listed below.
 Level        Share   Measured from                           Worst drop
 ===========  ======  ======================================  ==========================
 partition    1.5%    its TopMetal1 pins under the straps     0.111% (1.33 mV, ``VDD``),
-                                                             run 26
+                                                             run 27
 top          1.5%    both ends of every TopMetal2 strap      0.418% (5.02 mV, ``VSS``),
-                                                             run 26
+                                                             run 27
 ===========  ======  ======================================  ==========================
 
 The worst drop of the top lies at a pad buffer of a snapshot clock trunk in
-the channel between partitions 2 and 3 (x = 1,798.52 um, y = 518.16 um),
+the channel between partitions 2 and 3 (x = 1,792.28 um, y = 518.16 um),
 beside the strap that is not fed. The worst ``VDD`` drop of the top is
 0.327% (3.93 mV). The two levels together use 0.53% of the 3%. On the
-throughput workload sign-off run 26 gives 102.29 mW for the block, of which
-71.60 mW are the four partitions at 17.90 mW each.
+throughput workload sign-off run 27 gives 102.41 mW for the block, of which
+71.60 mW are the four partitions at 17.90 mW each and 30.80 mW the top's own
+cells.
 
 8 Scan
 ======
 
 Every flip-flop is a scan flop, and no chain mixes the two clocks. The chains
-and their lengths, as traced through the final databases of run 26, are
+and their lengths, as traced through the final databases of run 27, are
 listed below.
 
 ===========  =====  ======  ============================  ==============================
@@ -605,11 +619,11 @@ so ``rst_n`` and ``presetn`` reach every flop from their pins and must be
 held high while shifting. Capture is timed in mode ``func`` with ``scan_en``
 at 0. The scan shift simulation (``tests/scan/run.sh``) flushed random
 patterns, zeros included, through all 20 chains of the final databases of run
-26 and passed. The Canary-TSA specification, section 17, gives the test
+27 and passed. The Canary-TSA specification, section 17, gives the test
 structure.
 
 In release 1.2 the touch-up puts no delay cell ahead of a scan input, since
-the partitions now clock near the top's mean. In the final netlist of run 26
+the partitions now clock near the top's mean. In the final netlist of run 27
 the top's hold repair leaves one ``sg13g2_dlygate4sd3_1`` ahead of the input
 buffer of each of ``scan_in[18:16]``, and the other scan inputs have none.
 
@@ -627,7 +641,7 @@ The place stage lists each group with its position in
 ``reports/spares.txt``, in core coordinates.
 
 The groups of the partition are listed below by unit, at placement in run
-26, in core coordinates of the partition.
+27, in core coordinates of the partition.
 
 =============================  ======  ==========================================
 Unit                           Groups  Positions (x, y), um
@@ -645,7 +659,7 @@ Unit                           Groups  Positions (x, y), um
 ``g_descriptors[3]``           2       (1,743, 93), (2,331, 84)
 =============================  ======  ==========================================
 
-The groups of the top strip are listed below, at placement in run 26, in
+The groups of the top strip are listed below, at placement in run 27, in
 core coordinates of the top.
 
 =============================  ======  ==========================================
@@ -703,28 +717,30 @@ The limits of this release are listed below.
 - The ``snap_in`` inputs keep hold in flat timing through their touch-up
   delay cells. Flat timing takes as the reference of the port budgets the
   register nearest the mean of the whole design, which is a partition
-  register. In run 26 the partitions' registers clock 0.08 to 0.18 ns ahead
+  register. In run 27 the partitions' registers clock 0.09 to 0.19 ns ahead
   of the top's mean at slow. Run 24, with about the same offset, put flat
   hold at fast without the cells at about +0.005 ns (an estimate).
-- Four partition budget figures are used beyond their minimum of 0.0 ns in
-  run 26's flat timing, all hold at fast with positive slack: ``ig_data``
-  and ``ig_valid`` (-0.039 ns used, slack +0.245 ns) and the data outputs
-  (-0.084 ns used, slack +0.037 ns), in modes ``func`` and ``shift``. The
-  Canary-TSA specification, section 14, explains why the minimum stays.
+- The partition's ``ig_data`` and ``ig_valid`` use -0.041 ns of their hold
+  budget at fast in run 27's flat timing, beyond the minimum of 0.0 ns, with
+  +0.244 ns of slack, in modes ``func`` and ``shift``. Their copies in
+  ``u_ingress2`` and ``u_ingress3`` cannot take a delay cell within the
+  setup maximum of 4.0 ns. The data outputs, which used -0.084 ns in run 26,
+  use +0.006 ns behind the touch-up's budget cells. The Canary-TSA
+  specification, section 14, explains why the minimum stays.
 - The rising ``max_clock_tree_path`` of ``clk`` in the top's timing models
-  of run 26 stops at the partition clock pins at slow and typical
-  (section 4.2). The cause in the model writer has not been found.
+  of run 27 stops at the partition clock pins at slow (section 4.2). The
+  cause in the model writer has not been found.
 - The testbench cannot watch the SRAM same-word rule or the depth of the
   egress header FIFO on the netlists. The reference model and the assertion
   bench on the RTL check both.
-- Sign-off run 26 of the top leaves two surviving mutants, bit 23 of an
+- Sign-off run 27 of the top leaves two surviving mutants, bit 23 of an
   event counter, which only the long counter run
   (``tests/long_counter/run.sh``) reaches, and a reservation count bit that
-  cannot show once the count stops at 8. The partition's sign-off run 26
+  cannot show once the count stops at 8. The partition's sign-off run 27
   leaves none.
 - The closing ECO reroutes every net that it touches, which moves hold by up
   to 0.07 ns on neighbouring paths (runs 13 and 14) and can raise a slew. The
   touch-up stage of each level mends a few misses with one cell each. In run
-  26 the top's found none, and the partition's mended one SRAM address slew.
+  27 the top's found none, and the partition's mended one SRAM address slew.
 - ``scan_out`` of chain 16 is unknown after reset, because it ends on a
   register without a functional reset.

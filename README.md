@@ -208,7 +208,8 @@ stand beside those of release 1.2 (run 27).
   27). The touch-up repairs slew misses only where it finds them before it
   reroutes.
 - The top's timing models give a rising `max_clock_tree_path` of `clk`
-  that stops at the partition clock pins at slow and typical; the
+  that stops at the partition clock pins at slow (run 27; at slow and
+  typical in run 26), and the cause in the model writer is not found; the
   integration notes (section 4.2) give the block's insertion from the clock
   insertion files instead.
 - The ECO's setup repair has had no miss to mend in a release build. The

@@ -116,6 +116,12 @@ def latencies():
 # Rule 1: header hunt locked onto payload
 # -----------------------------------------------------------------------------
 
+def stored_slices(switch, destination):
+    ingress = switch.ingress[0]
+    return sorted(set([s for s, _ in ingress.stored[destination]] +
+                      [b[0] for b in switch.egress[destination].completed]))
+
+
 def hunt_lock_on():
     fragments = 60
     stream = []
@@ -125,36 +131,110 @@ def hunt_lock_on():
     assert all(looks_like_header(word) for word in stream[1:11])
 
     print("Rule 1  header hunt, fragments of 10 payload words that each read as a header")
-    print("    %-7s %-13s %-11s %-11s %-13s" % ("offset", "slip rule", "first good",
+    print("    %-7s %-13s %-11s %-11s %-13s" % ("offset", "checker", "first good",
                                                 "CRC errors", "hunt discards"))
     worst = 0
     recovered_everywhere = True
-    stuck_everywhere = True
     for offset in range(1, 12):
-        for slip in (True, False):
-            switch = switch_to_one_destination(0, slip_rule=slip)
+        for checker in (True, False):
+            switch = switch_to_one_destination(0, checker_rule=checker)
             switch.sources[0] = WordSource()
             switch.sources[0].push(stream[offset:])
             switch.run(len(stream) + 200)
             ingress = switch.ingress[0]
-            stored = [s for s, _ in ingress.stored[0]] + \
-                     [b[0] for b in switch.egress[0].completed]
+            stored = stored_slices(switch, 0)
             first_good = min(stored) if stored else None
-            if slip:
-                if first_good is None:
+            if checker:
+                if first_good is None or stored != list(range(first_good, fragments)):
                     recovered_everywhere = False
                 else:
                     worst = max(worst, first_good)
-            elif offset <= 10 and first_good is not None:
-                stuck_everywhere = False
-            if slip or offset in (1, 10):
-                print("    %-7d %-13s %-11s %-11d %-13d"
-                      % (offset, "applied" if slip else "not applied",
+            print("    %-7d %-13s %-11s %-11d %-13d"
+                      % (offset, "applied" if checker else "not applied",
                          "slice %d" % first_good if first_good is not None else "none",
                          ingress.counters["crc"], ingress.counters["hunt"]))
-    print("    with the rule the port locks on by slice %d at the latest;"
-          " without it, offsets 1 to 10 never recover" % worst)
-    return recovered_everywhere and stuck_everywhere
+    print("    with the checker every slice from slice %d on is stored at the latest,"
+          " one CRC error per payload word passed" % worst)
+    return recovered_everywhere and worst <= 10
+
+
+# -----------------------------------------------------------------------------
+# Rule 1: one header-like payload word per fragment
+# -----------------------------------------------------------------------------
+# Fragments of one length, each with one payload word that reads as a header,
+# after a corrupted count, a core reset in mid-payload, and runs of failing
+# trailers with intact boundaries.
+def plain_payload(rng, length):
+    words = []
+    while len(words) < length:
+        word = rng.getrandbits(64)
+        if not looks_like_header(word):
+            words.append(word)
+    return words
+
+
+def header_like_payload():
+    rng = random.Random(23)
+    passed = True
+    print("Rule 1  one payload word per fragment reads as a header")
+
+    # count of slice 0 read as 9, payload word 8 of every fragment reads as a
+    # header of count 1
+    fragments = []
+    for slice_number in range(40):
+        payload = plain_payload(rng, 7) + [0x12345678_00000001]
+        fragments.append(make_fragment(slice_number, payload))
+    fragments[0][0] = (fragments[0][0] & ~0xFFFF) | 9
+    switch = switch_to_one_destination(1)
+    switch.sources[0] = WordSource()
+    switch.sources[0].push([word for fragment in fragments for word in fragment])
+    switch.run(2000)
+    stored = stored_slices(switch, 1)
+    print("    count of slice 0 read as 9, payload word 8 of count 1: %d of the 39 slices"
+          " after it stored, from slice %d" % (len(stored), stored[0]))
+    passed &= stored == list(range(1, 40))
+
+    # payload word 5 of 12 reads as a header of count 11, port entered in
+    # mid-fragment
+    fragments = []
+    for slice_number in range(48):
+        payload = plain_payload(rng, 12)
+        payload[4] = (0xABC << 32) | 11
+        fragments.append(make_fragment(slice_number, payload))
+    stream = [word for fragment in fragments for word in fragment]
+    for offset in range(1, 14):
+        switch = switch_to_one_destination(1)
+        switch.sources[0] = WordSource()
+        switch.sources[0].push(stream[offset:])
+        switch.run(2000)
+        stored = stored_slices(switch, 1)
+        passed &= bool(stored) and stored == list(range(stored[0], 48)) and stored[0] <= 2
+    print("    payload word 5 of 12 of count 11, entered at every word of slice 0:"
+          " every slice from slice 2 on is stored")
+
+    # runs of two to four failing trailers with intact boundaries
+    fragments = []
+    good = []
+    slice_number = 0
+    for run in range(10):
+        for error in range(rng.randint(2, 4)):
+            fragment = make_fragment(slice_number, plain_payload(rng, rng.randint(1, 20)))
+            fragment[-1] ^= 1 << rng.randrange(32)
+            fragments.append(fragment)
+            slice_number += 1
+        for _ in range(rng.randint(1, 4)):
+            fragments.append(make_fragment(slice_number, plain_payload(rng, rng.randint(1, 20))))
+            good.append(slice_number)
+            slice_number += 1
+    switch = switch_to_one_destination(1)
+    switch.sources[0] = WordSource()
+    switch.sources[0].push([word for fragment in fragments for word in fragment])
+    switch.run(2000)
+    stored = stored_slices(switch, 1)
+    print("    runs of 2 to 4 failing trailers: %d of %d good fragments stored, CRC errors %d"
+          % (len(stored), len(good), switch.ingress[0].counters["crc"]))
+    passed &= stored == good
+    return passed
 
 
 # -----------------------------------------------------------------------------
@@ -274,6 +354,7 @@ def main():
         ("R1 back-to-back", back_to_back()),
         ("latencies", latencies()),
         ("rule 1 hunt", hunt_lock_on()),
+        ("rule 1 header-like", header_like_payload()),
         ("R6 lost boundary", lost_boundary()),
         ("rule 2 circular ages", circular_ages()),
         ("rule 3 starvation", starvation()),

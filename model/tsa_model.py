@@ -155,16 +155,19 @@ class Queue:
 class Ingress:
     """One tsa_ingress partition: framer, queues, poster and read control."""
 
-    def __init__(self, port_id, desc_depth=DESC_DEPTH, slip_rule=True):
+    def __init__(self, port_id, desc_depth=DESC_DEPTH, checker_rule=True):
         self.port_id = port_id
         self.desc_depth = desc_depth
-        self.slip_rule = slip_rule
+        self.checker_rule = checker_rule
         self.pending_config = []
         self.reset()
 
     def reset(self):
         self.state = "hunt"
-        self.crc_error_run = 0
+        self.checker_busy = False
+        self.checker_stale = False
+        self.checker_remaining = 0
+        self.checker_crc = 0
         self.header = None
         self.destination = None
         self.count = 0
@@ -271,7 +274,7 @@ class Ingress:
             self.schedule(first_read + index,
                           ("read", destination, address, index == 0, index == words - 1))
 
-    # framer with header hunt and slip
+    # framer with header hunt and checker
     def receive(self, edge, source):
         if self.state == "wait":
             if not self.room(self.destination, self.count):
@@ -284,50 +287,82 @@ class Ingress:
             return
         source.take()
 
-        if self.state == "slip":
-            self.counters["hunt"] += 1
-            self.state = "hunt"
-            return
+        checker_trailer = self.checker_busy and self.checker_remaining == 0
+        realign = checker_trailer and word == self.checker_crc
+        header_like = looks_like_header(word)
+        taken_as_header = False
+        taken_as_payload = False
+        framer_passed = False
 
         if self.state == "hunt":
-            if not looks_like_header(word):
-                self.counters["hunt"] += 1
-                return
-            self.header = word
-            self.count = word & 0xFFFF
-            self.received = 0
-            self.payload = []
-            self.crc = crc_words([word])
-            entry = self.map_table[(word >> 32) & (MAP_ENTRIES - 1)]
-            if entry & 0x4:
-                self.destination = entry & 0x3
-                if self.room(self.destination, self.count):
-                    self.start_payload()
-                else:
-                    self.state = "wait"
+            if header_like and not realign:
+                taken_as_header = True
             else:
-                self.destination = None
-                self.state = "payload"
-            return
+                self.counters["hunt"] += 1
+        elif self.state == "payload":
+            if realign:
+                self.drop_fragment()
+                self.state = "hunt"
+            else:
+                taken_as_payload = True
+                self.take_payload(edge, word)
+        elif self.state == "trailer":
+            framer_passed = self.check_trailer(edge, word)
+            if not framer_passed and header_like and not realign:
+                taken_as_header = True
 
-        if self.state == "payload":
-            self.crc = zlib.crc32(word.to_bytes(8, "little"), self.crc)
-            self.payload.append(word)
-            if self.destination is not None:
-                queue = self.queues[self.destination]
-                address = self.destination * QUEUE_WORDS + queue.write_offset
-                queue.write_offset = (queue.write_offset + 1) % QUEUE_WORDS
-                queue.words_used += 1
-                if queue.words_used > QUEUE_WORDS:
-                    raise AssertionError("queue written beyond its unread words")
-                self.schedule(edge + WRITE_DELAY, ("write", address, word))
-            self.received += 1
-            if self.received == self.count:
-                self.state = "trailer"
-            return
+        if self.checker_rule:
+            self.step_checker(word, header_like, checker_trailer, taken_as_payload,
+                              framer_passed or (taken_as_header and self.checker_stale))
+        if taken_as_header:
+            self.take_header(word)
 
-        if self.state == "trailer":
-            self.check_trailer(edge, word)
+    def step_checker(self, word, header_like, checker_trailer, taken_as_payload, clear):
+        if checker_trailer or clear:
+            self.checker_busy = False
+            self.checker_stale = False
+        elif self.checker_busy:
+            self.checker_crc = zlib.crc32(word.to_bytes(8, "little"), self.checker_crc)
+            self.checker_remaining -= 1
+            if taken_as_payload and header_like:
+                self.checker_stale = True
+        elif taken_as_payload and header_like:
+            self.checker_busy = True
+            self.checker_stale = False
+            self.checker_remaining = word & 0xFFFF
+            self.checker_crc = crc_words([word])
+
+    def take_header(self, word):
+        self.header = word
+        self.count = word & 0xFFFF
+        self.received = 0
+        self.payload = []
+        self.crc = crc_words([word])
+        entry = self.map_table[(word >> 32) & (MAP_ENTRIES - 1)]
+        if entry & 0x4:
+            self.destination = entry & 0x3
+            if self.room(self.destination, self.count):
+                self.start_payload()
+            else:
+                self.state = "wait"
+        else:
+            self.destination = None
+            self.state = "payload"
+
+    def take_payload(self, edge, word):
+        self.crc = zlib.crc32(word.to_bytes(8, "little"), self.crc)
+        self.payload.append(word)
+        if self.destination is not None:
+            queue = self.queues[self.destination]
+            address = self.destination * QUEUE_WORDS + queue.write_offset
+            queue.write_offset = (queue.write_offset + 1) % QUEUE_WORDS
+            queue.words_used += 1
+            if queue.words_used > QUEUE_WORDS:
+                raise AssertionError("queue written beyond its unread words")
+            self.schedule(edge + WRITE_DELAY, ("write", address, word))
+        self.received += 1
+        if self.received == self.count:
+            self.state = "trailer"
 
     def start_payload(self):
         queue = self.queues[self.destination]
@@ -335,33 +370,30 @@ class Ingress:
         self.fragment_offset = queue.write_offset
         self.state = "payload"
 
+    # a failing trailer or a passing checker trailer rewinds the queue
+    def drop_fragment(self):
+        self.counters["crc"] += 1
+        if self.destination is not None:
+            queue = self.queues[self.destination]
+            queue.write_offset = self.fragment_offset
+            queue.words_used -= self.received
+            queue.descriptors_held -= 1
+
     def check_trailer(self, edge, word):
-        passed = word == self.crc
+        self.state = "hunt"
+        if word != self.crc:
+            self.drop_fragment()
+            return False
         destination = self.destination
         slice_number = self.header >> 32
-        if passed:
-            self.crc_error_run = 0
-            self.state = "hunt"
-            if destination is None:
-                self.counters["map"] += 1
-                return
-            self.counters["frag"] += 1
-            descriptor = (slice_number, self.count, self.fragment_offset)
-            self.schedule(edge + PUSH_DELAY,
-                          ("push", destination, descriptor, (slice_number, self.payload)))
-            return
-
-        self.counters["crc"] += 1
-        self.crc_error_run += 1
-        if destination is not None:
-            queue = self.queues[destination]
-            queue.write_offset = self.fragment_offset
-            queue.words_used -= self.count
-            queue.descriptors_held -= 1
-        if self.slip_rule and self.crc_error_run >= 2:
-            self.state = "slip"
-        else:
-            self.state = "hunt"
+        if destination is None:
+            self.counters["map"] += 1
+            return True
+        self.counters["frag"] += 1
+        descriptor = (slice_number, self.count, self.fragment_offset)
+        self.schedule(edge + PUSH_DELAY,
+                      ("push", destination, descriptor, (slice_number, self.payload)))
+        return True
 
     # request poster, one head per edge
     def post(self, edge):
@@ -597,9 +629,9 @@ class Egress:
 class Switch:
     """canary_tsa at the level of clock edges and grant rounds."""
 
-    def __init__(self, desc_depth=DESC_DEPTH, slip_rule=True, circular_tie=True,
+    def __init__(self, desc_depth=DESC_DEPTH, checker_rule=True, circular_tie=True,
                  reserve_rounds=RESERVE_ROUNDS, keep_output=True):
-        self.ingress = [Ingress(p, desc_depth, slip_rule) for p in range(PORTS)]
+        self.ingress = [Ingress(p, desc_depth, checker_rule) for p in range(PORTS)]
         self.matcher = Matcher(circular_tie, reserve_rounds)
         self.egress = [Egress(e) for e in range(PORTS)]
         self.sources = [None] * PORTS

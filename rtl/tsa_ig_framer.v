@@ -35,8 +35,10 @@ module tsa_ig_framer (
     reg [6:0]  remaining;
     reg [31:0] crc;
     reg        fragment_mapped;
-    reg        error_streak;
-    reg        slip_pending;
+    reg        checker_busy;
+    reg        checker_stale;
+    reg [6:0]  checker_remaining;
+    reg [31:0] checker_crc;
 
     wire in_hunt    = state == HUNT;
     wire in_check   = state == CHECK;
@@ -56,30 +58,79 @@ module tsa_ig_framer (
     // ------------------------------------------------------------------------
     // Word handling
     // ------------------------------------------------------------------------
-    assign pop = head_valid & (~in_check | room);
+    // A passing checker trailer shows that the framer has locked onto a
+    // payload word. The framer then drops its fragment on that word, and the
+    // word is neither written nor taken as a header.
+    wire checker_trailer = checker_busy & (checker_remaining == 7'd0);
+    wire checker_good    = head_data == {32'd0, ~checker_crc};
+    wire checker_pass    = checker_trailer & checker_good;
 
-    wire header_pop   = pop & in_hunt & ~slip_pending & head_header;
-    wire drop_pop     = pop & in_hunt & (slip_pending | ~head_header);
-    wire payload_pop  = pop & (in_check | in_payload);
+    // A failing trailer that reads as a header stays at the head for one
+    // cycle and is then taken by the hunt. The failed fragment's rewind thus
+    // acts before the header registers change.
+    wire trailer_good = head_data == {32'd0, ~crc};
+    wire trailer_hold = head_valid & in_trailer & ~trailer_good & head_header & ~checker_pass;
+
+    assign pop = head_valid & (~in_check | room) & ~trailer_hold;
+
+    wire realign      = pop & checker_pass;
+    wire in_fragment  = in_check | in_payload;
     wire trailer_pop  = pop & in_trailer;
+    wire trailer_done = trailer_pop | trailer_hold;
+    wire trailer_bad  = trailer_done & ~trailer_good;
+    wire header_pop   = pop & in_hunt & ~realign & head_header;
+    wire drop_pop     = pop & in_hunt & ~header_pop;
+    wire payload_pop  = pop & in_fragment & ~realign;
+    wire abandon      = pop & in_fragment & realign;
     wire last_payload = remaining == 7'd1;
 
     assign write_valid = payload_pop & fragment_mapped;
-    assign write_first = pop & in_check & fragment_mapped;
+    assign write_first = payload_pop & in_check & fragment_mapped;
 
     // ------------------------------------------------------------------------
-    // CRC
+    // CRC engines
     // ------------------------------------------------------------------------
-    wire [31:0] crc_seed = in_hunt ? 32'hFFFFFFFF : crc;
-    wire [31:0] crc_next;
+    // The update is linear, so the data term is shared by the framer and the
+    // checker and each adds only the term of its own state.
+    wire [31:0] crc_seed         = in_hunt ? 32'hFFFFFFFF : crc;
+    wire [31:0] checker_seed     = checker_busy ? checker_crc : 32'hFFFFFFFF;
+    wire [31:0] data_term;
+    wire [31:0] crc_term;
+    wire [31:0] checker_term;
 
-    tsa_ig_crc32 u_crc (
-        .crc_in  (crc_seed),
+    tsa_ig_crc32 u_crc_data (
+        .crc_in  (32'd0),
         .data    (head_data),
-        .crc_out (crc_next)
+        .crc_out (data_term)
     );
 
-    wire trailer_good = head_data == {32'd0, ~crc};
+    tsa_ig_crc32 u_crc_state (
+        .crc_in  (crc_seed),
+        .data    (64'd0),
+        .crc_out (crc_term)
+    );
+
+    tsa_ig_crc32 u_checker_state (
+        .crc_in  (checker_seed),
+        .data    (64'd0),
+        .crc_out (checker_term)
+    );
+
+    wire [31:0] crc_next     = crc_term ^ data_term;
+    wire [31:0] checker_next = checker_term ^ data_term;
+
+    // ------------------------------------------------------------------------
+    // Checker
+    // ------------------------------------------------------------------------
+    // The checker follows one header-like payload word of the framer's
+    // fragment at a time and writes nothing. It is freed by its own trailer,
+    // by a passing framer trailer, and at the framer's next header once a
+    // further header-like payload word has gone by while it was busy.
+    wire checker_take  = payload_pop & head_header & ~checker_busy;
+    wire checker_step  = pop & checker_busy & ~checker_trailer;
+    wire checker_done  = pop & checker_trailer;
+    wire checker_clear = (trailer_pop & trailer_good) | (header_pop & checker_stale);
+    wire checker_skip  = payload_pop & head_header & checker_busy & ~checker_trailer;
 
     // ------------------------------------------------------------------------
     // Fragment header fields
@@ -108,20 +159,41 @@ module tsa_ig_framer (
         end
     end
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checker_busy      <= 1'b0;
+            checker_stale     <= 1'b0;
+            checker_remaining <= 7'd0;
+            checker_crc       <= 32'd0;
+        end else begin
+            if (checker_take | checker_step)
+                checker_crc <= checker_next;
+
+            if (checker_take)
+                checker_remaining <= head_data[6:0];
+            else if (checker_step)
+                checker_remaining <= checker_remaining - 7'd1;
+
+            if (checker_clear | checker_done)
+                checker_busy <= 1'b0;
+            else if (checker_take)
+                checker_busy <= 1'b1;
+
+            if (checker_take | checker_clear | checker_done)
+                checker_stale <= 1'b0;
+            else if (checker_skip)
+                checker_stale <= 1'b1;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // State, CRC register and events
     // ------------------------------------------------------------------------
-    // From the second CRC error in a row on, one word is dropped before each
-    // new hunt until a fragment passes. The alignment then moves by one word
-    // per failed fragment, so a port that has locked onto payload words finds
-    // the fragment boundary again.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state           <= HUNT;
             remaining       <= 7'd0;
             crc             <= 32'd0;
-            error_streak    <= 1'b0;
-            slip_pending    <= 1'b0;
             event_reserve   <= 1'b0;
             event_cancel    <= 1'b0;
             event_commit    <= 1'b0;
@@ -130,10 +202,10 @@ module tsa_ig_framer (
             event_hunt_drop <= 1'b0;
         end else begin
             event_reserve   <= write_first;
-            event_cancel    <= trailer_pop & ~trailer_good & fragment_mapped;
+            event_cancel    <= (trailer_bad | (abandon & in_payload)) & fragment_mapped;
             event_commit    <= trailer_pop & trailer_good & fragment_mapped;
             event_map_drop  <= trailer_pop & trailer_good & ~fragment_mapped;
-            event_crc_drop  <= trailer_pop & ~trailer_good;
+            event_crc_drop  <= trailer_bad | abandon;
             event_hunt_drop <= drop_pop;
 
             if (pop)
@@ -144,28 +216,25 @@ module tsa_ig_framer (
             else if (payload_pop)
                 remaining <= remaining - 7'd1;
 
-            if (trailer_pop) begin
-                error_streak <= ~trailer_good;
-                slip_pending <= ~trailer_good & error_streak;
-            end else if (drop_pop) begin
-                slip_pending <= 1'b0;
-            end
-
             case (state)
                 HUNT: begin
                     if (header_pop)
                         state <= CHECK;
                 end
                 CHECK: begin
-                    if (payload_pop)
+                    if (abandon)
+                        state <= HUNT;
+                    else if (payload_pop)
                         state <= last_payload ? TRAILER : PAYLOAD;
                 end
                 PAYLOAD: begin
-                    if (payload_pop & last_payload)
+                    if (abandon)
+                        state <= HUNT;
+                    else if (payload_pop & last_payload)
                         state <= TRAILER;
                 end
                 TRAILER: begin
-                    if (trailer_pop)
+                    if (trailer_done)
                         state <= HUNT;
                 end
             endcase

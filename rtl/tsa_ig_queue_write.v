@@ -32,7 +32,9 @@ module tsa_ig_queue_write #(
     // Per-destination pointers and space
     // ------------------------------------------------------------------------
     // Space is reserved one edge after the first payload word is taken and
-    // returned one edge after a failed trailer, together with the rewind.
+    // returned one edge after a failed trailer or a dropped fragment,
+    // together with the rewind. A dropped fragment may end before its count,
+    // so the level gives back the words written, not the count.
     // A word comes back to the writer on the edge that clocks its read.
     // The level for the register map counts words as the macro writes them,
     // so it differs from the free space while a fragment is being written.
@@ -47,12 +49,17 @@ module tsa_ig_queue_write #(
             wire       advance  = write_valid & selected;
             wire [8:0] returned = cancel ? {2'b00, fragment_count} : 9'd0;
             wire [8:0] taken    = reserve ? {2'b00, fragment_count} : 9'd0;
+            wire [7:0] written_words;
+            wire [8:0] rewound;
             wire       written  = bank_write_enable[CODE[1]] & (write_address[8] == CODE[0]);
 
             reg [7:0]  write_pointer;
             reg [8:0]  free;
             reg [4:0]  descriptors;
             reg [8:0]  level;
+
+            assign written_words = write_pointer - fragment_start;
+            assign rewound       = cancel ? {1'b0, written_words} : 9'd0;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -67,7 +74,7 @@ module tsa_ig_queue_write #(
                         write_pointer <= write_pointer + 8'd1;
                     free        <= free + {8'd0, word_release[dest]} + returned - taken;
                     descriptors <= descriptors + {4'd0, descriptor_pop[dest]} + {4'd0, cancel} - {4'd0, reserve};
-                    level       <= level + {8'd0, written} - {8'd0, word_release[dest]} - returned;
+                    level       <= level + {8'd0, written} - {8'd0, word_release[dest]} - rewound;
                 end
             end
 

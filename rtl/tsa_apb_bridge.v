@@ -38,9 +38,11 @@ module tsa_apb_bridge (
     // sample of the other side and not a reset value.
     reg  request;
     reg  acknowledge;
+    reg  unarmed_seen;
     wire request_sync;
     wire acknowledge_sync;
     wire armed_sync;
+    wire unarmed_seen_sync;
 
     tsa_sync2 u_request_sync (
         .clk   (clk),
@@ -61,6 +63,13 @@ module tsa_apb_bridge (
         .rst_n (1'b1),
         .d     (core_armed),
         .q     (armed_sync)
+    );
+
+    tsa_sync2 u_unarmed_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (unarmed_seen),
+        .q     (unarmed_seen_sync)
     );
 
     // ------------------------------------------------------------------------
@@ -141,6 +150,13 @@ module tsa_apb_bridge (
             request <= 1'b0;
     end
 
+    // Unarmed state seen here, returned to the core side. It rises on the
+    // edge that drops the request, and no request is raised while it is
+    // high. Like the request it has no reset, so an APB reset leaves the
+    // core side's arming alone.
+    always @(posedge pclk)
+        unarmed_seen <= ~armed_sync;
+
     // Transfer held for the core side, stable while the request is up
     tsa_clock_gate u_hold_gate (
         .clk         (pclk),
@@ -180,13 +196,31 @@ module tsa_apb_bridge (
     // Core side
     // ------------------------------------------------------------------------
 
-    // After its own reset the core side is armed only once it has sampled
-    // the request low, so a request left over from before the reset is
-    // never served.
-    reg  core_busy;
-    wire issue;
+    // After its own reset the core side arms only once the APB side has
+    // seen it unarmed and the request is low. A reset shorter than the APB
+    // side's view of it can end before a request raised in that view has
+    // arrived here, so a low request alone does not show that it was dropped.
+    // Both must also hold for 12 edges, because after a second short reset
+    // the flag can still stand from the first one while a request raised
+    // in between is on its way.
+    localparam [3:0] ARM_EDGES = 4'd11;
 
-    assign issue = core_armed & request_sync & ~core_busy & ~acknowledge;
+    reg  [3:0] arm_count;
+    reg        core_busy;
+    wire       arm_ready;
+    wire       issue;
+
+    assign arm_ready = unarmed_seen_sync & ~request_sync;
+    assign issue     = core_armed & request_sync & ~core_busy & ~acknowledge;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            arm_count <= 4'd0;
+        else if (!arm_ready)
+            arm_count <= 4'd0;
+        else if (arm_count != ARM_EDGES)
+            arm_count <= arm_count + 4'd1;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -195,7 +229,7 @@ module tsa_apb_bridge (
             cmd_valid   <= 1'b0;
             acknowledge <= 1'b0;
         end else begin
-            if (!request_sync)
+            if (arm_ready & (arm_count == ARM_EDGES))
                 core_armed <= 1'b1;
             cmd_valid <= issue;
             if (issue)

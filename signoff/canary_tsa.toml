@@ -109,6 +109,12 @@ from   = ["u_apb_bridge.core_armed_reg"]
 to     = ["u_apb_bridge.u_armed_sync.first_stage_reg"]
 reason = "core side armed after its reset, clk to pclk"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.unarmed_seen_reg"]
+to     = ["u_apb_bridge.u_unarmed_sync.first_stage_reg"]
+reason = "APB side has seen the core side unarmed after its reset, pclk to clk"
+
 # Words held by the handshake. Synthesis names the held APB transfer after
 # the bridge outputs that it drives (cmd_write, cmd_addr, cmd_wdata).
 [[crossing]]

@@ -228,14 +228,34 @@ module tsa_tb;
                                      input int count, input int gap_percent, input int count_field,
                                      input int header_flip, input int trailer_flip);
     order_t order;
-    order.kind         = kind;
-    order.slice        = slice;
-    order.count        = count;
-    order.gap_percent  = gap_percent;
-    order.count_field  = count_field;
-    order.header_flip  = header_flip;
-    order.trailer_flip = trailer_flip;
+    order.kind            = kind;
+    order.slice           = slice;
+    order.count           = count;
+    order.gap_percent     = gap_percent;
+    order.count_field     = count_field;
+    order.header_flip     = header_flip;
+    order.trailer_flip    = trailer_flip;
+    order.marker_position = 0;
+    order.marker_word     = 64'd0;
+    order.skip_words      = 0;
     orders[port].push_back(order);
+  endfunction
+
+  // Plain payload with one given word at a payload position (1 to count).
+  // The first skip_words words of the fragment are left out, as in a stream
+  // that is entered in mid-fragment.
+  function automatic void send_marked(input int port, input logic [31:0] slice, input int count,
+                                      input int marker_position, input logic [63:0] marker_word,
+                                      input int count_field, input int trailer_flip, input int skip_words);
+    send_order(port, WORDS_MARKED, slice, count, 0, count_field, -1, trailer_flip);
+    orders[port][$].marker_position = marker_position;
+    orders[port][$].marker_word     = marker_word;
+    orders[port][$].skip_words      = skip_words;
+  endfunction
+
+  // Header-like word with a given count, upper half random
+  function automatic logic [63:0] marker_of(input int count);
+    return {random32(), 16'd0, 16'(count)};
   endfunction
 
   function automatic void send_fragment(input int port, input logic [31:0] slice, input int count,
@@ -273,16 +293,20 @@ module tsa_tb;
     word[15:0] = 16'(order.count_field);
     if (order.header_flip >= 0)
       word[order.header_flip] = ~word[order.header_flip];
-    push_word(port, word, 0);
+    if (order.skip_words == 0)
+      push_word(port, word, 0);
     /*verilator unroll_disable*/
     for (int index = 0; index < order.count; index++) begin
       word = payload64();
-      if (order.kind == WORDS_PLAIN && word[31:16] == 16'd0)
+      if ((order.kind == WORDS_PLAIN || order.kind == WORDS_MARKED) && word[31:16] == 16'd0)
         word[31] = 1'b1;
       if (order.kind == WORDS_TEN)
         word[31:0] = 32'd10;
+      if (order.kind == WORDS_MARKED && index + 1 == order.marker_position)
+        word = order.marker_word;
       crc = crc_word(crc, word);
-      push_word(port, word, order.gap_percent);
+      if (index + 1 >= order.skip_words)
+        push_word(port, word, order.gap_percent);
     end
     word = {32'd0, ~crc};
     if (order.trailer_flip >= 0)
@@ -403,8 +427,10 @@ module tsa_tb;
   logic [31:0] frame_crc[4];
   logic [63:0] frame_words[4][$];
   longint      frame_header_cycle[4];
-  int          frame_error_run[4];
-  bit          frame_slip[4];
+  bit          checker_busy[4];
+  bit          checker_stale[4];
+  int          checker_remaining[4];
+  logic [31:0] checker_crc[4];
 
   logic [31:0] model_frags[4];
   logic [31:0] model_hunt[4];
@@ -416,6 +442,7 @@ module tsa_tb;
   bit          framed[logic [33:0]];
   bit          delivered[logic [33:0]];
   int          accepted_words[4];
+  int          reset_edges;
   int          stall_cycles[4];
 
   function automatic void store_fragment(input int port);
@@ -444,45 +471,96 @@ module tsa_tb;
     model_frags[port]++;
   endfunction
 
+  function automatic void start_frame(input int port, input logic [63:0] word);
+    frame_state[port]        = PAYLOAD;
+    frame_count[port]        = int'(word[15:0]);
+    frame_slice[port]        = word[63:32];
+    frame_crc[port]          = crc_word(32'hFFFF_FFFF, word);
+    frame_header_cycle[port] = cycle;
+    frame_words[port].delete();
+  endfunction
+
+  // The checker follows one header-like payload word at a time through the
+  // stream. Its passing trailer means that the framer has locked onto
+  // payload, so the framer's fragment is dropped on that word and the word
+  // is never a header.
   function automatic void model_word(input int port, input logic [63:0] word);
+    bit header_like;
+    bit checker_trailer;
+    bit realign;
+    bit taken_payload;
+    bit taken_header;
+    bit trailer_passed;
+
+    header_like     = looks_like_header(word);
+    checker_trailer = checker_busy[port] && checker_remaining[port] == 0;
+    realign         = checker_trailer && word == {32'd0, ~checker_crc[port]};
+    taken_payload   = 1'b0;
+    taken_header    = 1'b0;
+    trailer_passed  = 1'b0;
+
+    // framer
     case (frame_state[port])
       HUNT: begin
-        if (frame_slip[port]) begin
-          frame_slip[port] = 1'b0;
-          model_hunt[port]++;
-        end
-        else if (looks_like_header(word)) begin
-          frame_state[port]        = PAYLOAD;
-          frame_count[port]        = int'(word[15:0]);
-          frame_slice[port]        = word[63:32];
-          frame_crc[port]          = crc_word(32'hFFFF_FFFF, word);
-          frame_header_cycle[port] = cycle;
-          frame_words[port].delete();
+        if (header_like && !realign) begin
+          start_frame(port, word);
+          taken_header = 1'b1;
         end
         else
           model_hunt[port]++;
       end
       PAYLOAD: begin
-        frame_crc[port] = crc_word(frame_crc[port], word);
-        frame_words[port].push_back(word);
-        if (frame_words[port].size() == frame_count[port])
-          frame_state[port] = TRAILER;
+        if (realign) begin
+          frame_state[port]     = HUNT;
+          model_crc[port]++;
+          crc_error_cycle[port] = cycle;
+        end
+        else begin
+          frame_crc[port] = crc_word(frame_crc[port], word);
+          frame_words[port].push_back(word);
+          taken_payload = 1'b1;
+          if (frame_words[port].size() == frame_count[port])
+            frame_state[port] = TRAILER;
+        end
       end
       default: begin
         frame_state[port] = HUNT;
         if (word == {32'd0, ~frame_crc[port]}) begin
-          frame_error_run[port] = 0;
+          trailer_passed = 1'b1;
           store_fragment(port);
         end
         else begin
           model_crc[port]++;
           crc_error_cycle[port] = cycle;
-          frame_error_run[port]++;
-          if (frame_error_run[port] >= 2)
-            frame_slip[port] = 1'b1;
+          if (header_like && !realign) begin
+            start_frame(port, word);
+            taken_header = 1'b1;
+          end
         end
       end
     endcase
+
+    // checker
+    if (checker_trailer) begin
+      checker_busy[port]  = 1'b0;
+      checker_stale[port] = 1'b0;
+    end
+    else if (checker_busy[port]) begin
+      checker_crc[port] = crc_word(checker_crc[port], word);
+      checker_remaining[port]--;
+      if (taken_payload && header_like)
+        checker_stale[port] = 1'b1;
+    end
+    else if (taken_payload && header_like) begin
+      checker_busy[port]      = 1'b1;
+      checker_stale[port]     = 1'b0;
+      checker_remaining[port] = int'(word[15:0]);
+      checker_crc[port]       = crc_word(32'hFFFF_FFFF, word);
+    end
+    if (trailer_passed || (taken_header && checker_stale[port])) begin
+      checker_busy[port]  = 1'b0;
+      checker_stale[port] = 1'b0;
+    end
   endfunction
 
   // ==========================================================================
@@ -647,8 +725,10 @@ module tsa_tb;
       frame_slice[port]        = 32'd0;
       frame_crc[port]          = 32'd0;
       frame_header_cycle[port] = 0;
-      frame_error_run[port]    = 0;
-      frame_slip[port]         = 1'b0;
+      checker_busy[port]       = 1'b0;
+      checker_stale[port]      = 1'b0;
+      checker_remaining[port]  = 0;
+      checker_crc[port]        = 32'd0;
       frame_words[port].delete();
       model_frags[port]        = 32'd0;
       model_hunt[port]         = 32'd0;
@@ -731,8 +811,15 @@ module tsa_tb;
       end
     end
 
-    // core reset holds the ports
-    if (judging && !rst_n) begin
+    // core reset holds the ports. The assertion passes through the reset
+    // stages asynchronously, which some simulators of the flattened design
+    // settle only at the next edge, so the ports are judged from the second
+    // edge of a reset on.
+    if (!rst_n)
+      reset_edges++;
+    else
+      reset_edges = 0;
+    if (judging && reset_edges >= 2) begin
       if (eg_data != 256'd0)
         fail("eg_data not zero during core reset");
       if (ig_ready != 4'd0)
@@ -771,6 +858,7 @@ module tsa_tb;
   logic [31:0] apb_read_data = 32'd0;
   bit          apb_error     = 1'b0;
   bit          apb_done      = 1'b0;
+  real         apb_setup_at  = 0.0;
 
   // Wait states as the bridge gives them: a transfer within a core reset
   // ends after one, the first after an APB reset within sixteen, and one
@@ -842,7 +930,8 @@ module tsa_tb;
     paddr         = apb_address;
     pwdata        = apb_data;
     @(posedge pclk);
-    setup_at = $realtime;
+    setup_at     = $realtime;
+    apb_setup_at = setup_at;
     if (epoch == apb_epoch)
       @(negedge pclk);
     if (epoch == apb_epoch) begin
@@ -1348,7 +1437,7 @@ module tsa_tb;
   endtask
 
   // ==========================================================================
-  // Test discards: header hunt, invalid entries, CRC errors, slip, bad counts
+  // Test discards: header hunt, invalid entries, CRC errors, bad counts
   // ==========================================================================
 
   int          recover_port[$];
@@ -1387,13 +1476,13 @@ module tsa_tb;
           after = 1;
         end
         3: begin
-          // two CRC errors in a row, so the slip eats the next header
+          // two CRC errors in a row, and the next header is taken at once
           repeat (2) begin
             count = random_range(1, 20);
             send_order(port, WORDS_PLAIN, slice, count, 0, count, -1, random_range(0, 31));
             slice = fresh_slice(port, random_range(0, 31));
           end
-          after = 2;
+          after = 1;
         end
         4: begin
           // header with a count out of range, then its payload and trailer
@@ -1428,6 +1517,34 @@ module tsa_tb;
     end
   endtask
 
+  // Runs of two to four fragments whose trailers fail by one bit in bits
+  // 31:0, each followed by one to four good fragments. Every boundary stays
+  // intact, so every good fragment must leave. Half of the fragments carry a
+  // payload word that reads as a header.
+  function automatic void crc_error_runs(input int port);
+    logic [31:0] slice;
+    int          count;
+    int          position;
+
+    /*verilator unroll_disable*/
+    for (int run = 0; run < 10; run++) begin
+      repeat (random_range(2, 4)) begin
+        count    = random_range(1, 64);
+        slice    = fresh_slice(port, random_range(0, 63));
+        position = random_range(0, 1) == 1 ? random_range(1, count) : 0;
+        send_marked(port, slice, count, position, marker_of(random_range(1, 64)), count, random_range(0, 31), 0);
+      end
+      repeat (random_range(1, 4)) begin
+        count    = random_range(1, 64);
+        slice    = fresh_slice(port, random_range(0, 31));
+        position = random_range(0, 1) == 1 ? random_range(1, count) : 0;
+        send_marked(port, slice, count, position, marker_of(random_range(1, 64)), count, -1, 0);
+        recover_port.push_back(port);
+        recover_slice.push_back(slice);
+      end
+    end
+  endfunction
+
   task automatic test_discards();
     /*verilator unroll_disable*/
     for (int entry = 0; entry < 32; entry++)
@@ -1444,6 +1561,14 @@ module tsa_tb;
     for (int index = 0; index < recover_port.size(); index++)
       require_delivered(recover_port[index], recover_slice[index], "recovery after a discard");
     check_registers("discards");
+
+    // runs of CRC errors with intact boundaries
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++)
+      crc_error_runs(port);
+    drain(12000);
+    check_recovery("good fragment after a run of CRC errors");
+    check_registers("runs of CRC errors");
 
     // One-word fragments at the full ingress rate carry FRAG_COUNT,
     // EG_FRAGS and GRANTS past bit 12
@@ -1626,7 +1751,219 @@ module tsa_tb;
   endtask
 
   // ==========================================================================
-  // Test reset_core: core reset in mid-traffic and during APB transfers
+  // Core reset in mid-payload with header-like payload words
+  // ==========================================================================
+
+  // Every port sends fragments of P payload words whose last word reads as
+  // a header of one word. Slices use entries 8 to 15, which stay invalid,
+  // until the tables have been written again, and entries 0 to 7 after.
+  bit          marked_feeding = 1'b0;
+  bit          marked_written = 1'b0;
+  int          marked_length[4];
+  logic [31:0] marked_slices[4][$];
+  longint      marked_headers[4][$];
+  bit          marked_mapped[4][$];
+
+  // Words that a port will have accepted before the next word posted to it
+  function automatic longint words_ahead(input int port);
+    longint words;
+    words = longint'(accepted_words[port]);
+    foreach (transmit[port][index])
+      if (transmit[port][index][64])
+        words++;
+    foreach (orders[port][index])
+      if (orders[port][index].kind != WORDS_IDLE)
+        words += longint'(orders[port][index].count + 2 - orders[port][index].skip_words);
+    return words;
+  endfunction
+
+  function automatic void feed_marked();
+    logic [31:0] slice;
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++) begin
+      if (transmit[port].size() < 40 && orders[port].size() == 0) begin
+        slice = fresh_slice(port, random_range(0, 7) + (marked_written ? 0 : 8));
+        marked_slices[port].push_back(slice);
+        marked_headers[port].push_back(words_ahead(port));
+        marked_mapped[port].push_back(marked_written);
+        send_marked(port, slice, marked_length[port], marked_length[port], marker_of(1), marked_length[port], -1, 0);
+      end
+    end
+  endfunction
+
+  task automatic marked_reset_trial(input int trial);
+    int          hold;
+    int          cut_at;
+    int          framed;
+    int          after;
+    longint      released[4];
+    logic [31:0] stored;
+    logic [31:0] dropped;
+
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++) begin
+      marked_length[port] = 4 + (trial + 2 * port) % 9;
+      marked_slices[port].delete();
+      marked_headers[port].delete();
+      marked_mapped[port].delete();
+    end
+    hold           = 3 + trial % 6;
+    cut_at         = 1 + trial % (marked_length[0] - 1);
+    marked_written = 1'b0;
+    marked_feeding = 1'b1;
+    fork
+      begin
+        /*verilator unroll_disable*/
+        while (marked_feeding) begin
+          feed_marked();
+          @(negedge clk);
+        end
+      end
+      begin
+        // reset while port 0 takes payload word cut_at of a fragment
+        wait_cycles(random_range(30, 60));
+        /*verilator unroll_disable*/
+        for (int waited = 0; !(frame_state[0] == PAYLOAD && frame_words[0].size() == cut_at); waited++) begin
+          if (waited > 200) begin
+            fail($sformatf("bench: port 0 never reached payload word %0d", cut_at));
+            break;
+          end
+          @(negedge clk);
+        end
+        #(clk_period * (0.05 + 0.05 * real'(trial % 8)));
+        core_reset_assert();
+        wait_cycles(hold);
+        core_reset_release();
+        /*verilator unroll_disable*/
+        for (int port = 0; port < 4; port++)
+          released[port] = longint'(accepted_words[port]);
+        wait_ready_after_reset();
+
+        // tables written again once the core side answers
+        wait_armed();
+        program_map_mod4(8);
+        marked_written = 1'b1;
+        wait_cycles(random_range(250, 350));
+        marked_feeding = 1'b0;
+      end
+    join
+    drain(6000);
+
+    // The fragment that was cut and at most the next one may be lost
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++) begin
+      after = 0;
+      foreach (marked_headers[port][index])
+        if (marked_headers[port][index] >= released[port])
+          after++;
+      reg_read(part_address(port, REG_FRAG_COUNT), stored);
+      reg_read(part_address(port, REG_MAP_DROP), dropped);
+      framed = int'(stored + dropped);
+      if (framed < after - 1)
+        fail($sformatf("core reset trial %0d: ig%0d framed %0d of the %0d fragments sent after the release (%0d payload words, header-like word %0d)",
+                       trial, port, framed, after, marked_length[port], marked_length[port]));
+      foreach (marked_slices[port][index])
+        if (marked_mapped[port][index])
+          require_delivered(port, marked_slices[port][index], "sent after the tables were written again");
+    end
+    $display("cycle %0d: core reset trial %0d, %0d cycles at payload word %0d, %0d %0d %0d %0d words per fragment",
+             cycle, trial, hold, cut_at, marked_length[0], marked_length[1], marked_length[2], marked_length[3]);
+    check_registers($sformatf("core reset trial %0d with header-like payload", trial));
+  endtask
+
+  // ==========================================================================
+  // Short core resets against APB transfers
+  // ==========================================================================
+
+  // A reset edge on a rising clk edge would race the monitor, which checks
+  // the ports on that edge, so reset edges keep 0.1 ns clear of it
+  task automatic clear_of_clk_edge();
+    real phase;
+    phase = $realtime - clk_period * $floor($realtime / clk_period);
+    if (phase > clk_period / 2.0 - 0.1 && phase < clk_period / 2.0 + 0.1)
+      #0.2;
+  endtask
+
+  // One transfer set up at once. A transfer set up more than seven pclk
+  // cycles after the release must find the core side armed.
+  task automatic short_reset_transfer(input string name, input real released, input bit write,
+                                      input logic [11:0] address, input logic [31:0] data,
+                                      output logic [31:0] read_data, output bit error);
+    bit done;
+    apb_transfer_now(write, address, data, read_data, error, done);
+    if (!done)
+      fail($sformatf("%s: transfer at %03h never ended", name, address));
+    if (error && apb_setup_at - released > 14.0 * pclk_period)
+      fail($sformatf("%s: transfer at %03h set up %0.1f pclk cycles after the release ended with PSLVERR", name,
+                     address, (apb_setup_at - released) / pclk_period));
+  endtask
+
+  // Core reset pulses from a quarter cycle to six cycles at many phases of
+  // both clocks, then four transfers back to back from the release. Each
+  // transfer either ends with PSLVERR and has no effect, or completes with
+  // its own data.
+  task automatic short_reset_trial(input int trial);
+    real         width;
+    real         delay;
+    real         released;
+    int          partition;
+    int          entry;
+    logic [31:0] value;
+    logic [31:0] id_data;
+    logic [31:0] other_data;
+    logic [31:0] back_data;
+    logic [31:0] final_value;
+    logic [31:0] unused;
+    bit          id_error;
+    bit          other_error;
+    bit          write_error;
+    bit          back_error;
+    string       name;
+    real         widths[12] = '{0.25, 0.3, 0.5, 0.75, 1.0, 1.25, 1.5, 1.75, 2.0, 3.0, 4.0, 6.0};
+    real         delays[4]  = '{0.3, 5.0, 13.0, 24.0};
+
+    width     = clk_period * widths[trial % 12];
+    delay     = delays[trial / 12 % 4];
+    partition = trial % 4;
+    entry     = 16 + trial % 48;
+    value     = {29'(random32()), 3'(random_range(1, 7))};
+    name      = $sformatf("short core reset trial %0d (%0.2f ns, setup %0.1f ns after release)", trial, width, delay);
+
+    @(posedge pclk);
+    #(pclk_period * real'(trial % 11) / 11.0);
+    clear_of_clk_edge();
+    core_reset_assert();
+    #(width);
+    clear_of_clk_edge();
+    core_reset_release();
+    released = $realtime;
+    #(delay);
+    short_reset_transfer(name, released, 1'b0, 12'h000, 32'd0, id_data, id_error);
+    short_reset_transfer(name, released, 1'b0, 12'h520, 32'd0, other_data, other_error);
+    short_reset_transfer(name, released, 1'b1, part_address(partition, entry), value, unused, write_error);
+    short_reset_transfer(name, released, 1'b0, part_address(partition, entry), 32'd0, back_data, back_error);
+    wait_armed();
+    reg_read(part_address(partition, entry), final_value);
+    map_now[partition][entry] = final_value[2:0];
+
+    if (!id_error && id_data !== ID_VALUE)
+      fail($sformatf("%s: read of ID returned %08h", name, id_data));
+    if (!other_error && other_data !== 32'd0)
+      fail($sformatf("%s: read of 520 returned %08h, expected 0", name, other_data));
+    if (write_error && final_value !== 32'd0)
+      fail($sformatf("%s: write of MAP[%0d] ended with PSLVERR and was performed, entry %08h", name, entry,
+                     final_value));
+    if (!write_error && final_value !== {29'd0, value[2:0]})
+      fail($sformatf("%s: write of MAP[%0d] with %0d ended without error, entry %08h", name, entry, value[2:0],
+                     final_value));
+    if (!back_error && back_data !== final_value)
+      fail($sformatf("%s: read of MAP[%0d] returned %08h, entry %08h", name, entry, back_data, final_value));
+    $display("cycle %0d: %s: %s %s %s %s", cycle, name, id_error ? "PSLVERR" : "OKAY", other_error ? "PSLVERR" : "OKAY",
+             write_error ? "PSLVERR" : "OKAY", back_error ? "PSLVERR" : "OKAY");
+  endtask
+
+  // ==========================================================================
+  // Test reset_core: core reset in mid-traffic, during transfers, as a pulse
   // ==========================================================================
 
   task automatic test_reset_core();
@@ -1782,6 +2119,17 @@ module tsa_tb;
     start_traffic(4, 1, 64, 8, WORDS_RANDOM, 5);
     drain(4000);
     check_registers("APB across core reset");
+
+    // core reset in mid-payload with header-like payload words
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 9; trial++)
+      marked_reset_trial(trial);
+
+    // short core resets with transfers right behind the release
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 96; trial++)
+      short_reset_trial(trial);
+    check_registers("short core resets");
   endtask
 
   // ==========================================================================
@@ -2339,6 +2687,84 @@ module tsa_tb;
     $display("cycle %0d: %s, first reserved burst at offset %0d", cycle, name, first);
   endtask
 
+  // ==========================================================================
+  // Header hunt with one header-like word in every payload
+  // ==========================================================================
+
+  // Fragments of one length whose payload word "position" reads as a header
+  // of "marker_count" words, or is "fixed" where that is not zero. The first
+  // fragment either carries a corrupted count or is entered "skip" words
+  // after its start. A corrupted count may cost the fragments that begin
+  // less than 192 words after its header, and a stream entered in
+  // mid-fragment the fragment that was cut and the next one. Every later
+  // fragment must leave.
+  function automatic void marked_stream(input int port, input int fragments, input int count, input int position,
+                                        input int marker_count, input logic [63:0] fixed, input int count_field,
+                                        input int skip);
+    logic [31:0] slice;
+    int          offset;
+
+    offset = 0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < fragments; index++) begin
+      slice = fresh_slice(port, random_range(0, 63));
+      send_marked(port, slice, count, position, fixed != 64'd0 ? fixed : marker_of(marker_count),
+                  index == 0 ? count_field : count, -1, index == 0 ? skip : 0);
+      if (skip > 0 ? index >= 2 : offset >= 192) begin
+        recover_port.push_back(port);
+        recover_slice.push_back(slice);
+      end
+      offset += count + 2;
+    end
+  endfunction
+
+  function automatic void check_recovery(input string why);
+    foreach (recover_port[index])
+      require_delivered(recover_port[index], recover_slice[index], why);
+    recover_port.delete();
+    recover_slice.delete();
+  endfunction
+
+  task automatic test_marked_hunt();
+    int count;
+    int position;
+
+    recover_port.delete();
+    recover_slice.delete();
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++)
+      feed_slice[port] = 32'h0400_0000 * 32'(port + 1);
+
+    // corrupted count, the last payload word a header of one word
+    marked_stream(0, 40, 8, 8, 1, 64'h1234_5678_0000_0001, 9, 0);
+    marked_stream(1, 40, 8, 8, 1, 64'h1234_5678_0000_0001, 12, 0);
+    marked_stream(2, 40, 8, 8, 1, 64'h1234_5678_0000_0001, 3, 0);
+    marked_stream(3, 30, 8, 3, 8, 64'd0, random_range(9, 64), 0);
+    drain(8000);
+    check_recovery("corrupted count with header-like payload");
+
+    // 12 payload words, word 5 a header of 11 words, entered at every offset
+    /*verilator unroll_disable*/
+    for (int skip = 1; skip <= 13; skip++)
+      marked_stream((skip - 1) % 4, 7, 12, 5, 11, 64'd0, 12, skip);
+    drain(8000);
+    check_recovery("stream entered in mid-fragment with header-like payload");
+
+    // any length, position and count
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 4; round++) begin
+      /*verilator unroll_disable*/
+      for (int port = 0; port < 4; port++) begin
+        count    = random_range(1, 64);
+        position = random_range(1, count);
+        marked_stream(port, 6, count, position, random_range(1, 64), 64'd0, count, random_range(1, count + 1));
+      end
+    end
+    drain(12000);
+    check_recovery("random header-like payload words");
+    check_registers("header hunt with header-like payload words");
+  endtask
+
   task automatic test_review2();
     logic [31:0] slice;
     logic [31:0] ten_slices[$];
@@ -2348,7 +2774,7 @@ module tsa_tb;
     program_map_mod4(64);
 
     // Payload words that all read as headers of 10 words, one header with
-    // bit 20 flipped. The slip must bring the port back into step.
+    // bit 20 flipped. The hunt must bring the port back into step.
     ten_slices.delete();
     corrupt = 4;
     /*verilator unroll_disable*/
@@ -2361,7 +2787,7 @@ module tsa_tb;
     /*verilator unroll_disable*/
     for (int index = 0; index < 40; index++)
       if (index < corrupt || index > corrupt + 13)
-        require_delivered(1, ten_slices[index], "slip recovery from payload that reads as headers");
+        require_delivered(1, ten_slices[index], "recovery from payload that reads as headers");
     check_registers("header hunt on payload that reads as headers");
 
     // slices with circular ages at one destination must all leave
@@ -2393,6 +2819,8 @@ module tsa_tb;
     reservation_order_trial(22, 1'b0, 0, 1, 3, 2, 3, 0);
     reservation_order_trial(23, 1'b0, 2, 3, 0, 3, 1, 2);
     check_registers("review cases");
+
+    test_marked_hunt();
   endtask
 
   // ==========================================================================

@@ -27,7 +27,8 @@ package tsa_tb_pkg;
     WORDS_PLAIN,
     WORDS_TEN,
     WORDS_GARBAGE,
-    WORDS_IDLE
+    WORDS_IDLE,
+    WORDS_MARKED
   } order_kind_t;
 
   // One fragment as a source sends it, with any fault it carries
@@ -39,6 +40,9 @@ package tsa_tb_pkg;
     int          count_field;
     int          header_flip;
     int          trailer_flip;
+    int          marker_position;
+    logic [63:0] marker_word;
+    int          skip_words;
   } order_t;
 
   class Fragment;

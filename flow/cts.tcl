@@ -870,6 +870,54 @@ if {[info exists clock_balance_window]} {
                 }
                 continue
             }
+            # A gated group that a late register keeps from its pads takes
+            # them at the leaf buffers of its early registers, or at the
+            # registers' own pins where a late register hangs behind the
+            # leaf, such as one moved to a leaf of its own for slew
+            set gate_master [[[$balance getInst] getMaster] getName]
+            if {$count <= 0 && [llength $others] == 1 && [string match *lgcp* $gate_master]
+                && [tcl::mathfunc::min {*}$own_arrivals] < $low} {
+                set leaves {}
+                set under {}
+                foreach pin [dict get $group pins] arrival $own_arrivals {
+                    set leaf [clock_driver $pin]
+                    dict lappend leaves [$leaf getName] [list $pin $arrival]
+                    set up $leaf
+                    while {$up ne "NULL"} {
+                        dict lappend under [$up getName] $arrival
+                        if {[$up getName] eq $key} break
+                        set input [clock_input $up]
+                        if {$input eq "NULL"} break
+                        set up [clock_driver $input]
+                    }
+                }
+                dict for {leaf_name members} $leaves {
+                    set leaf_arrivals [lmap member $members {lindex $member 1}]
+                    set leaf_count [expr {int(round(($target - [mean $leaf_arrivals]) / $pad_delay))}]
+                    set latest_behind [tcl::mathfunc::max {*}[dict get $under $leaf_name]]
+                    while {$leaf_count > 0 && $latest_behind + $leaf_count * $pad_delay > $high} {
+                        incr leaf_count -1
+                    }
+                    if {$leaf_count > 0} {
+                        pad_clock_pin [clock_input [$block findInst $leaf_name]] $leaf_count $clock_pad_buffer
+                        incr changes
+                        continue
+                    }
+                    foreach member $members {
+                        lassign $member pin arrival
+                        set pin_count [expr {int(round(($target - $arrival) / $pad_delay))}]
+                        while {$pin_count > 0 && $arrival + $pin_count * $pad_delay > $high} {
+                            incr pin_count -1
+                        }
+                        if {$pin_count > 0} {
+                            pad_clock_pin $pin $pin_count $clock_pad_buffer
+                            incr changes
+                        }
+                    }
+                }
+                dict set padded $key 1
+                continue
+            }
             if {$count <= 0} continue
             set point {}
             set last ""

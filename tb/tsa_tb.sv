@@ -442,7 +442,6 @@ module tsa_tb;
   bit          framed[logic [33:0]];
   bit          delivered[logic [33:0]];
   int          accepted_words[4];
-  int          reset_edges;
   int          stall_cycles[4];
 
   function automatic void store_fragment(input int port);
@@ -811,15 +810,8 @@ module tsa_tb;
       end
     end
 
-    // core reset holds the ports. The assertion passes through the reset
-    // stages asynchronously, which some simulators of the flattened design
-    // settle only at the next edge, so the ports are judged from the second
-    // edge of a reset on.
-    if (!rst_n)
-      reset_edges++;
-    else
-      reset_edges = 0;
-    if (judging && reset_edges >= 2) begin
+    // core reset holds the ports
+    if (judging && !rst_n) begin
       if (eg_data != 256'd0)
         fail("eg_data not zero during core reset");
       if (ig_ready != 4'd0)
@@ -1929,8 +1921,11 @@ module tsa_tb;
     value     = {29'(random32()), 3'(random_range(1, 7))};
     name      = $sformatf("short core reset trial %0d (%0.2f ns, setup %0.1f ns after release)", trial, width, delay);
 
+    // The pulse starts clear of the pclk edge, because the flattened design
+    // that mutants and gate runs simulate misses its asynchronous reset when
+    // rst_n falls in the time step of a pclk edge.
     @(posedge pclk);
-    #(pclk_period * real'(trial % 11) / 11.0);
+    #(pclk_period * real'(trial % 11) / 11.0 + 0.05);
     clear_of_clk_edge();
     core_reset_assert();
     #(width);

@@ -1,7 +1,10 @@
 // ============================================================================
 // tsa_ig_crc32.v : CRC-32 update over one 64-bit word
 // ============================================================================
-module tsa_ig_crc32 (
+module tsa_ig_crc32 #(
+    parameter USE_STATE = 1,
+    parameter USE_DATA  = 1
+) (
     input  wire [31:0] crc_in,
     input  wire [63:0] data,
     output wire [31:0] crc_out
@@ -40,7 +43,10 @@ module tsa_ig_crc32 (
         end
     endfunction
 
-    localparam [3071:0] MATRIX = update_matrix(32'hEDB88320);
+    // The update is linear, so a unit that needs only the data term or only
+    // the state term leaves the other columns out.
+    localparam [95:0]   COLUMNS = {{64{USE_DATA != 0}}, {32{USE_STATE != 0}}};
+    localparam [3071:0] MATRIX  = update_matrix(32'hEDB88320) & {32{COLUMNS}};
 
     wire [95:0] data_and_state = {data, crc_in};
 

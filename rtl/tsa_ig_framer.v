@@ -98,19 +98,25 @@ module tsa_ig_framer (
     wire [31:0] crc_term;
     wire [31:0] checker_term;
 
-    tsa_ig_crc32 u_crc_data (
+    tsa_ig_crc32 #(
+        .USE_STATE (0)
+    ) u_crc_data (
         .crc_in  (32'd0),
         .data    (head_data),
         .crc_out (data_term)
     );
 
-    tsa_ig_crc32 u_crc_state (
+    tsa_ig_crc32 #(
+        .USE_DATA (0)
+    ) u_crc_state (
         .crc_in  (crc_seed),
         .data    (64'd0),
         .crc_out (crc_term)
     );
 
-    tsa_ig_crc32 u_checker_state (
+    tsa_ig_crc32 #(
+        .USE_DATA (0)
+    ) u_checker_state (
         .crc_in  (checker_seed),
         .data    (64'd0),
         .crc_out (checker_term)

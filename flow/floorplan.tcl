@@ -118,7 +118,12 @@ if {[info exists utilization]} {
         set macro_area [expr {$macro_area + ([dict get $row length] + 2 * $halo_x) * ([dict get $row depth] + $halo_y)}]
         set min_width [expr {max($min_width, [dict get $row length] + [dict get $row end])}]
     }
-    set core_area   [expr {$cell_area / $utilization + $macro_area}]
+    # A frozen outline keeps the cell area of RTL freeze in its derivation
+    set outline_area $cell_area
+    if {[info exists frozen_cell_area]} {
+        set outline_area $frozen_cell_area
+    }
+    set core_area   [expr {$outline_area / $utilization + $macro_area}]
     set core_width  [expr {max(sqrt($core_area * $aspect), $min_width)}]
     set core_width  [snap $core_width $track_x_pitch]
     set core_height [snap [expr {$core_area / $core_width}] $row_pitch]

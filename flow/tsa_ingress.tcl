@@ -32,10 +32,12 @@ set abc_delay_ps 6500
 # ----------------------------------------------------------------------------
 # The outline is a full-width strip in the aspect of the first plan (3.55 mm
 # by 0.55 mm). Its area is the cell area at the starting utilization plus the
-# macro row with its halo.
-set utilization  0.52
-set aspect       6.45
-set core_margins {4.80 3.78 4.80 3.78}
+# macro row with its halo. The cell area is that of RTL freeze, so the
+# outline stays frozen (3,094.56 x 487.62 um) while the RTL changes.
+set utilization      0.52
+set frozen_cell_area 419934
+set aspect           6.45
+set core_margins     {4.80 3.78 4.80 3.78}
 
 # SRAM row along the north edge with pins facing south, in bank and bit order
 # from west to east. It starts 0.6 mm from the west edge where the outline

@@ -2763,8 +2763,12 @@ module tsa_tb;
   task automatic test_review2();
     logic [31:0] slice;
     logic [31:0] ten_slices[$];
+    logic [31:0] base;
+    logic [31:0] older;
+    logic [31:0] younger;
     int          corrupt;
     int          count;
+    int          older_source;
 
     program_map_mod4(64);
 
@@ -2816,6 +2820,30 @@ module tsa_tb;
     check_registers("review cases");
 
     test_marked_hunt();
+
+    // Sources 2 and 3 wait together at eg3 behind a burst of source 0. Their
+    // slices agree in bits 31:22 and differ first in bits 21:20, and the
+    // lower bits are ordered the other way, so only bits 21:20 decide the
+    // age compare of that pair. Each source holds the older slice once.
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 2; trial++) begin
+      base         = random32();
+      older        = {base[31:22], 2'b01, 18'h3FFFF, 2'd3};
+      younger      = {base[31:22], 2'b10, 18'h00000, 2'd3};
+      older_source = 2 + trial;
+      clear_logs();
+      send_fragment(0, older - 32'd64, 8, WORDS_RANDOM, 0);
+      queue_idle(2, 10);
+      queue_idle(3, 10);
+      send_fragment(older_source, older, random_range(1, 3), WORDS_RANDOM, 0);
+      send_fragment(5 - older_source, younger, random_range(1, 3), WORDS_RANDOM, 0);
+      drain(1000);
+      if (egress_log[3].size() != 3)
+        fail($sformatf("age pair trial %0d: eg3 sent %0d fragments", trial, egress_log[3].size()));
+      else if (egress_log[3][1].source != older_source)
+        fail($sformatf("age pair trial %0d: eg3 sent slice %08h of source %0d ahead of older slice %08h of source %0d",
+                       trial, egress_log[3][1].slice, egress_log[3][1].source, older, older_source));
+    end
   endtask
 
   // ==========================================================================

@@ -132,15 +132,21 @@ in time, so A4 has a directed bench of its own.
      - Fix
      - Covered by
    * - A1
-     - Fragments of 10 payload words whose payload words carry 10 in bits
-       31:0. A framer that locks onto a payload word reads a fragment of the
-       same length, lands on the same payload position at every hunt and
-       never recovers.
+     - Fragments of one length with a payload word that reads as a header,
+       of any count and at any position. A framer that locks onto that word
+       lands on the same payload position at every hunt and never recovers.
+       A one-word slip after repeated CRC errors mends only the count that
+       equals the fragment's own, and drops true headers after a run of
+       link errors.
      - serious
-     - From the second consecutive CRC error, one extra word is discarded
-       before each hunt until a CRC passes. The CRC of unmapped fragments
-       counts too.
-     - ``test=review2``, reference model
+     - A second CRC register follows the first header-like payload word of
+       the framer's fragment, and when its trailer passes the framer drops
+       its fragment and hunts from the next word. A failing trailer that
+       reads as a header is taken as one. With one such word per payload, a
+       core reset loses the cut fragment and at most the next one, and link
+       errors lose only the failing fragments (specification, section 3.2).
+     - ``test=review2``, ``test=discards``, ``test=reset_core``, reference
+       model and its sweep
    * - A2
      - Slices 0x00000000, 0x60000000 and 0xC0000000 at one destination are
        each older than the next in serial-number order, so no request is free
@@ -787,3 +793,70 @@ Release 1.2 (run 27) gives 0.164 to 0.168 ns of slew at the partition pins
 at slow and puts the partitions' means 0.09 to 0.19 ns ahead of the top's;
 its touch-up holds the data outputs' budget with delay cells on the top's
 side, and only the ingress inputs' figure stays beyond its minimum.
+
+6 Framer recovery and bridge arming of release 1.3
+==================================================
+
+The change for release 1.3 replaces the framer's one-word slip by a second
+CRC register (the checker) and makes the bridge's core side arm only after
+the APB side has seen it unarmed (Canary-TSA specification, sections 3.2 and
+8). It was reviewed against the requirements, the specification, the
+interface document and the RTL. The review ran the reference model's cases
+and sweep, about 45,000 model streams of mixed lengths, positions and
+counts, Icarus benches of the port register, skid buffer and framer on four
+of those streams (the RTL matched the model on each), and Icarus benches of
+the bridge with the reset distribution under one to three core resets, APB
+resets and a stopped ``pclk``. It did not run the testbench or a gate-level
+simulation. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A short core reset, ``pclk`` stopped just after the APB side sees the
+       core side armed again, a second 5 ns core reset during the stop, and
+       ``pclk`` restarted 76 to 112 ns after its release with a write set
+       up. The core side arms on the flag that still stands from the first
+       reset, the write is performed and ends with PSLVERR, and each later
+       read returns the data of the transfer before it. A free-running
+       ``pclk`` slower than about 18 MHz fails the same way.
+     - serious
+     - ``pclk`` must run with a period of at most 50 ns while ``rst_n`` can
+       change, and may stop only while no transfer is in progress and
+       ``rst_n`` does not change (interface, section 2). A return-to-zero
+       arming handshake would lift the rule and was not built.
+     - the review's bench only; the testbench runs ``pclk`` freely at
+       50 MHz (open item)
+   * - F2
+     - A fragment with a header-like payload word and a failing trailer of
+       header form among 1-word fragments: the held trailer is taken while
+       the checker follows the payload word, and 22 fragments after it are
+       lost. A valid trailer of header form after a core reset costs up to
+       168 words.
+     - moderate
+     - The bounds of section 3.2 are stated for at most one header-like word
+       among the payload and trailer of each fragment, under which the
+       review's trials broke none.
+     - reference model sweep (payload words only); the trailer cases are
+       not in the sweep (open item)
+   * - F3
+     - A good fragment whose payload holds a whole fragment with a good CRC
+       is dropped, because the checker's trailer passes first.
+     - moderate
+     - Stated as a rule on payloads (specification, section 2). Acting on a
+       passing checker only after a lost boundary would lift it and needs a
+       new sweep.
+     - none (open item)
+   * - F4
+     - Two header-like payload words (counts 1 and 3 in 2-word payloads)
+       keep a port misaligned for the whole stream.
+     - minor
+     - Stated in section 3.2. The framer recovers when the pattern changes
+       or on a core reset.
+     - reference model

@@ -497,10 +497,11 @@ insertion from the clock insertion file (section 10).
 5 Resets
 ========
 
-Each domain has its own active-low reset pin, asserted asynchronously and
-released through a two-stage synchronizer ``tsa_reset_sync`` in the top
-strip. Assertion needs no clock, but the release needs the clock of its
-domain running. The sequence of each domain is listed below.
+Each domain has its own active-low reset pin, asserted asynchronously for any
+time of 5 ns or more, and released through a two-stage synchronizer
+``tsa_reset_sync`` in the top strip. Assertion needs no clock, but the release
+needs the clock of its domain running. The sequence of each domain is listed
+below.
 
 =========  ===========  ==============================================================
 Domain     Reset        Sequence
@@ -509,12 +510,16 @@ core       ``rst_n``    Behind the synchronizer two distribution stages drive ea
                         partition and the top logic, so all of them leave reset on
                         the same edge, the fourth after the first edge that samples
                         ``rst_n`` high at the pin (4 on the RTL and on the final
-                        netlists, run 27). ``igN_ready`` rises a few cycles later.
+                        netlists, run 27). ``igN_ready`` rises on that edge, so a
+                        word is first taken on the fifth.
                         Every map entry is then invalid, so the map tables must be
                         written before traffic is stored. The core side of the APB
-                        bridge arms once it samples the APB request low, within
-                        about 8 ``pclk`` cycles, and transfers end with PSLVERR
-                        until then.
+                        bridge arms once the APB side has seen it unarmed and the
+                        APB request has been low for 12 ``clk`` edges. The APB
+                        side sees it armed at most 14 running ``pclk`` cycles
+                        after the release, and transfers end with PSLVERR until
+                        then. ``pclk`` must run at 50 MHz while ``rst_n`` can
+                        change (interface, section 2).
 APB        ``presetn``  ``apb_pready`` is low during the reset. After the release
                         the APB side arms once it samples the acknowledge low, and
                         the first transfer may wait up to 16 wait states.

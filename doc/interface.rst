@@ -41,19 +41,24 @@ rising edge. The APB ports are on ``pclk``, which is asynchronous to ``clk``.
      - in
      - 1
      - async
-     - Core reset, active low. Asserted asynchronously, released through a
+     - Core reset, active low. Asserted asynchronously for any time of 5 ns
+       or more (the registers' minimum reset pulse), and released through a
        synchronizer.
    * - ``pclk``
      - in
      - 1
      -
-     - APB clock, 50 MHz (20 ns) in ``func``, 25 MHz in ``shift``.
+     - APB clock, 50 MHz (20 ns) in ``func``, 25 MHz in ``shift``. It may
+       stop while no APB transfer is in progress and ``rst_n`` does not
+       change, and otherwise runs with a period of at most 50 ns, which the
+       core side's arming after a core reset relies on (section 10). Idle
+       cycles (section 7.2) count only while it runs.
    * - ``presetn``
      - in
      - 1
      - async
-     - APB reset, active low. Asserted asynchronously, released through a
-       synchronizer.
+     - APB reset, active low. Asserted asynchronously for any time of 5 ns
+       or more, and released through a synchronizer.
    * - ``test_mode``
      - in
      - 1
@@ -257,7 +262,9 @@ and ``scan_en`` goes straight into a register.
      - out
      - 1
      - ``dat_data`` holds a payload word. Between bursts every ``dat_*``
-       output is zero except ``dat_src`` and ``dat_parity``.
+       output is zero except ``dat_src`` and ``dat_parity``. While ``rst_n``
+       is low every ``dat_*`` output is zero, except that ``dat_data`` keeps
+       its last word until the first ``clk`` edge.
    * - ``dat_first``
      - out
      - 1
@@ -274,7 +281,7 @@ and ``scan_en`` goes straight into a register.
    * - ``dat_src[1:0]``
      - out
      - 2
-     - Equal to ``port_id``.
+     - Equal to ``port_id`` from the second edge that samples ``rst_n`` high.
    * - ``dat_parity``
      - out
      - 1
@@ -282,7 +289,8 @@ and ``scan_en`` goes straight into a register.
    * - ``cfg_valid``
      - in
      - 1
-     - One-cycle configuration request, shared by the four partitions.
+     - Configuration request, shared by the four partitions. It may be high on
+       consecutive edges, and each edge that samples it high starts one access.
    * - ``cfg_write``
      - in
      - 1
@@ -312,8 +320,8 @@ and ``scan_en`` goes straight into a register.
    * - ``cfg_ack``
      - out
      - 1
-     - One-cycle pulse from a selected partition, exactly two edges after the
-       edge that sampled ``cfg_valid``.
+     - High for one cycle for each access to a selected partition, exactly two
+       edges after the edge that sampled its ``cfg_valid``.
 
 4 Fragment format
 =================
@@ -339,8 +347,11 @@ bits 7:0 first. A trailer passes only when the whole 64-bit word equals
 
 A word can start a fragment only if bits 31:16 are zero and bits 15:0 are 1 to
 64. Where a header is expected, every other word is discarded alone and
-counted in HUNT_DROP. The egress sends each fragment with a new header and
-trailer, laid out as below.
+counted in HUNT_DROP. How the framer finds the boundary again after a lost
+one, which decides what HUNT_DROP and CRC_DROP count, is given in the Canary-
+TSA specification, section 3.2. The egress sends each fragment with a new
+header and trailer, laid out as below, and computes the new CRC in the same
+way.
 
 =============  ========  ======================================================
 Word           Bits      Content
@@ -378,6 +389,9 @@ effect while the core side of the bridge is not armed (section 10).
 
 6 Registers
 ===========
+
+An APB read returns each register as it stood after one ``clk`` edge between
+the setup phase and the end of the transfer.
 
 6.1 Top registers
 -----------------
@@ -434,12 +448,12 @@ Word          Name              Access  Bits   Reset  Description
 0x40          FRAG_COUNT        RO      31:0   0      fragments stored (CRC good,
                                                       entry valid)
 0x41          HUNT_DROP         RO      31:0   0      words discarded alone by the
-                                                      header hunt, slip words
-                                                      included
+                                                      header hunt
 0x42          MAP_DROP          RO      31:0   0      fragments discarded for an
                                                       invalid entry (CRC good)
 0x43          CRC_DROP          RO      31:0   0      fragments discarded for a
-                                                      CRC error, mapped or not
+                                                      CRC error or a lost
+                                                      boundary, mapped or not
 0x44 to 0x47  QUEUE_LEVEL[d]    RO      8:0    0      words of queue d written and
                                                       not yet read
 0x44 to 0x47  QUEUE_LEVEL[d]    RO      20:16  0      descriptors held in the FIFO
@@ -452,7 +466,10 @@ the edge that clocks its read, so it includes a fragment that is still being
 written. The words of a fragment that fails its CRC are removed one edge after
 its trailer is checked. The descriptor count is the number of descriptors that
 the FIFO holds, from the push after a good trailer until the grant pops the
-head. Every counter wraps at 2^32.
+head. Each counter moves on the third edge after the edge that transfers its
+word at ``ig_data``, later by the edges that the word waits in the skid
+buffer. That word is the discarded word for HUNT_DROP and the word that ends
+the fragment for the others. Every counter wraps at 2^32.
 
 7 Transfer timing
 =================
@@ -503,8 +520,10 @@ phase. A transfer that follows the previous one more closely waits until the
 last handshake has returned to zero, which adds up to two wait states. The
 first transfer after an APB reset also waits for the reset synchronizer and for an
 interrupted handshake to return to zero, so a testbench must accept up to 16
-wait states for it. During a core reset every transfer ends after one wait
-state.
+wait states for it. Every transfer set up after the APB side has seen the core
+side unarmed ends with PSLVERR after one wait state, until the APB side sees
+the core side armed again (section 10). A transfer set up earlier ends as a
+transfer in flight.
 
 7.3 Partition pins
 ------------------
@@ -522,6 +541,9 @@ From                                   Result
                                        then one payload word per cycle
 ``gnt_valid`` sampled for destination  next ``req_valid`` for that destination launched at
                                        edge 2 at the earliest
+trailer transferred at ``ig_data``     ``req_valid`` launched at edge 4 for a stored
+                                       fragment whose descriptor FIFO was empty, later by
+                                       the edges that the trailer waits in the skid buffer
 =====================================  ===================================================
 
 A header uses the map entry as it stands after the edge at which it is
@@ -531,8 +553,11 @@ the new entry exactly when C + 1 <= T, and the old entry otherwise. The time
 that the header then waits in the skid buffer does not matter.
 
 A partition posts at most one request per cycle and holds at most one request
-per destination. The matcher grants only a posted request, and never starts a
-burst before the previous burst of the same partition has ended.
+per destination. Requests due on one edge go out one per edge, with the
+destinations taken round-robin from the one after the last posted. The matcher
+grants only a posted request, and never starts a burst before the previous
+burst of the same partition has ended. A grant may be sampled at the earliest
+on the edge that samples its ``req_valid``.
 
 8 Latencies
 ===========
@@ -574,8 +599,9 @@ listed below.
    * - Broadcast write
      - All four tables are written on the same edge.
    * - Map rewrite while slices that use the entry arrive
-     - Not defined. Software rewrites an entry only while no slice that uses
-       it is arriving at any port.
+     - Each header takes the old or the new entry by the rule of section 7.3.
+       Software rewrites an entry only while no slice that uses it is arriving
+       at any port, because it cannot tell which headers took which entry.
    * - Two sources with a request for one destination, both sources free
      - The request with the oldest slice is granted first. Slice a is older
        than b when (a - b) mod 2^32 has bit 31 set.
@@ -656,26 +682,28 @@ The two resets act alone. What each one does at the ports is listed below.
      - No effect. Every word still leaves three cycles after it entered.
      - No effect.
    * - APB transfer in flight
-     - Dropped if the core side has not yet answered it. The APB side sees
-       the core side unarmed 2 to 3 ``pclk`` edges after ``rst_n`` falls and
-       ends the transfer with PSLVERR on the next edge. If the core side had
-       already performed it and its acknowledge reaches the APB side first,
-       it completes normally, a read with the data read before the reset. A
-       write is never performed a second time, and a write performed before
-       the reset is lost with the tables.
+     - Dropped if the core side has not yet answered it, whatever the length
+       of the reset. The APB side sees the core side unarmed 2 to 3 ``pclk``
+       edges after ``rst_n`` falls and ends the transfer with PSLVERR on the
+       next edge. If the core side had already performed it and its
+       acknowledge reaches the APB side first, it completes normally, a read
+       with the data read before the reset. A write is never performed a
+       second time, and a write performed before the reset is lost with the
+       tables.
      - ``apb_pready`` is low during the reset. A transfer whose request was
        already raised is performed once on the core side with its own
        address and data, and its response is discarded. A transfer not yet
        requested is dropped.
    * - After release
-     - The core side arms once it samples the request from the APB side low,
-       and the APB side sees it armed within about 8 ``pclk`` cycles of the
-       release. Until then every transfer ends with PSLVERR.
+     - The core side arms once the APB side has seen it unarmed and the
+       request from the APB side has been low for 12 ``clk`` edges. The APB
+       side sees it armed at most 14 running ``pclk`` cycles after the release.
+       Until then every transfer ends with PSLVERR.
      - The APB side arms once it samples the acknowledge from the core side
        low. The first transfer waits with ``apb_pready`` low until then and
        completes normally. No transfer ends with PSLVERR because of an APB
        reset.
 
-``igN_ready`` rises a few cycles after ``rst_n`` is released, once the reset
-has passed the synchronizer and the distribution stages. A word offered in the
+``igN_ready`` rises on the fourth ``clk`` edge after the first edge that
+samples ``rst_n`` high. A word offered in the
 first cycle in which ``igN_ready`` is high is taken.

@@ -54,7 +54,10 @@ payload. The bit layout is given in the Canary-TSA interface, section 4.
 Each ingress partition checks the CRC of every fragment and looks up the
 slice in its map table. A fragment with a good CRC and a valid entry is
 stored in the queue of its destination and then requested from the matcher.
-Every other fragment is discarded and counted. The matcher grants one whole
+Every other fragment that the framer takes is discarded and counted, and
+fragments lost with a fragment boundary are not counted one by one (section
+3.2). A payload must not hold a whole fragment with a good CRC, which the
+framer takes for a lost boundary. The matcher grants one whole
 fragment as one burst, and the egress sends it with a new header that also
 names the source port, the unchanged payload and a new trailer. Within one
 pair of source and destination, fragments leave in the order in which they
@@ -80,24 +83,56 @@ has room for the whole payload and the descriptor FIFO has a free entry, so
 the room check is finished before any payload word is written. While it waits
 the buffer fills and ``ig_ready`` falls.
 
-3.2 Framer, header hunt and slip
---------------------------------
+3.2 Framer, header hunt and checker
+-----------------------------------
 
 The framer expects a header after a core reset and after every trailer. A word
 is taken as a header only if bits 31:16 are zero and the count in bits 15:0 is
 1 to 64. Every other word in that place is discarded alone and counted in
-HUNT_DROP, and the next word is tried. A lost fragment boundary (a core reset
-in mid-fragment, a corrupted count) therefore costs the fragment concerned and
-at most the one that it overran.
+HUNT_DROP, and the next word is tried. A trailer that fails its check and has
+the form of a header stays at the head of the skid buffer for one cycle, which
+stalls the buffer, and is then taken as the next header.
 
-Payload words can look like headers. If the framer has locked onto such a word
-and the fragments repeat with the same length, every later hunt lands on the
-same payload position and the port never recovers. To avoid this the framer
-slips. From the second consecutive CRC error on a port, one extra word is
-discarded (and counted in HUNT_DROP) before each new hunt, until a CRC passes.
-Every CRC result counts, that of an unmapped fragment included. Each further
-error moves the hunt one word on, so the framer reaches the true header after
-at most one error per word of the fragment length (section 19.2).
+Payload words can look like headers. After a lost fragment boundary (a core
+reset in mid-fragment, a corrupted count) the framer can take such a word for
+a header, and with fragments of one length every later hunt would land on the
+same payload position. A second CRC register, the checker, finds the true
+boundary without reading any word twice. It follows one header-like payload
+word at a time, counts that word's payload in the stream, checks the word
+after it as a trailer and writes nothing. Its rules apply to every word that
+leaves the skid buffer:
+
+- The checker is free after a core reset. A free checker takes the first
+  header-like word that the framer takes as payload, including the first
+  payload word.
+- A busy checker counts every word as its payload, whatever the framer does
+  with it, until its count is reached. The next word is its trailer, after
+  which the checker is free. It does not take that word.
+- A passing checker trailer shows that the framer is misaligned. A framer in
+  a payload drops its fragment on that word, so nothing is written, the queue
+  is rewound and its room returned as for a failing trailer, and CRC_DROP
+  counts the fragment. A hunting framer discards the word into HUNT_DROP. The
+  word is never taken as a header, and the hunt goes on from the next word. A
+  framer trailer on the same word is checked as usual.
+- A passing framer trailer frees the checker.
+- A header-like payload word of the framer that arrives while the checker is
+  busy marks the checker stale. A stale checker is freed on the word that the
+  framer next takes as a header. The mark is cleared whenever the checker is
+  freed or takes a word.
+
+With at most one header-like word among the payload and trailer of each
+fragment, the framer always finds the boundary again. After a core reset in
+mid-fragment, the fragment that was cut and at most the next one are lost, and
+the first stored fragment begins at most 131 words after the release. A
+corrupted count loses the fragment concerned and those that begin less than
+192 words after its header. A run of CRC errors whose boundaries are intact
+loses only the failing fragments, unless a failing trailer has the form of a
+header, which costs the next fragment too. The bounds for a reset and a
+corrupted count come from the reference model's sweep (section 19.2), which
+places the header-like word in the payload only. With several header-like
+words in a fragment, a port can stay misaligned, with CRC_DROP rising and
+FRAG_COUNT still, until the pattern changes or a core reset. No rule depends
+on a count of CRC errors, so a run of them leaves no state behind.
 
 3.3 CRC check
 -------------
@@ -396,9 +431,9 @@ The APB bridge sits at the north end of the top strip. Its ``pclk`` side
 samples address, direction and write data in the setup phase, holds them and
 raises a request to the core side, which starts a four-phase request and
 acknowledge handshake. The held transfer is stable while the request is high,
-and only the request, the acknowledge and the armed state of the core side
-cross, each through ``tsa_sync2``. The response is held on the core side while
-the acknowledge is high.
+and only the request, the acknowledge, the armed state of the core side and
+the APB side's view of that state cross, each through ``tsa_sync2``. The
+response is held on the core side while the acknowledge is high.
 
 The core side decodes the address (Canary-TSA interface, section 5) in the
 configuration unit ``tsa_config``. Top registers, unmapped addresses and
@@ -417,11 +452,22 @@ drops the request on the same edge, and the core side drops the acknowledge
 when it sees the request low. The wait states that result are given in the
 Canary-TSA interface, section 7.2.
 
-Each side stays unarmed after its own reset until it has sampled the other
-side's signal low, and the APB side raises a new request only after the last
-handshake has returned to zero. While the core side is unarmed the APB side
-ends every transfer with PSLVERR and no effect. Section 16 gives the outcome
-of each reset for a transfer in flight.
+The APB side raises a new request only after the last handshake has returned
+to zero, and after its own reset it stays unarmed until it has sampled the
+acknowledge low. While the APB side sees the core side unarmed it ends every
+transfer with PSLVERR and no effect. On the first edge at which it sees the
+core side unarmed it drops the request and raises an unarmed-seen flag, which
+stays high until it sees the core side armed again, and no request is raised
+while the flag is high. After its own reset the core side stays unarmed until
+it has sampled the flag high and the request low on 12 edges in a row. A
+request raised before the APB side saw the core side unarmed is therefore
+never served after the release, however short the reset. The 12 edges cover
+a second short reset that follows the first release before the flag has
+fallen, since a request raised in between reaches the core side within 3
+``pclk`` and 3 ``clk`` edges of that second reset. That holds only while
+``pclk`` runs with a period of at most 50 ns, so ``pclk`` must not stop while
+``rst_n`` can change (Canary-TSA interface, section 2). Section 16 gives the outcome of each reset for a
+transfer in flight.
 
 9 Memories
 ==========
@@ -1386,10 +1432,11 @@ Enables with several registers behind them (descriptor entries, map table,
 counters, request matrix rows) use clock gates with test enable through the
 wrapper ``tsa_clock_gate``, whose test enable is ``scan_en``. Every control
 bit that crosses between ``pclk`` and ``clk`` goes through ``tsa_sync2``, and
-the only such bits are the request, the acknowledge and the armed state of the
-core side. The held transfer and the held response cross without a
-synchronizer, because each is stable while the signal that guards it is high.
-Each reset has its own synchronizer in its own domain (section 16).
+the only such bits are the request, the acknowledge, the armed state of the
+core side and the APB side's unarmed-seen flag. The held transfer and the held
+response cross without a synchronizer, because each is stable while the signal
+that guards it is high. Each reset has its own synchronizer in its own domain
+(section 16).
 
 16 Resets
 =========
@@ -1417,22 +1464,26 @@ functional reset. The effect of each reset alone is listed below.
      - Keeps its three-cycle flow.
      - Keeps its three-cycle flow.
    * - APB port
-     - Every transfer ends with PSLVERR and no effect, after one wait state.
+     - Every transfer set up after the APB side has seen the core side
+       unarmed ends with PSLVERR and no effect, after one wait state. An
+       earlier one ends as a transfer in flight.
      - PREADY is held low.
    * - transfer in flight
-     - A transfer that the core side has not yet answered is dropped. The APB
-       side sees the core side unarmed 2 to 3 ``pclk`` edges after the reset
-       is asserted and ends the transfer with PSLVERR on the next edge. If
-       the core side had already performed it and its acknowledge reaches
-       the APB side first, it completes normally, a read with the data read
-       before the reset. A write is never performed a second time.
+     - A transfer that the core side has not yet answered is dropped, whatever
+       the length of the reset. The APB side sees the core side unarmed 2 to
+       3 ``pclk`` edges after the reset is asserted and ends the transfer with
+       PSLVERR on the next edge. If the core side had already performed it and
+       its acknowledge reaches the APB side first, it completes normally, a
+       read with the data read before the reset. A write is never performed a
+       second time.
      - A transfer whose request was already raised is performed once on the
        core side with its own address and data, and the response is
        discarded. A transfer not yet requested is dropped.
    * - after release
-     - The core side arms once it samples the request low, and the APB side
-       sees it armed within about 8 ``pclk`` cycles of the release. Transfers
-       until then end with PSLVERR.
+     - The core side arms once the APB side has seen it unarmed and the
+       request has been low for 12 ``clk`` edges (section 8). The APB side
+       sees it armed at most 14 running ``pclk`` cycles after the release,
+       and transfers until then end with PSLVERR.
      - The APB side arms once it samples the acknowledge low. The first
        transfer waits with PREADY low until the interrupted handshake has
        returned to zero, then completes normally. An APB reset never causes
@@ -1441,8 +1492,8 @@ functional reset. The effect of each reset alone is listed below.
 A transfer in flight is therefore either completed or dropped, never
 performed twice or with changed data. A write that was performed just before
 a core reset is lost with the tables that it wrote. After a core reset the
-framer of every port hunts for a header, so a port that kept sending loses at
-most the fragment that was cut. Map tables must be written again before
+framer of every port hunts for a header, and a port that kept sending loses
+the fragment that was cut and at most the next one (section 3.2). Map tables must be written again before
 traffic is stored.
 
 17 Test
@@ -1652,7 +1703,10 @@ Run                   Content
                       activity for power
 ``test=reset_core``   core reset in mid-traffic, during an APB write and during
                       an APB read, with an access in the first cycle after it
-                      ends
+                      ends; resets of 3 to 8 cycles in a payload with a
+                      header-like word at positions 4 to 12; 96 resets of 0.25
+                      to 6 ``clk`` periods with four transfers right behind
+                      the release
 ``test=reset_apb``    APB reset during a transfer, with an access in the first
                       cycle after it ends, while traffic runs
 ``test=reset_crc``    core reset on each edge from a failing trailer to its
@@ -1662,7 +1716,9 @@ Run                   Content
 ``test=queue_full``   a stalled destination across the queue wrap, checking
                       that every stored fragment leaves intact
 ``test=discards``     CRC errors, invalid entries, a corrupted count and words
-                      outside the header pattern, with every counter checked
+                      outside the header pattern, with every counter checked;
+                      runs of 2 to 4 one-bit trailer errors, each followed by
+                      good fragments
 ``test=snapshot``     snapshot stream with a core reset in mid-stream, every
                       word leaving exactly three cycles after it entered
 ``test=mapwrite``     a map write in the cycle of a header lookup of the same
@@ -1670,8 +1726,10 @@ Run                   Content
 ``test=backtoback``   fragments of 1, 2, 3 and up to 64 words from several
                       sources to one egress, with no idle cycle between trailer
                       and next header
-``test=review2``      header hunt locked onto payload, circular ages and
-                      starvation out of phase (section 19.2)
+``test=review2``      header hunt locked onto payload, a corrupted count over
+                      payloads with a header-like word, payloads with a
+                      header-like word entered at every offset, circular ages
+                      and starvation out of phase (section 19.2)
 ``test=normal``       as ``test=normal``, with a second seed
 ``+seed=2``
 ====================  ========================================================
@@ -1724,7 +1782,7 @@ port register), so the write still trails the read by one edge.
 
 The Python reference model in ``model/`` (Python 3.11, standard library only)
 follows the fragment flow at the level of clock edges and grant rounds. It
-models the framer with hunt and slip, the CRC check, the map table, the queues
+models the framer with hunt and checker, the CRC check, the map table, the queues
 with per-word release, the descriptor FIFOs, the poster, the matcher with age
 bits, pointers, busy counters and reservations, and the egress reframing. It
 places every SRAM read, egress word and grant on the edges of section 10, and
@@ -1752,9 +1810,19 @@ run on it, and the outcomes are listed below.
      - Grant loop 4 or 5 cycles, data path 7 cycles (8 with a start delay).
    * - header hunt locked onto payload, fragments of 10 payload words that
        each read as a header, stream entered at every offset
-     - With the slip the first fragment stored is slice 12 at worst (stream
-       entered one word after a header, 11 CRC errors). Without it, every
-       entry on a payload word stays locked for the whole stream.
+     - Every slice from slice 10 on is stored at the latest (stream entered
+       ten words after a header, 10 CRC errors), one error for each payload
+       word passed. The failing trailers that read as headers decide this
+       case, so the outcome is the same without the checker.
+   * - count of slice 0 read as 9, payload word 8 of every fragment reads as
+       a header of count 1
+     - Every later slice is stored. Without the checker none is.
+   * - payload word 5 of 12 reads as a header of count 11, stream entered at
+       every word of a fragment
+     - Every slice from slice 2 on is stored.
+   * - runs of 2 to 4 failing trailers with intact boundaries, each followed
+       by 1 to 4 good fragments
+     - Every good fragment is stored (26 of 26).
    * - count of one fragment corrupted from 20 to 52
      - That fragment and the next one are lost, then the hunt finds the next
        header.
@@ -1770,12 +1838,24 @@ run on it, and the outcomes are listed below.
        is registered on edge 130, and the request is granted on edge 140, 54
        rounds after it entered. Without the reservation it is never granted.
 
-The cases run with the command below in under a second. The throughput runs
-of section 11 take about 15 seconds.
+The cases run with the command below in about a second. The throughput
+runs of section 11 take about 15 seconds.
 
 .. code-block:: console
 
    python3 model/review_cases.py
+
+The bounds of section 3.2 come from a sweep of the framer on the model over
+every payload length of 1 to 64 words, every position and count of one
+header-like payload word, every corrupted count of the first fragment and
+every entry word of a fragment after a core reset, and finds no port that
+loses more (5 minutes on 6 processes). Without the checker, ports never
+recover, for example with 8-word payloads whose first word reads as a header
+of count 19.
+
+.. code-block:: console
+
+   python3 model/framer_sweep.py --jobs 6
 
 19.3 Long runs and directed benches
 -----------------------------------

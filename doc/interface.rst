@@ -348,10 +348,10 @@ bits 7:0 first. A trailer passes only when the whole 64-bit word equals
 A word can start a fragment only if bits 31:16 are zero and bits 15:0 are 1 to
 64. Where a header is expected, every other word is discarded alone and
 counted in HUNT_DROP. How the framer finds the boundary again after a lost
-one, which decides what HUNT_DROP and CRC_DROP count, is given in the Canary-
-TSA specification, section 3.2. The egress sends each fragment with a new
-header and trailer, laid out as below, and computes the new CRC in the same
-way.
+one, which decides what HUNT_DROP and CRC_DROP count, is given in the
+Canary-TSA specification, section 3.2. The egress sends each fragment with a
+new header and trailer, laid out as below, and computes the new CRC in the
+same way.
 
 =============  ========  ======================================================
 Word           Bits      Content

@@ -1823,6 +1823,9 @@ run on it, and the outcomes are listed below.
    * - runs of 2 to 4 failing trailers with intact boundaries, each followed
        by 1 to 4 good fragments
      - Every good fragment is stored (26 of 26).
+   * - failing trailers that read as headers in 8 of 40 fragments, plain
+       payloads
+     - Each costs the fragment after it: 24 of the other 32 are stored.
    * - count of one fragment corrupted from 20 to 52
      - That fragment and the next one are lost, then the hunt finds the next
        header.

@@ -6,7 +6,7 @@
 import random
 import sys
 
-from tsa_model import (PORTS, RESERVE_ROUNDS, Matcher, Switch, WordSource,
+from tsa_model import (MAX_PAYLOAD, PORTS, RESERVE_ROUNDS, Matcher, Switch, WordSource,
                        make_fragment, looks_like_header)
 
 
@@ -234,6 +234,25 @@ def header_like_payload():
     print("    runs of 2 to 4 failing trailers: %d of %d good fragments stored, CRC errors %d"
           % (len(stored), len(good), switch.ingress[0].counters["crc"]))
     passed &= stored == good
+
+    # a failing trailer that reads as a header costs the next fragment too
+    fragments = []
+    expected = []
+    for slice_number in range(40):
+        fragment = make_fragment(slice_number, plain_payload(rng, rng.randint(1, 20)))
+        if slice_number % 5 == 2:
+            fragment[-1] = rng.randint(1, MAX_PAYLOAD)
+        elif slice_number % 5 != 3:
+            expected.append(slice_number)
+        fragments.append(fragment)
+    switch = switch_to_one_destination(1)
+    switch.sources[0] = WordSource()
+    switch.sources[0].push([word for fragment in fragments for word in fragment])
+    switch.run(2000)
+    stored = stored_slices(switch, 1)
+    print("    failing trailers that read as headers in 8 of 40 fragments: %d of the other 32"
+          " stored, the %d that follow those trailers lost" % (len(stored), 32 - len(stored)))
+    passed &= stored == expected
     return passed
 
 

@@ -96,6 +96,27 @@ if {[llength $slew_misses] > $eco_touchup_limit} {
     set slew_misses {}
 }
 
+# Clock pins over the clock slew limit. Sign-off judges clock slew at typical
+# (150 ps), which runs about 0.6 of the slew at slow on these trees, so the
+# leaf that drives a pin over eco_clock_slew at slow steps up one size.
+set eco_clock_slew 0.23
+set clock_step {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_leaves {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_*df* $master] && ![string match *lgcp* $master]} continue
+    set pin [sta::find_pin [$inst getName]/CLK]
+    if {$pin eq "NULL" || [get_property $pin slew_max] <= $eco_clock_slew} continue
+    set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    if {![dict exists $clock_step [[$leaf getMaster] getName]]} {
+        puts $summary [format "%-16s clock pin %s over %.2f ns, its driver %s has no larger size" "touch-up" \
+            [$inst getName] $eco_clock_slew [$leaf getName]]
+        continue
+    }
+    dict set clock_slew_leaves [$leaf getName] 1
+}
+puts $summary [format "%-16s %d clock leaves over the clock slew limit" "touch-up" [dict size $clock_slew_leaves]]
+
 # Input ports whose first cell takes a delay cell ahead of it, where flat
 # timing across both levels keeps less hold than the level's own views show.
 if {![info exists eco_delayed_inputs]} {
@@ -462,7 +483,7 @@ foreach pin_name $budget_loads {
     dict set counts $pin_name 1
 }
 set misses [concat $misses $delayed $slew_misses $budget_loads]
-if {![llength $misses]} {
+if {![llength $misses] && ![dict size $clock_slew_leaves]} {
     close $summary
     keep_eco_files
     exit
@@ -534,6 +555,20 @@ puts $summary [format "%-16s %d block diodes" "touch-up" [llength $touchup_diode
 lappend new_insts {*}$touchup_diodes
 foreach diode $touchup_diodes {
     lappend touched [[[$diode findITerm A] getNet] getName]
+}
+
+# Clock leaves step up one size in place and are legalized with the new cells
+foreach name [dict keys $clock_slew_leaves] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_step $master]]
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            lappend touched [[$iterm getNet] getName]
+        }
+    }
+    puts $summary [format "%-16s %s from %s to %s" "touch-up" $name $master [dict get $clock_step $master]]
 }
 
 # Only the new cells move in legalization.

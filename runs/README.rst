@@ -64,6 +64,9 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``27_release_1_2.rst`` (d)              sign-off      +0.390    0         +0.049  0         0    484,125
 ``27_release_1_2.rst``                  touch-up      +0.907    0         +0.043  n/a       0    n/a
 ``27_release_1_2.rst``                  sign-off      +0.907    0         +0.043  0         0    483,276
+``28_partition_area.rst`` (d)           sign-off      +0.134    0         +0.044  0         0    512,170
+``29_release_candidate.rst`` (d)        sign-off      +0.468    0         +0.048  0         0    496,358
+``29_release_candidate.rst``            sign-off      +0.849    0         +0.023  0         0    485,047
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

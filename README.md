@@ -15,6 +15,52 @@ macros each), and the top `canary_tsa`.
 
 ![canary_tsa, routed top with the four partitions, run 27](runs/27_canary_tsa_route.png)
 
+## Release 1.3, in progress
+
+Release 1.2 is the latest signed-off release. The RTL after it mends three
+faults that lose or change data, and release 1.3 is not yet signed off:
+
+- Framer (specification, section 3.2): a second CRC register, the checker,
+  replaces the one-word slip. After a lost fragment boundary it follows the
+  first header-like payload word alongside the framer, and when its trailer
+  passes the framer drops its fragment and hunts from the next word. With
+  at most one header-like word among the payload and trailer of each
+  fragment, a core reset loses the cut fragment and at most the next one
+  (the first stored header at most 131 words after the release), a
+  corrupted count the fragments that begin within 192 words of its header,
+  and link errors only the failing fragments (reference model sweep of
+  every payload length, position and count, `model/framer_sweep.py`).
+- APB bridge (specification, section 8): the core side arms only after the
+  APB side has seen it unarmed and the request has been low for 12 `clk`
+  edges, so a core reset of any length down to 5 ns ends every transfer
+  either with PSLVERR and no effect or normally with its own data. The APB
+  side sees the core side armed at most 14 running `pclk` cycles after the
+  release, and `pclk` must run at 50 MHz while `rst_n` can change.
+- The testbench's runs `review2`, `discards` and `reset_core` hold the
+  faults' cases, each of which fails on the RTL of release 1.2, and
+  `make test` passes (12 of 12).
+
+Run 29 (commit efc44ed, `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone beside the locked limits) is the first whole run of the new RTL.
+Every check passed at both levels, the goals included (block power 103.50 mW
+against 104.9 mW, cell area 485,047 um2 at the top and 496,358 um2 in the
+partition, the frozen outlines), but for two. Sign-off's clock slew at
+typical was 154.37 ps against 150 ps on four spare flops behind one
+partition leaf, which the touch-up of commit 9ea7f0f now steps up; run 29's
+partition passes the clock checks with it, and a whole run is to confirm
+it. The check `record` compared the new figures with release 1.2's, as the
+run took `--release` without `--record`. Flat timing (setup +0.816 ns, hold
++0.023 ns at fast), the latency bench on the final netlists, the scan
+flush, the four-state reset check and the floorplan check passed. The strict
+antenna probe found two SRAM input pins of one partition copy at ratios of
+202 and 210.5 against 200, where release 1.2 had none. The misses stand in
+`signoff/pending`.
+
+| Run | Commit | Result |
+|---|---|---|
+| 28 | c36c234 | partition over its cell area goal (512,170 um2) and its frozen outline: each CRC unit kept all columns, and the outline followed the cell area; fixed by 44dc3bf and efc44ed (run record 28) |
+| 29 | efc44ed | every check passes but the partition's clock slew at typical on four spare flops (154 ps; touch-up of 9ea7f0f) and `record` against release 1.2's figures (run record 29) |
+
 ## Release 1.2
 
 Release 1.2 is commit 741032e, built and judged by run 27. It hardens the
@@ -176,6 +222,26 @@ stand beside those of release 1.2 (run 27).
 
 ## Open items and known weaknesses
 
+- Release 1.3 is not signed off: run 29's misses and their state are in
+  `signoff/pending` and run record 29. The next whole run takes
+  `SIGNOFF_FLAGS=--record` and then `signoff run --release` on each level,
+  since the figures that release 1.2 recorded no longer hold for the new
+  RTL and testbench.
+- The bridge relies on `pclk` running at 50 MHz while `rst_n` can change
+  (design review, F1). With `pclk` stopped, a second short core reset can
+  make the core side arm on the first reset's flag, and a write is then
+  performed while it ends with PSLVERR. A return-to-zero arming handshake
+  would lift the rule and was not built, and the testbench runs `pclk`
+  freely.
+- The framer's bounds hold for at most one header-like word among a
+  fragment's payload and trailer, and the sweep places that word in the
+  payload only. A fragment with both loses more (22 fragments in the
+  review's case), and a payload that holds a whole fragment with a good
+  CRC is dropped (design review, F2 and F3).
+- The short core resets of `test=reset_core` start 0.05 ns after a `pclk`
+  edge: in the time step of a `pclk` edge Verilator missed the
+  asynchronous reset of the flattened design that mutants and gate runs
+  simulate.
 - Two partition budget figures are used beyond their budget in run 27's
   flat timing: the hold of `ig_data` and `ig_valid` at fast (-0.041 ns
   used, slack +0.244 ns), in modes `func` and `shift`. Three attempts
@@ -263,7 +329,10 @@ three channels of 49.14 um, a top strip of 399.84 um and a top die of
 3,544.32 x 2,109.24 um. Later RTL changes need a reason from a report, a
 review or a failing test, named in their commit. Commit 46297c4 took `cfg_wdata[31:3]`
 off the partition ports for release 1.1, for the reason of their `[[allow]]`
-entries: no partition reads them.
+entries: no partition reads them. Commits a08e8b9, e1abe97 and 44dc3bf mend
+the framer and the APB bridge for the faults that the testbench's cases
+show, and commit efc44ed keeps the frozen outline while the cell area
+moves.
 
 ## Building and testing
 
@@ -273,7 +342,7 @@ sign-off and judges every level. `build/` holds all results.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run` calls it, about 7 minutes): bench, mutants and coverage at both levels, the partition flow through placement with its gate, `signoff --early` on both levels, the floorplan and scan check, the latency bench and the four-state reset check on the RTL, the assertion bench, the long counter run and the APB reset bench |
+| `make test` | the CI checks (`.ci/run` calls it, about 9 minutes): bench, mutants and coverage at both levels, the partition flow through placement with its gate, `signoff --early` on both levels, the floorplan and scan check, the latency bench and the four-state reset check on the RTL, the assertion bench, the long counter run and the APB reset bench |
 | `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `views`; the top also `touchup`) |
 | `make canary_tsa` | the top with its views, after the partition |
 | `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table, the power breakdown of each level and the hand-off views; 1 hour 45 minutes on 15 cores for release 1.2 (run 27) |

@@ -125,6 +125,94 @@ if {[info exists port_diode_distance]} {
 }
 
 # ----------------------------------------------------------------------------
+# Diodes at SRAM inputs
+# ----------------------------------------------------------------------------
+# An SRAM's abstract gives each input its gate area and the Metal2 inside the
+# macro, but not the Metal3 between the pin and the gates, so the router's
+# ratio at an SRAM input reads up to 67 below the kit's deck on the merged
+# layout, and its repair leaves such a net alone (run 29: 187.9 against
+# 255.2 at B_ADDR[5], 189.1 against 210.5 at A_CLK). Each SRAM input that a
+# tie cell does not drive gets a diode in the row nearest its pin, fixed
+# there before legalization, so that the route between them stays short and
+# low. One that still ends far from its pin stops the stage.
+if {[info exists macro_diode_masters]} {
+    set row_height  [expr {round($row_pitch * $dbu)}]
+    set diode_width [$diode_master getWidth]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient]]
+    }
+    set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
+    set macro_diodes {}
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macro_diode_masters} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} continue
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tie_masters} continue
+            set pin [$iterm getBBox]
+            # The row whose near edge lies closest to the pin and that
+            # reaches under it
+            set best {}
+            foreach row $rows {
+                lassign $row x0 x1 y0 orient
+                if {[$pin xCenter] < $x0 || [$pin xCenter] + $diode_width > $x1} continue
+                set gap [expr {min(abs($y0 - [$pin yCenter]), abs($y0 + $row_height - [$pin yCenter]))}]
+                if {$best eq "" || $gap < [lindex $best 0]} {
+                    set best [list $gap $x0 $x1 $y0 $orient]
+                }
+            }
+            if {$best eq ""} {
+                error "no row under the pin [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            lassign $best gap x0 x1 y orient
+            set x [expr {$x0 + ([$pin xCenter] - $x0) / $diode_width * $diode_width}]
+            set offset 0
+            while {[dict exists $taken $x,$y]} {
+                # Alternate right and left of the pin
+                incr offset
+                set x [expr {$x + ($offset % 2 ? $offset : -$offset) * $diode_width}]
+            }
+            dict set taken $x,$y 1
+
+            set diode [odb::dbInst_create $block $diode_master "macro_diode_[expr {[llength $macro_diodes] / 2}]"]
+            [$diode findITerm A] connect $net
+            $diode setOrient $orient
+            $diode setLocation $x $y
+            $diode setPlacementStatus FIRM
+            lappend macro_diodes $diode $iterm
+        }
+    }
+    global_connect
+    detailed_placement
+    check_placement -verbose
+
+    set report [open $report_dir/macro_diodes.txt w]
+    puts $report [format "%-40s %-16s %12s" pin diode "distance_um"]
+    set far {}
+    foreach {diode iterm} $macro_diodes {
+        set pin [$iterm getBBox]
+        set box [$diode getBBox]
+        set dx  [expr {max(0, [$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax])}]
+        set dy  [expr {max(0, [$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax])}]
+        set distance [expr {double($dx + $dy) / $dbu}]
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        puts $report [format "%-40s %-16s %12.2f" $name [$diode getName] $distance]
+        if {$distance > $macro_diode_distance} {
+            lappend far "$name [format %.2f $distance] um"
+        }
+    }
+    close $report
+    puts "Diodes at SRAM inputs: [expr {[llength $macro_diodes] / 2}]"
+    if {[llength $far]} {
+        error "diodes more than $macro_diode_distance um from their pins: [join $far {, }]"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Crowded Metal2 slows the detailed router most, so it keeps the most room.
@@ -141,10 +229,26 @@ record "global route"
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# The cells that the repair puts on a net that a hardened block drives get a
+# diode beside them, as the diodes above stand beside the earlier loads (run
+# 29: hold9626 on dat_data[34] at 252.1, its net's diode beside the register
+# that it now drives).
+set start_insts {}
+foreach inst [$block getInsts] {
+    dict set start_insts [$inst getName] 1
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+set repair_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]]} {
+        lappend repair_insts $inst
+    }
+}
+set repair_diodes [guard_block_loads $repair_insts groute_block_diode]
+puts "Diodes beside repair cells on block nets: [llength $repair_diodes]"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -153,6 +153,11 @@ set antenna_guarded_masters {}
 # Input ports get a diode inside the core, at most this far from the pin (um)
 set port_diode_distance 15
 
+# SRAM inputs get a diode in the row nearest the pin, at most this far from
+# it (um): the macro halo and a row
+set macro_diode_masters  [list $sram_master]
+set macro_diode_distance 30
+
 # ----------------------------------------------------------------------------
 # Final reports
 # ----------------------------------------------------------------------------

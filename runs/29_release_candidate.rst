@@ -97,11 +97,33 @@ The project's strict antenna probe (``scripts/antenna_probe.sh``) failed
    Ant.b_TopMetal2        202.0     200.0  (1920.580, 277.760) (1920.710, 278.320)
    antenna_probe: 48 violation(s) in canary_tsa
 
-The 48 shapes belong to two input pins of the SRAM ``u_bank1_low`` in
-``u_ingress3``, at ratios of 202.0 and 210.5 against 200, on Metal3 to
-TopMetal2. Release 1.2 had none. The probe reads the deck without its credit
-for a diffusion joined only through a higher metal, and sign-off's own
-antenna check passed. No repair was tried in this run.
+The probe's report gives each shape in the cell that holds it, so the
+first four gates below, in the partition's own coordinates, stand in all
+four copies; an earlier version of this record named only two of them, as
+one copy's. The 48 shapes are five gates, on Metal3
+(Metal4 for the last) up to TopMetal2:
+
+.. code-block:: text
+
+   ratio   cell         at (um)            gate
+   255.2   tsa_ingress  2625.55, 311.36    u_bank1_high.u_macro, an input behind B_ADDR[5]
+   212.2   tsa_ingress  2625.55, 315.60    the same input, a second gate
+   210.5   tsa_ingress  1951.18, 277.76    u_bank1_low.u_macro, behind A_CLK
+   202.0   tsa_ingress  1920.58, 277.76    u_bank1_low.u_macro, behind B_CLK
+   252.1   canary_tsa   3145.58, 1762.29   hold9626/A on dat_data[34] of u_ingress0
+
+The SRAM gates lie inside the macro, 6 to 54 um above the pins that they
+are matched to by position; those three pins are also the SRAM inputs
+with the highest ratios in the router's own check (``check_antennas
+-verbose`` on the partition: 187.9, 189.1 and 180.5 against 200). The
+SRAM's abstract gives each input its gate area and its Metal2 inside the
+macro but not the Metal3 there, so the router reads these nets up to 67
+below the deck and its repair leaves them alone. ``hold9626`` is a hold
+cell of the top's repair on global routes (absent from the clock tree
+database, present in the global route's), and the diode of its net stands
+83 um away, where the register that it now drives stood when the diodes
+were placed. Sign-off's own
+antenna check passed at both levels. No repair was tried in this run.
 
 Not run
 -------

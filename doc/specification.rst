@@ -820,7 +820,19 @@ each signal pin the gate area and the diffusion area on its net
 so that the top's own antenna check and repair see the gates and diodes
 behind the pin. The top places a diode beside each gate that a partition
 output drives, because a driver inside the partition may reach its output
-pin only through a higher metal.
+pin only through a higher metal. The cells that the top's repairs add on
+such a net later, on global routes, in the ECO and in the touch-up, get a
+diode beside them too.
+
+Each SRAM input that a logic cell drives (56 of each macro's 312 inputs, 224
+in the partition; tie cells drive the others) has an ``sg13g2_antennanp`` in
+the row nearest its pin, placed before global routing and fixed there while
+the other cells are legalized around it; the stage stops when one ends more
+than 30 um from its pin. The SRAM's LEF gives each input its gate area and
+the Metal2 inside the macro, but not the Metal3 between the pin and the
+gates, so the router reads such a net's ratio below the kit's deck on the
+merged layout and leaves it unrepaired (run 29: 187.9 against 255.2 behind
+``B_ADDR[5]``).
 
 Release 1.1 placed the top's diodes just outside the partition input pins
 instead. In run 23 legalization moved the diode of ``u_ingress0/gnt_dest[0]``

@@ -843,8 +843,9 @@ simulation. The findings are listed below.
      - The bounds of section 3.2 are stated for at most one header-like word
        among the payload and trailer of each fragment, under which the
        review's trials broke none.
-     - reference model sweep (payload words only); the trailer cases are
-       not in the sweep (open item)
+     - reference model sweeps: one header-like payload word, a valid
+       trailer of header form, and runs of failing trailers of plain and
+       header form (specification, section 19.2)
    * - F3
      - A good fragment whose payload holds a whole fragment with a good CRC
        is dropped, because the checker's trailer passes first.

@@ -127,9 +127,10 @@ the first stored fragment begins at most 131 words after the release. A
 corrupted count loses the fragment concerned and those that begin less than
 192 words after its header. A run of CRC errors whose boundaries are intact
 loses only the failing fragments, unless a failing trailer has the form of a
-header, which costs the next fragment too. The bounds for a reset and a
-corrupted count come from the reference model's sweep (section 19.2), which
-places the header-like word in the payload only. With several header-like
+header, which costs the next fragment too. The bounds come from the
+reference model's sweeps (section 19.2), which place the header-like word in
+the payload or in a valid trailer, and runs of one to three failing trailers
+of plain or header form in a stream. With several header-like
 words in a fragment, a port can stay misaligned, with CRC_DROP rising and
 FRAG_COUNT still, until the pattern changes or a core reset. No rule depends
 on a count of CRC errors, so a run of them leaves no state behind.
@@ -1860,17 +1861,25 @@ runs of section 11 take about 15 seconds.
 
    python3 model/review_cases.py
 
-The bounds of section 3.2 come from a sweep of the framer on the model over
-every payload length of 1 to 64 words, every position and count of one
-header-like payload word, every corrupted count of the first fragment and
-every entry word of a fragment after a core reset, and finds no port that
-loses more (5 minutes on 6 processes). Without the checker, ports never
-recover, for example with 8-word payloads whose first word reads as a header
-of count 19.
+The bounds of section 3.2 come from sweeps of the framer on the model over
+every payload length of 1 to 64 words. The first takes every position and
+count of one header-like payload word, the second a valid trailer of header
+form of every count (its CRC forced by the last payload word); each enters
+the stream at every word of a fragment, as after a core reset, and gives
+the first fragment every wrong count. The third puts runs of one to three
+failing trailers, of plain form or of header form of every count, into a
+stream whose boundaries are intact. None finds a port that loses more than
+section 3.2 allows (about 8 minutes, 25 seconds and 2 seconds on 3
+processes); the worst reset and corrupted count of the second are 131 and
+192 words, as of the first. Without the checker, ports never recover, for
+example with 8-word payloads whose first word reads as a header of count
+19, and the third sweep finds 4,284 runs that lose more.
 
 .. code-block:: console
 
-   python3 model/framer_sweep.py --jobs 6
+   python3 model/framer_sweep.py --jobs 3
+   python3 model/framer_sweep.py --trailer valid --jobs 3
+   python3 model/framer_sweep.py --trailer failing --jobs 3
 
 19.3 Long runs and directed benches
 -----------------------------------

@@ -234,8 +234,9 @@ stand beside those of release 1.2 (run 27).
   would lift the rule and was not built, and the testbench runs `pclk`
   freely.
 - The framer's bounds hold for at most one header-like word among a
-  fragment's payload and trailer, and the sweep places that word in the
-  payload only. A fragment with both loses more (22 fragments in the
+  fragment's payload and trailer; the model's sweeps place that word in the
+  payload or in a valid trailer, and put runs of failing trailers into an
+  aligned stream. A fragment with both loses more (22 fragments in the
   review's case), and a payload that holds a whole fragment with a good
   CRC is dropped (design review, F2 and F3).
 - The short core resets of `test=reset_core` start 0.05 ns after a `pclk`

@@ -1930,7 +1930,8 @@ which sends the write to the top range, and 163 read-backs then fail.
 ---------------------
 
 The mutant checks of the sign-off runs of run records 09 (partition) and 15
-(top) named three survivors. They are answered as listed below.
+(top) named three survivors, and that of run 29 three more in the
+partition. They are answered as listed below.
 
 =================================================  ==========  =====================================
 Mutant                                             Run record  Answer
@@ -1940,6 +1941,11 @@ stuck at 0 (FRAG_COUNT bit 23)
 ``u_matcher.u_reserve.passed[8].count[1]`` stuck   15          no output can change, shown below
 at 0 in ``count == RESERVE_ROUNDS``
 ``u_framer.event_crc_drop`` never reset            09          ``test=reset_crc``
+``~checker_trailer`` stuck at 0 in the framer's    29          ``test=review2``, the checker's two
+``checker_skip`` (no stale mark)                               ways out
+``pop`` stuck at 0 in the framer's                 29          ``test=review2``, the checker's two
+``checker_done`` (no release on its own trailer)               ways out
+``u_queue_write.write_address`` never reset        29          no output can change, shown below
 =================================================  ==========  =====================================
 
 The counter mutant first changes a pin after 2^23 fragments at one port,
@@ -1958,6 +1964,26 @@ differ only at a count of 10, which is never reached, so ``starving``, the
 reservations and every output stay the same. The sign-off proof of this
 mutant reached its time limit without a result, which leaves it a survivor
 rather than equivalent.
+
+The two checker mutants leave the framer's recovery to its other rules. In
+the case of ``test=review2`` with 2-word payloads whose second word reads as
+a header of 62 words and a first header of count 61, the checker follows a
+header-like word while the next one passes as payload, and only the stale
+mark frees it at the framer's next header: without it 133 fragments of the
+port never leave. With 1-word payloads whose word reads as a header of 2
+words and a first header of count 63, the checker must free itself on its
+own failing trailer, and the reference model stores every fragment from the
+fourth on; without that rule the model loses 20 fragments more, and the
+bench fails on the port's egress order. Each mutant, built into the bench by
+hand, fails ``test=review2`` in this case (run record 30), where it passed
+before the case was added.
+
+The write address register of the queue writer loads on every edge, and
+the write enables beside it reset to 0, so the first write takes place at
+the earliest one edge after the reset ends, with an address loaded on that
+edge. The queue levels use the address only where an enable is 1. Without
+its reset the register differs only until the first edge, while no enable
+is set, so no output can change.
 
 The flag ``event_crc_drop`` is set on the edge that pops a failing trailer
 and counted in CRC_DROP on the next edge. Without its reset the flag outlives

@@ -2692,10 +2692,11 @@ module tsa_tb;
   // after its start. A corrupted count may cost the fragments that begin
   // less than 192 words after its header, and a stream entered in
   // mid-fragment the fragment that was cut and the next one. Every later
-  // fragment must leave.
+  // fragment must leave, and every fragment from index "first" on where
+  // that is set.
   function automatic void marked_stream(input int port, input int fragments, input int count, input int position,
                                         input int marker_count, input logic [63:0] fixed, input int count_field,
-                                        input int skip);
+                                        input int skip, input int first = -1);
     logic [31:0] slice;
     int          offset;
 
@@ -2705,7 +2706,7 @@ module tsa_tb;
       slice = fresh_slice(port, random_range(0, 63));
       send_marked(port, slice, count, position, fixed != 64'd0 ? fixed : marker_of(marker_count),
                   index == 0 ? count_field : count, -1, index == 0 ? skip : 0);
-      if (skip > 0 ? index >= 2 : offset >= 192) begin
+      if (first >= 0 ? index >= first : skip > 0 ? index >= 2 : offset >= 192) begin
         recover_port.push_back(port);
         recover_slice.push_back(slice);
       end
@@ -2744,6 +2745,19 @@ module tsa_tb;
       marked_stream((skip - 1) % 4, 7, 12, 5, 11, 64'd0, 12, skip);
     drain(8000);
     check_recovery("stream entered in mid-fragment with header-like payload");
+
+    // The checker's two ways out. With 2 payload words, word 2 a header of
+    // 62 words and a count of 61 in the first header, the checker follows a
+    // header-like word while the next one goes by as payload, and only the
+    // stale mark frees it at the framer's next header. With 1 payload word,
+    // a header of 2 words and a count of 63, the checker is freed by its own
+    // failing trailer, and the reference model stores every fragment from
+    // the fourth on. Without the stale mark the port stays misaligned, and
+    // without the second rule the model loses 20 fragments more.
+    marked_stream(0, 150, 2, 2, 62, 64'd0, 61, 0);
+    marked_stream(1, 40, 1, 1, 2, 64'd0, 63, 0, 3);
+    drain(8000);
+    check_recovery("checker freed by its stale mark and by its own trailer");
 
     // any length, position and count
     /*verilator unroll_disable*/

@@ -117,6 +117,75 @@ foreach inst [$block getInsts] {
 }
 puts $summary [format "%-16s %d clock leaves over the clock slew limit" "touch-up" [dict size $clock_slew_leaves]]
 
+# Drivers within eco_cap_margin of their Liberty capacitance limit at slow
+# on the ECO's extraction step up one size, since the touch-up's reroute
+# moves neighbouring wires and sign-off's extraction reads a little more (run
+# 30's first build: place7066, an sg13g2_buf_1 on u_ingress1/rst_n, at 290 fF
+# on the ECO's extraction and 302.8 fF against 300 at sign-off after the
+# touch-up). The check reads the slow extraction once more with its
+# capacitances scaled up by the margin, and then the extraction as it is.
+set eco_cap_margin 0.05
+set drive_step {
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+    sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4
+    sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
+}
+proc violating_pins {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+            lappend pins $pin_name
+        }
+    }
+    return [lsort -unique $pins]
+}
+set cap_misses [violating_pins -max_capacitance]
+set cap_slacks [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+set channel [open $build_dir/8_eco_slow.spef]
+set text [read $channel]
+close $channel
+if {![regexp {\*C_UNIT ([0-9.]+) PF} $text -> cap_unit]} {
+    error "no C_UNIT in $build_dir/8_eco_slow.spef"
+}
+set margin_spef $build_dir/touchup_cap_margin_slow.spef
+set channel [open $margin_spef w]
+puts -nonewline $channel [string map [list "*C_UNIT $cap_unit PF" \
+    "*C_UNIT [expr {$cap_unit * (1.0 + $eco_cap_margin)}] PF"] $text]
+close $channel
+unset text
+read_spef -corner slow $margin_spef
+set near_pins [violating_pins -max_capacitance]
+read_spef -corner slow $build_dir/8_eco_slow.spef
+file delete $margin_spef
+if {[violating_pins -max_capacitance] ne $cap_misses
+    || [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]] ne $cap_slacks} {
+    error "the slow extraction did not read back as before"
+}
+set cap_drivers {}
+foreach pin_name $near_pins {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+        error "capacitance check names an unknown pin $pin_name"
+    }
+    set inst   [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $drive_step $master]} {
+        puts $summary [format "%-16s %s within %.0f%% of its capacitance limit, %s is not stepped" \
+            "touch-up" $pin_name [expr {$eco_cap_margin * 100}] $master]
+        continue
+    }
+    dict set cap_drivers [$inst getName] 1
+}
+puts $summary [format "%-16s %d drivers within %.0f%% of their capacitance limit" "touch-up" \
+    [dict size $cap_drivers] [expr {$eco_cap_margin * 100}]]
+if {[dict size $cap_drivers] > $eco_touchup_limit} {
+    puts $summary "touch-up         more drivers near their capacitance limit than $eco_touchup_limit, left to the next ECO"
+    set cap_drivers {}
+}
+
 # Input ports whose first cell takes a delay cell ahead of it, where flat
 # timing across both levels keeps less hold than the level's own views show.
 if {![info exists eco_delayed_inputs]} {
@@ -483,7 +552,7 @@ foreach pin_name $budget_loads {
     dict set counts $pin_name 1
 }
 set misses [concat $misses $delayed $slew_misses $budget_loads]
-if {![llength $misses] && ![dict size $clock_slew_leaves]} {
+if {![llength $misses] && ![dict size $clock_slew_leaves] && ![dict size $cap_drivers]} {
     close $summary
     keep_eco_files
     exit
@@ -569,6 +638,20 @@ foreach name [dict keys $clock_slew_leaves] {
         }
     }
     puts $summary [format "%-16s %s from %s to %s" "touch-up" $name $master [dict get $clock_step $master]]
+}
+
+# Drivers near their capacitance limit step up one size in place too
+foreach name [dict keys $cap_drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $drive_step $master]]
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            lappend touched [[$iterm getNet] getName]
+        }
+    }
+    puts $summary [format "%-16s %s from %s to %s" "touch-up" $name $master [dict get $drive_step $master]]
 }
 
 # Only the new cells move in legalization.

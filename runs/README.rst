@@ -67,6 +67,9 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``28_partition_area.rst`` (d)           sign-off      +0.134    0         +0.044  0         0    512,170
 ``29_release_candidate.rst`` (d)        sign-off      +0.468    0         +0.048  0         0    496,358
 ``29_release_candidate.rst``            sign-off      +0.849    0         +0.023  0         0    485,047
+``30_release_candidate.rst`` (d)        sign-off      +0.489    0         +0.019  0         0    497,240
+``30_release_candidate.rst``            sign-off      +0.774    0         +0.011  0         0    484,510
+``30_release_candidate.rst`` (b)        touch-up      +0.923    0         +0.009  n/a       n/a  n/a
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

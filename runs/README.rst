@@ -69,7 +69,7 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``29_release_candidate.rst``            sign-off      +0.849    0         +0.023  0         0    485,047
 ``30_release_candidate.rst`` (d)        sign-off      +0.489    0         +0.019  0         0    497,240
 ``30_release_candidate.rst``            sign-off      +0.774    0         +0.011  0         0    484,510
-``30_release_candidate.rst`` (b)        touch-up      +0.923    0         +0.009  n/a       n/a  n/a
+``30_release_candidate.rst`` (h)        touch-up      +0.923    0         +0.009  n/a       n/a  n/a
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which
@@ -91,3 +91,6 @@ stage; the ECO stopped (run record 25).
 (g) Trial B, per-bus minimums: only the checks ``sdc``, ``constrained``,
 ``slack``, ``clocks`` (failed: clock slew of a spare flop leaf) and
 ``electrical``.
+
+(h) Only the checks ``electrical`` and ``slack``, on the touch-up of commit
+1ab403b rerun by hand on run 30's ECO database of the top.

@@ -70,6 +70,8 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``30_release_candidate.rst`` (d)        sign-off      +0.489    0         +0.019  0         0    497,240
 ``30_release_candidate.rst``            sign-off      +0.774    0         +0.011  0         0    484,510
 ``30_release_candidate.rst`` (h)        touch-up      +0.923    0         +0.009  n/a       n/a  n/a
+``31_release_1_3.rst`` (d)              sign-off      +0.489    0         +0.019  0         0    497,240
+``31_release_1_3.rst``                  sign-off      +0.901    0         +0.010  0         0    484,510
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

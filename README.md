@@ -13,12 +13,27 @@ The design has two levels: the hardened ingress partition `tsa_ingress`,
 placed four times (`u_ingress0` to `u_ingress3`, four 512x32 two-port SRAM
 macros each), and the top `canary_tsa`.
 
-![canary_tsa, routed top with the four partitions, run 27](runs/27_canary_tsa_route.png)
+![canary_tsa, routed top with the four partitions, run 31](runs/31_canary_tsa_route.png)
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.2 is the latest signed-off release. The RTL after it mends three
-faults that lose or change data, and release 1.3 is not yet signed off:
+Release 1.3 is commit 1ab403b, built and judged by run 31. It mends three
+faults of release 1.2 that lose or change data, and keeps its ports,
+outline, pin positions, port budgets, bus latencies and goals. Run 31 built
+every level with `make signoff SIGNOFF_FLAGS=--record` from a clean clone
+with an empty build folder, placed beside the locked limits so that the
+check `lock` is judged, and then ran `signoff run --release` on each level
+of the same build. Both levels end in **SIGNOFF PASS** (partition 29 checks,
+top 30), and the release check passes at the partition (30 checks) and at
+the top (31 checks). Flat timing across both levels passes in both modes at
+slow, typical and fast (setup +0.731 ns at slow, hold +0.010 ns at fast),
+and the scan flush of all chains, the latency bench on the final netlists,
+the four-state reset check, the floorplan check (22 of 22) and the strict
+antenna probe pass. Nothing stands in `signoff/pending`. `runs/signoff.csv`
+holds run 31's recorded figures. Commits after 1ab403b change documents and
+run records only.
+
+What release 1.3 changes (run record 31):
 
 - Framer (specification, section 3.2): a second CRC register, the checker,
   replaces the one-word slip. After a lost fragment boundary it follows the
@@ -28,38 +43,43 @@ faults that lose or change data, and release 1.3 is not yet signed off:
   fragment, a core reset loses the cut fragment and at most the next one
   (the first stored header at most 131 words after the release), a
   corrupted count the fragments that begin within 192 words of its header,
-  and link errors only the failing fragments (reference model sweep of
-  every payload length, position and count, `model/framer_sweep.py`).
+  and link errors only the failing fragments, and the next one where a
+  failing trailer reads as a header (the reference model's sweeps of every
+  payload length with a header-like payload word or trailer, and of runs of
+  failing trailers, `model/framer_sweep.py`).
 - APB bridge (specification, section 8): the core side arms only after the
   APB side has seen it unarmed and the request has been low for 12 `clk`
   edges, so a core reset of any length down to 5 ns ends every transfer
   either with PSLVERR and no effect or normally with its own data. The APB
   side sees the core side armed at most 14 running `pclk` cycles after the
   release, and `pclk` must run at 50 MHz while `rst_n` can change.
-- The testbench's runs `review2`, `discards` and `reset_core` hold the
-  faults' cases, each of which fails on the RTL of release 1.2, and
+- Testbench: the runs `review2`, `discards` and `reset_core` hold the
+  faults' cases, each of which fails on the RTL of release 1.2, and the
+  checker's two ways out, which two surviving mutants of the checker fail.
   `make test` passes (12 of 12).
+- Antenna: a diode in the row nearest each SRAM input that a logic cell
+  drives (224 in the partition, at most 24.64 um from the pin), since the
+  SRAM's abstract leaves out the metal inside the macro; and a diode beside
+  each cell that the top's repair on global routes adds on a
+  partition-driven net (specification, section 12.7). The strict antenna
+  probe finds no gate over the ratio on the merged layout (run 29: five).
+- Touch-up: a clock leaf that drives a clock pin over 0.23 ns at slow steps
+  up one size, and so does a buffer or inverter within 5% of its
+  capacitance limit on the ECO's extraction.
 
-Run 29 (commit efc44ed, `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone beside the locked limits) is the first whole run of the new RTL.
-Every check passed at both levels, the goals included (block power 103.50 mW
-against 104.9 mW, cell area 485,047 um2 at the top and 496,358 um2 in the
-partition, the frozen outlines), but for two. Sign-off's clock slew at
-typical was 154.37 ps against 150 ps on four spare flops behind one
-partition leaf, which the touch-up of commit 9ea7f0f now steps up; run 29's
-partition passes the clock checks with it, and a whole run is to confirm
-it. The check `record` compared the new figures with release 1.2's, as the
-run took `--release` without `--record`. Flat timing (setup +0.816 ns, hold
-+0.023 ns at fast), the latency bench on the final netlists, the scan
-flush, the four-state reset check and the floorplan check passed. The strict
-antenna probe found two SRAM input pins of one partition copy at ratios of
-202 and 210.5 against 200, where release 1.2 had none. The misses stand in
-`signoff/pending`.
+On the throughput workload at typical the block takes 103.73 mW (goal at
+most 104.9 mW; release 1.2: 102.41 mW), the partition 18.17 mW each. The
+cell area is 484,510 um2 at the top and 497,240 um2 in the partition (goals
+506,900 and 508,000 um2). Sign-off setup is +0.901 ns at the top and
++0.489 ns in the partition, hold +0.010 and +0.019 ns.
+
+Three whole runs came before it:
 
 | Run | Commit | Result |
 |---|---|---|
 | 28 | c36c234 | partition over its cell area goal (512,170 um2) and its frozen outline: each CRC unit kept all columns, and the outline followed the cell area; fixed by 44dc3bf and efc44ed (run record 28) |
-| 29 | efc44ed | every check passes but the partition's clock slew at typical on four spare flops (154 ps; touch-up of 9ea7f0f) and `record` against release 1.2's figures (run record 29) |
+| 29 | efc44ed | every check passes but the partition's clock slew at typical on four spare flops (154 ps; touch-up of 9ea7f0f), `record` against release 1.2's figures and the strict antenna probe (five gates; 1479cd5) (run record 29) |
+| 30 | 1479cd5 | the antenna probe passes; the top fails one capacitance limit (302.8 fF against 300 on the core reset of `u_ingress1`; touch-up of 1ab403b) (run record 30) |
 
 ## Release 1.2
 
@@ -194,8 +214,10 @@ the commands that `make signoff` uses (run record 18). Commits up to
 ## Targets and results
 
 Each figure names the run that made it; the records are in `runs/`, with
-the commit of each run. `runs/signoff.csv` holds the figures that run 27's
-sign-off recorded. The figures of releases 1.1 (run 23) and 1.0 (run 18)
+the commit of each run. The table below has not been brought up to release
+1.3: its figures of run 31 are in the section Release 1.3 and run record
+31, and `runs/signoff.csv` holds the figures that run 31's sign-off
+recorded. The figures of releases 1.1 (run 23) and 1.0 (run 18)
 stand beside those of release 1.2 (run 27).
 
 | Target | Limit | Release 1.2, run 27 (741032e) | Release 1.1, run 23 (7d23515) | Release 1.0, run 18 (945ca1e) |
@@ -222,11 +244,11 @@ stand beside those of release 1.2 (run 27).
 
 ## Open items and known weaknesses
 
-- Release 1.3 is not signed off: run 29's misses and their state are in
-  `signoff/pending` and run record 29. The next whole run takes
-  `SIGNOFF_FLAGS=--record` and then `signoff run --release` on each level,
-  since the figures that release 1.2 recorded no longer hold for the new
-  RTL and testbench.
+- The partition's and the top's hold slack at sign-off are thin in release
+  1.3: +0.019 and +0.010 ns at fast (run 31; release 1.2: +0.049 and
+  +0.043 ns), and flat hold at fast +0.010 ns. Three snapshot flops drive
+  95 to 100% of their capacitance limit, which the touch-up reports and
+  leaves (run record 30).
 - The bridge relies on `pclk` running at 50 MHz while `rst_n` can change
   (design review, F1). With `pclk` stopped, a second short core reset can
   make the core side arm on the first reset's flag, and a write is then

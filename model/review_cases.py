@@ -153,9 +153,8 @@ def hunt_lock_on():
                       % (offset, "applied" if checker else "not applied",
                          "slice %d" % first_good if first_good is not None else "none",
                          ingress.counters["crc"], ingress.counters["hunt"]))
-    print("    with the checker every slice from slice %d on is stored at the latest,"
-          " one CRC error per payload word passed" % worst)
-    return recovered_everywhere and worst <= 10
+    print("    with the checkers every slice from slice %d on is stored at the latest" % worst)
+    return recovered_everywhere and worst <= 2
 
 
 # -----------------------------------------------------------------------------
@@ -235,14 +234,15 @@ def header_like_payload():
           % (len(stored), len(good), switch.ingress[0].counters["crc"]))
     passed &= stored == good
 
-    # a failing trailer that reads as a header costs the next fragment too
+    # a failing trailer that reads as a header, taken in step, costs only
+    # its own fragment
     fragments = []
     expected = []
     for slice_number in range(40):
         fragment = make_fragment(slice_number, plain_payload(rng, rng.randint(1, 20)))
         if slice_number % 5 == 2:
             fragment[-1] = rng.randint(1, MAX_PAYLOAD)
-        elif slice_number % 5 != 3:
+        else:
             expected.append(slice_number)
         fragments.append(fragment)
     switch = switch_to_one_destination(1)
@@ -251,7 +251,7 @@ def header_like_payload():
     switch.run(2000)
     stored = stored_slices(switch, 1)
     print("    failing trailers that read as headers in 8 of 40 fragments: %d of the other 32"
-          " stored, the %d that follow those trailers lost" % (len(stored), 32 - len(stored)))
+          " stored" % len(stored))
     passed &= stored == expected
     return passed
 

@@ -66,6 +66,9 @@ REPOST_DELAY = 2
 # popped when the first payload word enters the egress input register.
 HEADER_FIFO_DEPTH = 2
 
+# Plain checker's pass-over register after a core reset
+SKIP_SEED = 0xACE1
+
 
 # -----------------------------------------------------------------------------
 # Fragment building
@@ -164,10 +167,13 @@ class Ingress:
 
     def reset(self):
         self.state = "hunt"
-        self.checker_busy = False
-        self.checker_stale = False
-        self.checker_remaining = 0
-        self.checker_crc = 0
+        self.in_step = False
+        self.after_upper_zero = True
+        self.plain_skip = False
+        self.qualified_skip = False
+        self.plain_qualified = False
+        self.skip_lfsr = SKIP_SEED
+        self.checkers = {"qualified": None, "plain": None}
         self.header = None
         self.destination = None
         self.count = 0
@@ -274,7 +280,7 @@ class Ingress:
             self.schedule(first_read + index,
                           ("read", destination, address, index == 0, index == words - 1))
 
-    # framer with header hunt and checker
+    # framer with header hunt and checkers
     def receive(self, edge, source):
         if self.state == "wait":
             if not self.room(self.destination, self.count):
@@ -287,18 +293,24 @@ class Ingress:
             return
         source.take()
 
-        checker_trailer = self.checker_busy and self.checker_remaining == 0
-        realign = checker_trailer and word == self.checker_crc
+        # A checker is [remaining count, CRC]; its trailer is due at zero.
+        trailers = [name for name, checker in self.checkers.items()
+                    if checker is not None and checker[0] == 0]
+        passed = [name for name in trailers if word == self.checkers[name][1]]
+        realign = bool(passed)
         header_like = looks_like_header(word)
         taken_as_header = False
         taken_as_payload = False
         framer_passed = False
+        framer_failed = False
+        discarded = False
 
         if self.state == "hunt":
             if header_like and not realign:
                 taken_as_header = True
             else:
                 self.counters["hunt"] += 1
+                discarded = True
         elif self.state == "payload":
             if realign:
                 self.drop_fragment()
@@ -308,29 +320,63 @@ class Ingress:
                 self.take_payload(edge, word)
         elif self.state == "trailer":
             framer_passed = self.check_trailer(edge, word)
-            if not framer_passed and header_like and not realign:
+            framer_failed = not framer_passed
+            if framer_failed and header_like and not realign and not self.in_step:
                 taken_as_header = True
 
         if self.checker_rule:
-            self.step_checker(word, header_like, checker_trailer, taken_as_payload,
-                              framer_passed or (taken_as_header and self.checker_stale))
+            self.step_checkers(word, header_like, trailers, passed, taken_as_payload,
+                               framer_passed or realign)
+        if framer_passed or realign:
+            self.in_step = True
+        elif framer_failed or discarded:
+            self.in_step = False
+        self.after_upper_zero = word >> 32 == 0
         if taken_as_header:
             self.take_header(word)
 
-    def step_checker(self, word, header_like, checker_trailer, taken_as_payload, clear):
-        if checker_trailer or clear:
-            self.checker_busy = False
-            self.checker_stale = False
-        elif self.checker_busy:
-            self.checker_crc = zlib.crc32(word.to_bytes(8, "little"), self.checker_crc)
-            self.checker_remaining -= 1
-            if taken_as_payload and header_like:
-                self.checker_stale = True
-        elif taken_as_payload and header_like:
-            self.checker_busy = True
-            self.checker_stale = False
-            self.checker_remaining = word & 0xFFFF
-            self.checker_crc = crc_words([word])
+    # Checkers: out of step, a header-like payload word after a word with
+    # bits 63:32 zero goes to the qualified checker, or else replaces an
+    # unmarked candidate of the plain checker. Any other goes to a free plain
+    # checker, which may pass over one after each of its failing trailers.
+    def step_checkers(self, word, header_like, trailers, passed, taken_as_payload, clear):
+        for name in trailers:
+            self.checkers[name] = None
+        failed = [name for name in trailers if name not in passed]
+        if "qualified" in failed:
+            self.qualified_skip = bool(self.skip_lfsr >> 14 & 1) and not clear
+        if "plain" in failed:
+            self.plain_skip = bool(self.skip_lfsr >> 15 & 1) and not clear
+        if failed:
+            feedback = (self.skip_lfsr >> 15 ^ self.skip_lfsr >> 13 ^ self.skip_lfsr >> 12
+                        ^ self.skip_lfsr >> 10) & 1
+            self.skip_lfsr = (self.skip_lfsr << 1 | feedback) & 0xFFFF
+        for name, checker in self.checkers.items():
+            if checker is not None and name not in trailers:
+                checker[0] -= 1
+                checker[1] = zlib.crc32(word.to_bytes(8, "little"), checker[1])
+        if taken_as_payload and header_like and not self.in_step:
+            new = [word & 0xFFFF, crc_words([word])]
+            if self.after_upper_zero and self.checkers["qualified"] is None \
+                    and "qualified" not in trailers and self.qualified_skip:
+                self.qualified_skip = False
+            elif self.after_upper_zero and self.checkers["qualified"] is None \
+                    and "qualified" not in trailers:
+                self.checkers["qualified"] = new
+            elif self.checkers["plain"] is None and "plain" not in trailers:
+                if self.plain_skip:
+                    self.plain_skip = False
+                else:
+                    self.checkers["plain"] = new
+                    self.plain_qualified = self.after_upper_zero
+            elif self.after_upper_zero and self.checkers["plain"] is not None \
+                    and not self.plain_qualified:
+                self.checkers["plain"] = new
+                self.plain_qualified = True
+        if clear:
+            self.checkers = {"qualified": None, "plain": None}
+            self.plain_skip = False
+            self.qualified_skip = False
 
     def take_header(self, word):
         self.header = word

@@ -35,10 +35,12 @@ module tsa_ig_framer (
     reg [6:0]  remaining;
     reg [31:0] crc;
     reg        fragment_mapped;
-    reg        checker_busy;
-    reg        checker_stale;
-    reg [6:0]  checker_remaining;
-    reg [31:0] checker_crc;
+    reg        in_step;
+    reg        after_upper_zero;
+    reg        qualified_skip;
+    reg        plain_skip;
+    reg        plain_qualified;
+    reg [15:0] skip_lfsr;
 
     wire in_hunt    = state == HUNT;
     wire in_check   = state == CHECK;
@@ -58,21 +60,27 @@ module tsa_ig_framer (
     // ------------------------------------------------------------------------
     // Word handling
     // ------------------------------------------------------------------------
-    // A passing checker trailer shows that the framer has locked onto a
-    // payload word. The framer then drops its fragment on that word, and the
-    // word is neither written nor taken as a header.
-    wire checker_trailer = checker_busy & (checker_remaining == 7'd0);
-    wire checker_good    = head_data == {32'd0, ~checker_crc};
-    wire checker_pass    = checker_trailer & checker_good;
+    wire head_upper_zero = head_data[63:32] == 32'd0;
+    wire qualified_busy;
+    wire qualified_trailer;
+    wire qualified_pass;
+    wire plain_busy;
+    wire plain_trailer;
+    wire plain_pass;
+    wire checker_pass = qualified_pass | plain_pass;
 
-    // A failing trailer that reads as a header stays at the head for one
-    // cycle and is then taken by the hunt. The failed fragment's rewind thus
-    // acts before the header registers change.
+    // Out of step, a failing trailer that reads as a header stays at the
+    // head for one cycle and is then taken by the hunt. The failed
+    // fragment's rewind thus acts before the header registers change. In
+    // step, the boundaries hold and the failing word is the trailer.
     wire trailer_good = head_data == {32'd0, ~crc};
-    wire trailer_hold = head_valid & in_trailer & ~trailer_good & head_header & ~checker_pass;
+    wire trailer_hold = head_valid & in_trailer & ~trailer_good & head_header & ~checker_pass & ~in_step;
 
     assign pop = head_valid & (~in_check | room) & ~trailer_hold;
 
+    // A passing checker trailer shows that the framer has locked onto a
+    // payload word. The framer then drops its fragment on that word, and the
+    // word is neither written nor taken as a header.
     wire realign      = pop & checker_pass;
     wire in_fragment  = in_check | in_payload;
     wire trailer_pop  = pop & in_trailer;
@@ -91,12 +99,10 @@ module tsa_ig_framer (
     // CRC engines
     // ------------------------------------------------------------------------
     // The update is linear, so the data term is shared by the framer and the
-    // checker and each adds only the term of its own state.
-    wire [31:0] crc_seed         = in_hunt ? 32'hFFFFFFFF : crc;
-    wire [31:0] checker_seed     = checker_busy ? checker_crc : 32'hFFFFFFFF;
+    // checkers and each adds only the term of its own state.
+    wire [31:0] crc_seed = in_hunt ? 32'hFFFFFFFF : crc;
     wire [31:0] data_term;
     wire [31:0] crc_term;
-    wire [31:0] checker_term;
 
     tsa_ig_crc32 #(
         .USE_STATE (0)
@@ -114,29 +120,98 @@ module tsa_ig_framer (
         .crc_out (crc_term)
     );
 
-    tsa_ig_crc32 #(
-        .USE_DATA (0)
-    ) u_checker_state (
-        .crc_in  (checker_seed),
-        .data    (64'd0),
-        .crc_out (checker_term)
+    wire [31:0] crc_next = crc_term ^ data_term;
+
+    // ------------------------------------------------------------------------
+    // Checkers
+    // ------------------------------------------------------------------------
+    // Out of step, every header-like word that the framer takes as payload is
+    // a candidate boundary. A true header follows a trailer, whose bits 63:32
+    // are zero, so a candidate after such a word goes to the qualified
+    // checker, or else to the plain checker, where it replaces a candidate
+    // without that mark. Both are freed when a trailer of the framer or of a
+    // checker passes.
+    wire candidate       = payload_pop & head_header & ~in_step;
+    wire qualified_open  = candidate & after_upper_zero & ~qualified_busy;
+    wire take_qualified  = qualified_open & ~qualified_skip;
+    wire plain_open      = candidate & ~qualified_open & ~plain_busy;
+    wire plain_displace  = candidate & after_upper_zero & qualified_busy & plain_busy & ~plain_trailer & ~plain_qualified;
+    wire take_plain      = (plain_open & ~plain_skip) | plain_displace;
+    wire checker_clear   = (trailer_pop & trailer_good) | realign;
+    wire qualified_fail  = pop & qualified_trailer & ~qualified_pass;
+    wire plain_fail      = pop & plain_trailer & ~plain_pass;
+
+    tsa_ig_checker u_qualified (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .pop             (pop),
+        .take            (take_qualified),
+        .clear           (checker_clear),
+        .head_data       (head_data),
+        .head_upper_zero (head_upper_zero),
+        .data_term       (data_term),
+        .busy            (qualified_busy),
+        .trailer         (qualified_trailer),
+        .pass            (qualified_pass)
     );
 
-    wire [31:0] crc_next     = crc_term ^ data_term;
-    wire [31:0] checker_next = checker_term ^ data_term;
+    tsa_ig_checker u_plain (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .pop             (pop),
+        .take            (take_plain),
+        .clear           (checker_clear),
+        .head_data       (head_data),
+        .head_upper_zero (head_upper_zero),
+        .data_term       (data_term),
+        .busy            (plain_busy),
+        .trailer         (plain_trailer),
+        .pass            (plain_pass)
+    );
 
-    // ------------------------------------------------------------------------
-    // Checker
-    // ------------------------------------------------------------------------
-    // The checker follows one header-like payload word of the framer's
-    // fragment at a time and writes nothing. It is freed by its own trailer,
-    // by a passing framer trailer, and at the framer's next header once a
-    // further header-like payload word has gone by while it was busy.
-    wire checker_take  = payload_pop & head_header & ~checker_busy;
-    wire checker_step  = pop & checker_busy & ~checker_trailer;
-    wire checker_done  = pop & checker_trailer;
-    wire checker_clear = (trailer_pop & trailer_good) | (header_pop & checker_stale);
-    wire checker_skip  = payload_pop & head_header & checker_busy & ~checker_trailer;
+    // A checker that failed may pass over its next candidate, on a
+    // pseudo-random bit, so that a stream of one repeated layout does not
+    // keep both checkers off the true boundary.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_step          <= 1'b0;
+            after_upper_zero <= 1'b1;
+            qualified_skip   <= 1'b0;
+            plain_skip       <= 1'b0;
+            plain_qualified  <= 1'b0;
+            skip_lfsr        <= 16'hACE1;
+        end else begin
+            if (checker_clear)
+                in_step <= 1'b1;
+            else if (trailer_bad | drop_pop)
+                in_step <= 1'b0;
+
+            if (pop)
+                after_upper_zero <= head_upper_zero;
+
+            if (take_plain)
+                plain_qualified <= after_upper_zero;
+
+            if (qualified_fail | plain_fail)
+                skip_lfsr <= {skip_lfsr[14:0], skip_lfsr[15] ^ skip_lfsr[13] ^ skip_lfsr[12] ^ skip_lfsr[10]};
+
+            if (checker_clear)
+                qualified_skip <= 1'b0;
+            else if (qualified_fail)
+                qualified_skip <= skip_lfsr[14];
+            else if (qualified_open)
+                qualified_skip <= 1'b0;
+
+            if (checker_clear)
+                plain_skip <= 1'b0;
+            else if (plain_fail)
+                plain_skip <= skip_lfsr[15];
+            else if (plain_open)
+                plain_skip <= 1'b0;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Fragment header fields
@@ -162,33 +237,6 @@ module tsa_ig_framer (
             fragment_count  <= head_data[6:0];
             fragment_dest   <= head_dest;
             fragment_mapped <= head_mapped;
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            checker_busy      <= 1'b0;
-            checker_stale     <= 1'b0;
-            checker_remaining <= 7'd0;
-            checker_crc       <= 32'd0;
-        end else begin
-            if (checker_take | checker_step)
-                checker_crc <= checker_next;
-
-            if (checker_take)
-                checker_remaining <= head_data[6:0];
-            else if (checker_step)
-                checker_remaining <= checker_remaining - 7'd1;
-
-            if (checker_clear | checker_done)
-                checker_busy <= 1'b0;
-            else if (checker_take)
-                checker_busy <= 1'b1;
-
-            if (checker_take | checker_clear | checker_done)
-                checker_stale <= 1'b0;
-            else if (checker_skip)
-                checker_stale <= 1'b1;
         end
     end
 

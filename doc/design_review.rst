@@ -840,24 +840,116 @@ simulation. The findings are listed below.
        lost. A valid trailer of header form after a core reset costs up to
        168 words.
      - moderate
-     - The bounds of section 3.2 are stated for at most one header-like word
-       among the payload and trailer of each fragment, under which the
-       review's trials broke none.
-     - reference model sweeps: one header-like payload word, a valid
-       trailer of header form, and runs of failing trailers of plain and
-       header form (specification, section 19.2)
+     - Release 1.4: a failing trailer in step is never held, and the
+       qualified checker takes the true header after it (section 7).
+     - reference model sweeps with failing trailers of plain and header
+       form, of one length and of mixed lengths, and with a valid trailer
+       of header form (specification, section 19.2)
    * - F3
      - A good fragment whose payload holds a whole fragment with a good CRC
        is dropped, because the checker's trailer passes first.
      - moderate
-     - Stated as a rule on payloads (specification, section 2). Acting on a
-       passing checker only after a lost boundary would lift it and needs a
-       new sweep.
-     - none (open item)
+     - Release 1.4: the checkers take nothing while the framer is in step,
+       and the rule on payloads is gone. Out of step the case remains
+       (section 7, N1 and N2).
+     - reference model sweep of nested fragments, ``test=review2``
    * - F4
      - Two header-like payload words (counts 1 and 3 in 2-word payloads)
        keep a port misaligned for the whole stream.
      - minor
-     - Stated in section 3.2. The framer recovers when the pattern changes
-       or on a core reset.
-     - reference model
+     - Release 1.4: the qualified checker takes only header-like words
+       after a word with bits 63:32 zero (section 7).
+     - reference model sweeps of two, three and every payload word
+       reading as headers, ``test=review2`` and ``test=reset_core``
+
+7 Framer recovery of release 1.4
+================================
+
+Release 1.4 gives the framer two checkers, the qualified checker for
+header-like payload words that follow a word with bits 63:32 zero and the
+plain checker for the others, an in-step state in which both are idle, and
+a pass-over bit for each checker from a 16-bit shift register (Canary-TSA
+specification, section 3.2). The change was reviewed against the
+specification, the interface document, the RTL and the reference model. The
+review compared the RTL of the framer and both checkers in an Icarus bench
+with the model on 1,230 random streams of about 609,000 words in all, with
+gaps in the port, random room at the queues and zero to three core resets
+in each, and found no difference in the order of discards, drops, commits
+and written words. It ran the model's sweeps of nested fragments, failing
+trailers and valid trailers of header form, and its own streams for the
+bounds. It did not run the testbench, a netlist or the scan chains. The
+findings are listed below, with the RTL and model of the first review
+version. Findings N3 and N4 were mended, and the comparison with the model
+was run again on the mended RTL (300 streams, no difference).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Slice 5 of 3 words has its trailer corrupted to a header of count 1,
+       and slice 7 carries a whole 1-word fragment of slice 99 in payload
+       words 2 to 4. The held trailer takes slice 7's header as its payload,
+       the hunt takes the inner header, and slice 99 is stored while slice 7
+       is lost.
+     - serious
+     - A failing trailer in step is now the trailer of its fragment and is
+       not held. Out of step, a whole fragment inside a payload can still
+       be stored, since no framer can tell it from a true one. Section 3.2
+       states it.
+     - reference model sweep of failing trailers of mixed lengths
+   * - N2
+     - The same stream with slice 5's trailer a plain failing word: the
+       framer takes slice 7 out of step, a checker follows the inner
+       fragment and passes, and slice 7 is dropped.
+     - moderate
+     - None. Section 3.2 states that out of step, also after a failing
+       trailer, a fragment holding a whole fragment can be dropped.
+     - none (open item)
+   * - N3
+     - Mixed runs of failing trailers with fragments of mixed lengths lose
+       more than the failing fragments and the next one. 540 of 2,000
+       random streams did, and a pass-over bit left from an earlier failure
+       let a true header go by.
+     - moderate
+     - A failing trailer in step is not held, and both pass-over settings
+       are cleared whenever the framer enters step. The loss is stated for
+       failing trailers after a passing one, and for longer runs as a
+       measured figure (at most 10 good fragments of 24 beyond the failing
+       ones, release 1.3 21).
+     - reference model sweep of failing trailers, one length and mixed
+       lengths
+   * - N4
+     - A core reset at payload word 1 of a 20-word fragment that holds a
+       header-like word of count 51, the value 48 after a word with bits
+       63:32 zero, and a header-like word of count 59, followed by 2-word
+       fragments: slices 2 to 9 are lost. The qualified checker holds the
+       value 48 and the plain checker the count 59, so no checker takes the
+       true headers.
+     - moderate
+     - A qualified candidate that finds the qualified checker busy now
+       replaces an unqualified candidate of the plain checker, and the
+       qualified checker has a pass-over bit too. The case now loses only
+       the cut fragment and the next one. Section 3.2 no longer claims
+       bounds for header-like words after a word with bits 63:32 zero, and
+       section 19.2 gives the figures, with streams that do not recover.
+     - reference model sweeps with such words (``--zero-upper``), which
+       still find streams without recovery (open item)
+   * - N5
+     - Section 3.2 held placeholders for its bounds, section 19.2 described
+       one checker, and entry F3 cited a rule on payloads that the change
+       deletes.
+     - minor
+     - Brought up to date.
+     - this document and the specification
+   * - N6
+     - The rule that the first word after a core reset is qualified never
+       acts, because that word is taken as a header or discarded.
+     - minor
+     - The clause is removed from section 3.2.
+     - none needed

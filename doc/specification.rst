@@ -56,8 +56,7 @@ slice in its map table. A fragment with a good CRC and a valid entry is
 stored in the queue of its destination and then requested from the matcher.
 Every other fragment that the framer takes is discarded and counted, and
 fragments lost with a fragment boundary are not counted one by one (section
-3.2). A payload must not hold a whole fragment with a good CRC, which the
-framer takes for a lost boundary. The matcher grants one whole
+3.2). The matcher grants one whole
 fragment as one burst, and the egress sends it with a new header that also
 names the source port, the unchanged payload and a new trailer. Within one
 pair of source and destination, fragments leave in the order in which they
@@ -83,57 +82,102 @@ has room for the whole payload and the descriptor FIFO has a free entry, so
 the room check is finished before any payload word is written. While it waits
 the buffer fills and ``ig_ready`` falls.
 
-3.2 Framer, header hunt and checker
------------------------------------
+3.2 Framer, header hunt and checkers
+------------------------------------
 
 The framer expects a header after a core reset and after every trailer. A word
 is taken as a header only if bits 31:16 are zero and the count in bits 15:0 is
 1 to 64. Every other word in that place is discarded alone and counted in
-HUNT_DROP, and the next word is tried. A trailer that fails its check and has
-the form of a header stays at the head of the skid buffer for one cycle, which
-stalls the buffer, and is then taken as the next header.
+HUNT_DROP, and the next word is tried.
+
+The framer is in step after a passing trailer and after a passing checker
+trailer (below). It leaves step on a failing trailer and on every word that
+the hunt discards, and it is out of step after a core reset. A failing
+trailer in step is the trailer of its fragment, and the hunt starts at the
+next word. Out of step, a failing trailer that has the form of a header
+stays at the head of the skid buffer for one cycle, which stalls the buffer,
+and is then taken as the next header.
 
 Payload words can look like headers. After a lost fragment boundary (a core
 reset in mid-fragment, a corrupted count) the framer can take such a word for
 a header, and with fragments of one length every later hunt would land on the
-same payload position. A second CRC register, the checker, finds the true
-boundary without reading any word twice. It follows one header-like payload
-word at a time, counts that word's payload in the stream, checks the word
-after it as a trailer and writes nothing. Its rules apply to every word that
-leaves the skid buffer:
+same payload position. Two further CRC registers, the qualified checker and
+the plain checker, find the true boundary without reading any word twice.
+Each follows one header-like payload word at a time, counts that word's
+payload in the stream, checks the word after it as a trailer and writes
+nothing. While the framer is in step both checkers are free and take
+nothing, so a fragment in step is stored whatever its payload holds, a whole
+fragment with a good CRC included. Out of step, the rules below apply to
+every word that leaves the skid buffer.
 
-- The checker is free after a core reset. A free checker takes the first
-  header-like word that the framer takes as payload, including the first
-  payload word.
+- A header-like word that the framer takes as payload is a candidate. It is
+  qualified when the word that left the skid buffer before it has bits 63:32
+  zero, as every trailer has.
+- A free qualified checker takes a qualified candidate unless it is set to
+  pass over one, and that setting is then cleared. A qualified candidate
+  that finds the qualified checker busy replaces the candidate of a busy
+  plain checker that was not qualified when taken, whatever the plain
+  checker's setting. Any other candidate goes to a free plain checker
+  unless that is set to pass over one, and that setting is then cleared.
 - A busy checker counts every word as its payload, whatever the framer does
   with it, until its count is reached. The next word is its trailer, after
   which the checker is free. It does not take that word.
+- When a checker's trailer fails, a 16-bit shift register sets the
+  checker to pass over its next candidate or not, from bit 14 for the
+  qualified checker and bit 15 for the plain checker. The register holds
+  0xACE1 after a core reset and, on each word with a failing checker
+  trailer, shifts left by one with bit 15 XOR bit 13 XOR bit 12 XOR bit 10
+  entering at bit 0 (x^16 + x^14 + x^13 + x^11 + 1).
 - A passing checker trailer shows that the framer is misaligned. A framer in
   a payload drops its fragment on that word, so nothing is written, the queue
   is rewound and its room returned as for a failing trailer, and CRC_DROP
   counts the fragment. A hunting framer discards the word into HUNT_DROP. The
-  word is never taken as a header, and the hunt goes on from the next word. A
-  framer trailer on the same word is checked as usual.
-- A passing framer trailer frees the checker.
-- A header-like payload word of the framer that arrives while the checker is
-  busy marks the checker stale. A stale checker is freed on the word that the
-  framer next takes as a header. The mark is cleared whenever the checker is
-  freed or takes a word.
+  word is never taken as a header, the framer is in step from the next word,
+  and a framer trailer on the same word is checked as usual.
+- A passing trailer of the framer or of either checker frees both checkers
+  and clears both pass-over settings.
 
-With at most one header-like word among the payload and trailer of each
-fragment, the framer always finds the boundary again. After a core reset in
-mid-fragment, the fragment that was cut and at most the next one are lost, and
-the first stored fragment begins at most 131 words after the release. A
-corrupted count loses the fragment concerned and those that begin less than
-192 words after its header. A run of CRC errors whose boundaries are intact
-loses only the failing fragments, unless a failing trailer has the form of a
-header, which costs the next fragment too. The bounds come from the
-reference model's sweeps (section 19.2), which place the header-like word in
-the payload or in a valid trailer, and runs of one to three failing trailers
-of plain or header form in a stream. With several header-like
-words in a fragment, a port can stay misaligned, with CRC_DROP rising and
-FRAG_COUNT still, until the pattern changes or a core reset. No rule depends
-on a count of CRC errors, so a run of them leaves no state behind.
+A true header follows the trailer of the fragment before it, so it is a
+qualified candidate unless that trailer was corrupted. Where no header-like
+payload word follows a word with bits 63:32 zero, the true header is then
+the only qualified candidate, and the qualified checker reaches the true
+boundary however many payload words read as headers and whether or not a
+trailer does. No rule depends on a count of CRC errors, so a run of them
+leaves no state behind.
+
+The losses below hold for any number of header-like payload words at any
+positions and counts, with or without a valid trailer of header form, as
+long as no such word follows a word with bits 63:32 zero. They come from the
+reference model's sweeps (section 19.2).
+
+=====================================  ======================================
+Event, port still sending              Loss
+=====================================  ======================================
+core reset in mid-fragment             the cut fragment and at most the next
+                                       one, the first stored header at most
+                                       131 words after the release
+corrupted count                        that fragment and those that begin
+                                       less than 196 words after its header
+                                       (132 with fragments of one length)
+failing trailers, boundaries intact,   the failing fragments only
+each after a passing one
+=====================================  ======================================
+
+A failing trailer that follows another failing trailer is taken out of
+step. Where it has the form of a header, the fragments that its false count
+covers are lost too, and with fragments of mixed lengths and up to 60% of
+failing trailers the model lost at most 10 good fragments in a stream of 24
+(release 1.3: 21).
+
+Two kinds of stream fall outside these bounds. Out of step, after a core
+reset, a corrupted count or a failing trailer, a whole fragment with a good
+CRC inside a payload reads the same as a true one, so the fragment that
+holds it can be dropped and the inner one stored as a fragment of its own.
+And where header-like payload
+words follow words with bits 63:32 zero, such as 64-bit words of value 1 to
+64, the true header is one of several qualified candidates. Recovery can
+then take hundreds of words or not come at all while the pattern lasts, and
+section 19.2 gives the figures.
 
 3.3 CRC check
 -------------
@@ -1506,7 +1550,8 @@ A transfer in flight is therefore either completed or dropped, never
 performed twice or with changed data. A write that was performed just before
 a core reset is lost with the tables that it wrote. After a core reset the
 framer of every port hunts for a header, and a port that kept sending loses
-the fragment that was cut and at most the next one (section 3.2). Map tables must be written again before
+the fragment that was cut and at most the next one, for the payloads that
+section 3.2 gives. Map tables must be written again before
 traffic is stored.
 
 17 Test
@@ -1795,7 +1840,7 @@ port register), so the write still trails the read by one edge.
 
 The Python reference model in ``model/`` (Python 3.11, standard library only)
 follows the fragment flow at the level of clock edges and grant rounds. It
-models the framer with hunt and checker, the CRC check, the map table, the queues
+models the framer with hunt and both checkers, the CRC check, the map table, the queues
 with per-word release, the descriptor FIFOs, the poster, the matcher with age
 bits, pointers, busy counters and reservations, and the egress reframing. It
 places every SRAM read, egress word and grant on the edges of section 10, and
@@ -1823,10 +1868,9 @@ run on it, and the outcomes are listed below.
      - Grant loop 4 or 5 cycles, data path 7 cycles (8 with a start delay).
    * - header hunt locked onto payload, fragments of 10 payload words that
        each read as a header, stream entered at every offset
-     - Every slice from slice 10 on is stored at the latest (stream entered
-       ten words after a header, 10 CRC errors), one error for each payload
-       word passed. The failing trailers that read as headers decide this
-       case, so the outcome is the same without the checker.
+     - Every slice from slice 2 on is stored at the latest. Without the
+       checkers, up to slice 10, one CRC error for each payload word
+       passed.
    * - count of slice 0 read as 9, payload word 8 of every fragment reads as
        a header of count 1
      - Every later slice is stored. Without the checker none is.
@@ -1838,7 +1882,8 @@ run on it, and the outcomes are listed below.
      - Every good fragment is stored (26 of 26).
    * - failing trailers that read as headers in 8 of 40 fragments, plain
        payloads
-     - Each costs the fragment after it: 24 of the other 32 are stored.
+     - Each is taken in step and costs only its own fragment: the other 32
+       are stored.
    * - count of one fragment corrupted from 20 to 52
      - That fragment and the next one are lost, then the hunt finds the next
        header.
@@ -1862,24 +1907,61 @@ runs of section 11 take about 15 seconds.
    python3 model/review_cases.py
 
 The bounds of section 3.2 come from sweeps of the framer on the model over
-every payload length of 1 to 64 words. The first takes every position and
-count of one header-like payload word, the second a valid trailer of header
-form of every count (its CRC forced by the last payload word); each enters
-the stream at every word of a fragment, as after a core reset, and gives
-the first fragment every wrong count. The third puts runs of one to three
-failing trailers, of plain form or of header form of every count, into a
-stream whose boundaries are intact. None finds a port that loses more than
-section 3.2 allows (about 8 minutes, 25 seconds and 2 seconds on 3
-processes); the worst reset and corrupted count of the second are 131 and
-192 words, as of the first. Without the checker, ports never recover, for
-example with 8-word payloads whose first word reads as a header of count
-19, and the third sweep finds 4,284 runs that lose more.
+every payload length of 1 to 64 words, listed below. Each enters the stream
+at every word of a fragment, as after a core reset, and gives the first
+fragment every wrong count (every ninth count for three of four layouts of
+the several-word sweeps). A stream that never stores again, or that loses
+more than section 3.2 allows, fails the sweep. The figures are those of the
+model of release 1.4 on 5 processes.
+
+====================================  ========================================
+Sweep                                 Result
+====================================  ========================================
+one header-like payload word, every   0 failures, first stored header at most
+position and count                    131 words after a reset and 132 after
+                                      a corrupted header (24 minutes)
+valid trailer of header form, every   0 failures, 131 and 132 words
+count (its CRC forced by the last
+payload word)
+two, three and every payload word     0 failures, 131 and 132 words, also
+reading as a header, 24 random        beside a valid trailer of header form
+layouts each, bits 63:32 not zero
+runs of 1 to 3 failing trailers of    0 failures; in 3,000 random streams of
+plain or header form, boundaries      24 fragments of mixed lengths with up
+intact                                to 60% failing trailers, at most 10
+                                      good fragments lost beyond the failing
+                                      ones
+every second payload a whole          0 failures, every fragment stored
+fragment with a good CRC, in step
+30,000 random streams of mixed        0 streams losing more than the cut
+lengths, reset and corrupted count    fragment and the next one, first
+                                      stored header at most 195 words after
+                                      a corrupted one
+one marked word and the word before   no bound claimed: 49 runs without
+it with bits 63:32 zero               recovery in four times the stream
+                                      length, the worst recovery 558 words
+                                      after a reset and 1,496 after a
+                                      corrupted count
+every payload word with bits 63:32    no bound claimed: with two marked
+zero                                  words, 74 corrupted counts not
+                                      recovered; with more, 7,412 runs
+                                      without recovery
+====================================  ========================================
+
+Without the checkers, ports never recover, for example with 8-word payloads
+whose first word reads as a header of count 19.
 
 .. code-block:: console
 
-   python3 model/framer_sweep.py --jobs 3
-   python3 model/framer_sweep.py --trailer valid --jobs 3
-   python3 model/framer_sweep.py --trailer failing --jobs 3
+   python3 model/framer_sweep.py --jobs 5
+   python3 model/framer_sweep.py --trailer valid --jobs 5
+   python3 model/framer_sweep.py --several --jobs 5
+   python3 model/framer_sweep.py --several --trailer valid --jobs 5
+   python3 model/framer_sweep.py --trailer failing --jobs 5
+   python3 model/framer_sweep.py --nested --jobs 5
+   python3 model/framer_sweep.py --mixed 30000 --jobs 5
+   python3 model/framer_sweep.py --several --zero-upper one --jobs 5
+   python3 model/framer_sweep.py --several --zero-upper all --jobs 5
 
 19.3 Long runs and directed benches
 -----------------------------------

@@ -696,6 +696,7 @@ if {[info exists clock_balance_window]} {
     set_propagated_clock [all_clocks]
     set padding 0
     set settled {}
+    set lifted_gates {}
     for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         estimate_parasitics -placement
         set groups [balance_groups]
@@ -756,6 +757,41 @@ if {[info exists clock_balance_window]} {
                 dict lappend reaches [$buffer getName] $key
             }
         }
+        # The latest gated group, where it lies behind a delay buffer that an
+        # SRAM path keeps and is too late for the spread that stops the
+        # stage, takes its gate's clock from ahead of that buffer. Pads bring
+        # it back where that leaves it early.
+        if {!$padding} {
+            set latest_key ""
+            set latest_arrival [expr {$target + $clock_balance_spread - $clock_balance_window}]
+            dict for {key group} $groups {
+                if {[dict exists $group block] || [dict exists $lifted_gates $key]} continue
+                set balance [dict get $group balance]
+                if {![string match *lgcp* [[[$balance getInst] getMaster] getName]]} continue
+                set group_latest [tcl::mathfunc::max {*}[dict get $group arrivals]]
+                if {$group_latest > $latest_arrival} {
+                    set latest_key $key
+                    set latest_arrival $group_latest
+                }
+            }
+            if {$latest_key ne ""} {
+                dict set lifted_gates $latest_key 1
+                set balance [dict get $groups $latest_key balance]
+                set held [lmap buffer [group_delay_buffers $balance] {
+                    expr {[dict exists $kept [$buffer getName]] ? $buffer : [continue]}
+                }]
+                if {[llength $held]} {
+                    set input [[lindex $held 0] findITerm A]
+                    set saved [expr {[pin_arrival $balance] - [pin_arrival $input]}]
+                    $balance disconnect
+                    $balance connect [$input getNet]
+                    puts [format "  gate %s lifted past %s, latest register %+.3f ns, %.3f ns saved" $latest_key \
+                        [[lindex $held 0] getName] [expr {($latest_arrival - $target) * 1e9}] [expr {$saved * 1e9}]]
+                    continue
+                }
+            }
+        }
+
         set bypass {}
         dict for {name score} $scores {
             if {$score > 0 && (!$padding || [string match clkbal_pad_* $name])} {
@@ -948,9 +984,21 @@ if {[info exists clock_balance_window]} {
         }
     }
     set target [mean $all]
-    set spread [expr {[tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$own]}]
+
+    # Spare flops have only the scan shift path, so they stay out of the
+    # spread that stops the stage
+    set functional {}
+    dict for {key group} $groups {
+        if {[dict exists $group block]} continue
+        foreach pin [dict get $group pins] arrival [dict get $group arrivals] {
+            if {![string match spare_* [[$pin getInst] getName]]} {
+                lappend functional $arrival
+            }
+        }
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$functional] - [tcl::mathfunc::min {*}$functional]}]
     set report [open $report_dir/cts_balance.txt w]
-    puts $report [format "registers %d  spread %.3f ns  mean of all %.3f ns  mean of own %.3f ns  delay buffers removed %d  pads %d" \
+    puts $report [format "registers %d  spread %.3f ns without spare flops  mean of all %.3f ns  mean of own %.3f ns  delay buffers removed %d  pads %d" \
         [llength $own] [expr {$spread * 1e9}] [expr {$target * 1e9}] [expr {[mean $own] * 1e9}] $removed $balance_pads]
     set ranked {}
     dict for {key group} $groups {
@@ -977,7 +1025,7 @@ if {[info exists clock_balance_window]} {
     }
     close $report
     if {$spread > $clock_balance_spread} {
-        error [format "registers spread over %.3f ns at slow after the balance" [expr {$spread * 1e9}]]
+        error [format "functional registers spread over %.3f ns at slow after the balance" [expr {$spread * 1e9}]]
     }
     if {[llength $off]} {
         error "block registers off the mean by more than the window: $off"

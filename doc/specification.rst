@@ -114,7 +114,8 @@ every word that leaves the skid buffer.
   qualified when the word that left the skid buffer before it has bits 63:32
   zero, as every trailer has.
 - A free qualified checker takes a qualified candidate unless it is set to
-  pass over one, and that setting is then cleared. A qualified candidate
+  pass over one, and that setting is then cleared. A candidate that it
+  passes over goes to neither checker. A qualified candidate
   that finds the qualified checker busy replaces the candidate of a busy
   plain checker that was not qualified when taken, whatever the plain
   checker's setting. Any other candidate goes to a free plain checker

@@ -20,15 +20,29 @@ module tsa_ig_checker (
     reg [31:0] crc;
 
     // ------------------------------------------------------------------------
-    // CRC state term
+    // CRC state terms
     // ------------------------------------------------------------------------
-    wire [31:0] seed = busy & ~take ? crc : 32'hFFFFFFFF;
+    // A take can replace a running candidate, so the seed is chosen after
+    // the XOR tree, since take arrives late behind the room check and pop.
+    // The seed's own term is a constant.
+    function [31:0] zero_word_update;
+        input [31:0] state;
+        integer step;
+        begin
+            zero_word_update = state;
+            for (step = 0; step < 64; step = step + 1)
+                zero_word_update = (zero_word_update >> 1) ^ (zero_word_update[0] ? 32'hEDB88320 : 32'd0);
+        end
+    endfunction
+
+    localparam [31:0] SEED_TERM = zero_word_update(32'hFFFFFFFF);
+
     wire [31:0] state_term;
 
     tsa_ig_crc32 #(
         .USE_DATA (0)
     ) u_state (
-        .crc_in  (seed),
+        .crc_in  (crc),
         .data    (64'd0),
         .crc_out (state_term)
     );
@@ -60,7 +74,7 @@ module tsa_ig_checker (
         end else begin
             busy      <= ~(clear | trailer);
             remaining <= take ? head_data[6:0] : remaining - 7'd1;
-            crc       <= state_term ^ data_term;
+            crc       <= (take ? SEED_TERM : state_term) ^ data_term;
         end
     end
 

@@ -19,6 +19,9 @@ module tsa_tb;
   localparam int     TRAILER     = 2;
   localparam int     SKIP        = 3;
 
+  localparam int     QUALIFIED   = 0;
+  localparam int     PLAIN       = 1;
+
   localparam longint NEVER          = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int     DEPTH_LIMIT    = 24;
   localparam int     RESERVE_ROUNDS = 8;
@@ -212,6 +215,7 @@ module tsa_tb;
   logic [64:0] transmit[4][$];
 
   logic [31:0] feed_slice[4];
+  bit   [3:0]  source_hold   = 4'd0;
   bit          feeding       = 1'b0;
   int          feed_low      = 16;
   int          feed_high     = 64;
@@ -235,22 +239,27 @@ module tsa_tb;
     order.count_field     = count_field;
     order.header_flip     = header_flip;
     order.trailer_flip    = trailer_flip;
-    order.marker_position = 0;
-    order.marker_word     = 64'd0;
+    order.markers         = 0;
     order.skip_words      = 0;
     orders[port].push_back(order);
   endfunction
 
-  // Plain payload with one given word at a payload position (1 to count).
-  // The first skip_words words of the fragment are left out, as in a stream
-  // that is entered in mid-fragment.
+  // Plain payload with given words at payload positions (1 to count).
+  // Position 0 places nothing. The first skip_words words of the fragment
+  // are left out, as in a stream that is entered in mid-fragment.
   function automatic void send_marked(input int port, input logic [31:0] slice, input int count,
-                                      input int marker_position, input logic [63:0] marker_word,
+                                      input int positions[$], input logic [63:0] words[$],
                                       input int count_field, input int trailer_flip, input int skip_words);
+    if (positions.size() > MARKER_LIMIT || positions.size() != words.size())
+      fail($sformatf("bench: %0d payload positions for %0d words", positions.size(), words.size()));
     send_order(port, WORDS_MARKED, slice, count, 0, count_field, -1, trailer_flip);
-    orders[port][$].marker_position = marker_position;
-    orders[port][$].marker_word     = marker_word;
-    orders[port][$].skip_words      = skip_words;
+    /*verilator unroll_disable*/
+    for (int marker = 0; marker < positions.size() && marker < MARKER_LIMIT; marker++) begin
+      orders[port][$].marker_position[marker] = positions[marker];
+      orders[port][$].marker_word[marker]     = words[marker];
+    end
+    orders[port][$].markers    = positions.size() < MARKER_LIMIT ? positions.size() : MARKER_LIMIT;
+    orders[port][$].skip_words = skip_words;
   endfunction
 
   // Header-like word with a given count, upper half random
@@ -302,8 +311,10 @@ module tsa_tb;
         word[31] = 1'b1;
       if (order.kind == WORDS_TEN)
         word[31:0] = 32'd10;
-      if (order.kind == WORDS_MARKED && index + 1 == order.marker_position)
-        word = order.marker_word;
+      /*verilator unroll_disable*/
+      for (int marker = 0; marker < order.markers; marker++)
+        if (index + 1 == order.marker_position[marker])
+          word = order.marker_word[marker];
       crc = crc_word(crc, word);
       if (index + 1 >= order.skip_words)
         push_word(port, word, order.gap_percent);
@@ -348,7 +359,11 @@ module tsa_tb;
     for (int port = 0; port < 4; port++) begin
       while (orders[port].size() > 0)
         expand_order(port, orders[port].pop_front());
-      if (transmit[port].size() > 0 && !transmit[port][0][64]) begin
+      if (source_hold[port]) begin
+        ig_valid[port] = 1'b0;
+        ig_data[port]  = noise64();
+      end
+      else if (transmit[port].size() > 0 && !transmit[port][0][64]) begin
         void'(transmit[port].pop_front());
         ig_valid[port] = 1'b0;
         ig_data[port]  = noise64();
@@ -427,10 +442,14 @@ module tsa_tb;
   logic [31:0] frame_crc[4];
   logic [63:0] frame_words[4][$];
   longint      frame_header_cycle[4];
-  bit          checker_busy[4];
-  bit          checker_stale[4];
-  int          checker_remaining[4];
-  logic [31:0] checker_crc[4];
+  bit          in_step[4];
+  bit          previous_upper_zero[4];
+  bit          checker_busy[4][2];
+  int          checker_remaining[4][2];
+  logic [31:0] checker_crc[4][2];
+  bit          plain_qualified[4];
+  bit          pass_over[4][2];
+  logic [15:0] pass_over_lfsr[4];
 
   logic [31:0] model_frags[4];
   logic [31:0] model_hunt[4];
@@ -479,34 +498,49 @@ module tsa_tb;
     frame_words[port].delete();
   endfunction
 
-  // The checker follows one header-like payload word at a time through the
-  // stream. Its passing trailer means that the framer has locked onto
-  // payload, so the framer's fragment is dropped on that word and the word
-  // is never a header.
+  function automatic void start_checker(input int port, input int unit, input logic [63:0] word);
+    checker_busy[port][unit]      = 1'b1;
+    checker_remaining[port][unit] = int'(word[15:0]);
+    checker_crc[port][unit]       = crc_word(32'hFFFF_FFFF, word);
+  endfunction
+
+  // Every word that leaves the skid buffer, in order
   function automatic void model_word(input int port, input logic [63:0] word);
     bit header_like;
-    bit checker_trailer;
+    bit qualified;
+    bit was_in_step;
+    bit at_trailer[2];
+    bit checker_passed[2];
+    bit checker_failed;
     bit realign;
     bit taken_payload;
-    bit taken_header;
     bit trailer_passed;
+    bit leave_step;
+    bit to_plain;
 
-    header_like     = looks_like_header(word);
-    checker_trailer = checker_busy[port] && checker_remaining[port] == 0;
-    realign         = checker_trailer && word == {32'd0, ~checker_crc[port]};
-    taken_payload   = 1'b0;
-    taken_header    = 1'b0;
-    trailer_passed  = 1'b0;
+    header_like    = looks_like_header(word);
+    qualified      = previous_upper_zero[port];
+    was_in_step    = in_step[port];
+    realign        = 1'b0;
+    taken_payload  = 1'b0;
+    trailer_passed = 1'b0;
+    leave_step     = 1'b0;
+    /*verilator unroll_disable*/
+    for (int unit = 0; unit < 2; unit++) begin
+      at_trailer[unit]     = checker_busy[port][unit] && checker_remaining[port][unit] == 0;
+      checker_passed[unit] = at_trailer[unit] && word == {32'd0, ~checker_crc[port][unit]};
+      realign              = realign || checker_passed[unit];
+    end
 
     // framer
     case (frame_state[port])
       HUNT: begin
-        if (header_like && !realign) begin
+        if (header_like && !realign)
           start_frame(port, word);
-          taken_header = 1'b1;
-        end
-        else
+        else begin
           model_hunt[port]++;
+          leave_step = 1'b1;
+        end
       end
       PAYLOAD: begin
         if (realign) begin
@@ -531,35 +565,71 @@ module tsa_tb;
         else begin
           model_crc[port]++;
           crc_error_cycle[port] = cycle;
-          if (header_like && !realign) begin
+          leave_step            = 1'b1;
+          if (!was_in_step && header_like && !realign)
             start_frame(port, word);
-            taken_header = 1'b1;
-          end
         end
       end
     endcase
 
-    // checker
-    if (checker_trailer) begin
-      checker_busy[port]  = 1'b0;
-      checker_stale[port] = 1'b0;
+    // checkers count the word or end on it
+    checker_failed = 1'b0;
+    /*verilator unroll_disable*/
+    for (int unit = 0; unit < 2; unit++) begin
+      if (at_trailer[unit]) begin
+        checker_busy[port][unit] = 1'b0;
+        if (!checker_passed[unit]) begin
+          pass_over[port][unit] = pass_over_lfsr[port][unit == QUALIFIED ? 14 : 15];
+          checker_failed        = 1'b1;
+        end
+      end
+      else if (checker_busy[port][unit]) begin
+        checker_crc[port][unit] = crc_word(checker_crc[port][unit], word);
+        checker_remaining[port][unit]--;
+      end
     end
-    else if (checker_busy[port]) begin
-      checker_crc[port] = crc_word(checker_crc[port], word);
-      checker_remaining[port]--;
-      if (taken_payload && header_like)
-        checker_stale[port] = 1'b1;
+    if (checker_failed)
+      pass_over_lfsr[port] = {pass_over_lfsr[port][14:0], pass_over_lfsr[port][15] ^ pass_over_lfsr[port][13] ^
+                              pass_over_lfsr[port][12] ^ pass_over_lfsr[port][10]};
+
+    // candidates, out of step only
+    if (!was_in_step && taken_payload && header_like) begin
+      to_plain = 1'b1;
+      if (qualified && !checker_busy[port][QUALIFIED] && !at_trailer[QUALIFIED]) begin
+        to_plain = 1'b0;
+        if (pass_over[port][QUALIFIED])
+          pass_over[port][QUALIFIED] = 1'b0;
+        else
+          start_checker(port, QUALIFIED, word);
+      end
+      else if (qualified && (checker_busy[port][QUALIFIED] || at_trailer[QUALIFIED]) && checker_busy[port][PLAIN] &&
+               !plain_qualified[port]) begin
+        to_plain = 1'b0;
+        start_checker(port, PLAIN, word);
+        plain_qualified[port] = 1'b1;
+      end
+      if (to_plain && !checker_busy[port][PLAIN] && !at_trailer[PLAIN]) begin
+        if (pass_over[port][PLAIN])
+          pass_over[port][PLAIN] = 1'b0;
+        else begin
+          start_checker(port, PLAIN, word);
+          plain_qualified[port] = qualified;
+        end
+      end
     end
-    else if (taken_payload && header_like) begin
-      checker_busy[port]      = 1'b1;
-      checker_stale[port]     = 1'b0;
-      checker_remaining[port] = int'(word[15:0]);
-      checker_crc[port]       = crc_word(32'hFFFF_FFFF, word);
+
+    // step
+    if (trailer_passed || realign) begin
+      in_step[port] = 1'b1;
+      /*verilator unroll_disable*/
+      for (int unit = 0; unit < 2; unit++) begin
+        checker_busy[port][unit] = 1'b0;
+        pass_over[port][unit]    = 1'b0;
+      end
     end
-    if (trailer_passed || (taken_header && checker_stale[port])) begin
-      checker_busy[port]  = 1'b0;
-      checker_stale[port] = 1'b0;
-    end
+    else if (leave_step)
+      in_step[port] = 1'b0;
+    previous_upper_zero[port] = word[63:32] == 32'd0;
   endfunction
 
   // ==========================================================================
@@ -719,27 +789,34 @@ module tsa_tb;
   function automatic void clear_core_model();
     /*verilator unroll_disable*/
     for (int port = 0; port < 4; port++) begin
-      frame_state[port]        = HUNT;
-      frame_count[port]        = 0;
-      frame_slice[port]        = 32'd0;
-      frame_crc[port]          = 32'd0;
-      frame_header_cycle[port] = 0;
-      checker_busy[port]       = 1'b0;
-      checker_stale[port]      = 1'b0;
-      checker_remaining[port]  = 0;
-      checker_crc[port]        = 32'd0;
+      frame_state[port]         = HUNT;
+      frame_count[port]         = 0;
+      frame_slice[port]         = 32'd0;
+      frame_crc[port]           = 32'd0;
+      frame_header_cycle[port]  = 0;
       frame_words[port].delete();
-      model_frags[port]        = 32'd0;
-      model_hunt[port]         = 32'd0;
-      model_map[port]          = 32'd0;
-      model_crc[port]          = 32'd0;
+      in_step[port]             = 1'b0;
+      previous_upper_zero[port] = 1'b0;
+      plain_qualified[port]     = 1'b0;
+      pass_over_lfsr[port]      = 16'hACE1;
+      /*verilator unroll_disable*/
+      for (int unit = 0; unit < 2; unit++) begin
+        checker_busy[port][unit]      = 1'b0;
+        checker_remaining[port][unit] = 0;
+        checker_crc[port][unit]       = 32'd0;
+        pass_over[port][unit]         = 1'b0;
+      end
+      model_frags[port]         = 32'd0;
+      model_hunt[port]          = 32'd0;
+      model_map[port]           = 32'd0;
+      model_crc[port]           = 32'd0;
       pending[port].delete();
-      egress_state[port]       = HUNT;
-      egress_count[port]       = 0;
-      egress_received[port]    = 0;
-      egress_crc[port]         = 32'd0;
-      egress_fragment[port]    = null;
-      egress_fragments[port]   = 32'd0;
+      egress_state[port]        = HUNT;
+      egress_count[port]        = 0;
+      egress_received[port]     = 0;
+      egress_crc[port]          = 32'd0;
+      egress_fragment[port]     = null;
+      egress_fragments[port]    = 32'd0;
     end
     grants_seen = 32'd0;
     clear_map_shadow();
@@ -1524,13 +1601,13 @@ module tsa_tb;
         count    = random_range(1, 64);
         slice    = fresh_slice(port, random_range(0, 63));
         position = random_range(0, 1) == 1 ? random_range(1, count) : 0;
-        send_marked(port, slice, count, position, marker_of(random_range(1, 64)), count, random_range(0, 31), 0);
+        send_marked(port, slice, count, '{position}, '{marker_of(random_range(1, 64))}, count, random_range(0, 31), 0);
       end
       repeat (random_range(1, 4)) begin
         count    = random_range(1, 64);
         slice    = fresh_slice(port, random_range(0, 31));
         position = random_range(0, 1) == 1 ? random_range(1, count) : 0;
-        send_marked(port, slice, count, position, marker_of(random_range(1, 64)), count, -1, 0);
+        send_marked(port, slice, count, '{position}, '{marker_of(random_range(1, 64))}, count, -1, 0);
         recover_port.push_back(port);
         recover_slice.push_back(slice);
       end
@@ -1778,7 +1855,8 @@ module tsa_tb;
         marked_slices[port].push_back(slice);
         marked_headers[port].push_back(words_ahead(port));
         marked_mapped[port].push_back(marked_written);
-        send_marked(port, slice, marked_length[port], marked_length[port], marker_of(1), marked_length[port], -1, 0);
+        send_marked(port, slice, marked_length[port], '{marked_length[port]}, '{marker_of(1)}, marked_length[port], -1,
+                    0);
       end
     end
   endfunction
@@ -1861,6 +1939,91 @@ module tsa_tb;
     $display("cycle %0d: core reset trial %0d, %0d cycles at payload word %0d, %0d %0d %0d %0d words per fragment",
              cycle, trial, hold, cut_at, marked_length[0], marked_length[1], marked_length[2], marked_length[3]);
     check_registers($sformatf("core reset trial %0d with header-like payload", trial));
+  endtask
+
+  // One port sends fragments of 8 payload words whose words 1 and 4 read as
+  // headers of 2 and 7 words. The reset strikes while the port offers
+  // payload word 1 or 2, and the source offers that word again after the
+  // release. Once the core side answers, the source is held while the
+  // tables are written again, so that no header meets a table write.
+  task automatic offered_reset_trial(input int trial);
+    int          port;
+    int          hold;
+    int          cut_at;
+    int          after;
+    longint      released;
+    longint      resumed;
+    logic [31:0] slice;
+    logic [31:0] slices[$];
+    longint      headers[$];
+    bit          running;
+
+    port     = trial % 4;
+    hold     = 3 + trial * 5 % 6;
+    cut_at   = 1 + trial % 2;
+    released = NEVER;
+    resumed  = NEVER;
+    running  = 1'b1;
+    fork
+      begin
+        /*verilator unroll_disable*/
+        while (running) begin
+          if (transmit[port].size() < 30 && orders[port].size() == 0) begin
+            slice = fresh_slice(port, random_range(0, 7));
+            slices.push_back(slice);
+            headers.push_back(words_ahead(port));
+            send_marked(port, slice, 8, '{1, 4}, '{marker_of(2), marker_of(7)}, 8, -1, 0);
+          end
+          @(negedge clk);
+        end
+      end
+      begin
+        // reset while the port offers payload word cut_at
+        wait_cycles(random_range(30, 50));
+        /*verilator unroll_disable*/
+        for (int waited = 0; !(in_step[port] && frame_state[port] == PAYLOAD &&
+                               frame_words[port].size() == cut_at - 1); waited++) begin
+          if (waited > 200) begin
+            fail($sformatf("bench: ig%0d never offered payload word %0d in step", port, cut_at));
+            break;
+          end
+          @(negedge clk);
+        end
+        #(clk_period * (0.1 + 0.1 * real'(trial % 3)));
+        core_reset_assert();
+        wait_cycles(hold);
+        core_reset_release();
+        released = longint'(accepted_words[port]);
+        wait_ready_after_reset();
+
+        // tables written again behind a held source
+        wait_armed();
+        @(negedge clk);
+        source_hold[port] = 1'b1;
+        program_map_mod4(8);
+        @(negedge clk);
+        resumed           = longint'(accepted_words[port]);
+        source_hold[port] = 1'b0;
+        wait_cycles(random_range(100, 140));
+        running = 1'b0;
+      end
+    join
+    drain(4000);
+
+    // The fragment that was cut and at most the next one may be lost
+    after = 0;
+    foreach (headers[index]) begin
+      if (headers[index] >= released) begin
+        if (after > 0 && headers[index] < resumed)
+          require_framed(port, slices[index], $sformatf("core reset trial %0d at payload word %0d", trial, cut_at));
+        if (after > 0 && headers[index] >= resumed)
+          require_delivered(port, slices[index], $sformatf("core reset trial %0d at payload word %0d", trial, cut_at));
+        after++;
+      end
+    end
+    $display("cycle %0d: core reset trial %0d on ig%0d, %0d cycles at offered payload word %0d, %0d fragments after",
+             cycle, trial, port, hold, cut_at, after);
+    check_registers($sformatf("core reset trial %0d at an offered payload word", trial));
   endtask
 
   // ==========================================================================
@@ -2119,6 +2282,11 @@ module tsa_tb;
     /*verilator unroll_disable*/
     for (int trial = 0; trial < 9; trial++)
       marked_reset_trial(trial);
+
+    // core reset at an offered payload word with two header-like words
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 4; trial++)
+      offered_reset_trial(trial);
 
     // short core resets with transfers right behind the release
     /*verilator unroll_disable*/
@@ -2683,35 +2851,74 @@ module tsa_tb;
   endtask
 
   // ==========================================================================
-  // Header hunt with one header-like word in every payload
+  // Header hunt with header-like payload words
   // ==========================================================================
 
-  // Fragments of one length whose payload word "position" reads as a header
-  // of "marker_count" words, or is "fixed" where that is not zero. The first
-  // fragment either carries a corrupted count or is entered "skip" words
-  // after its start. A corrupted count may cost the fragments that begin
-  // less than 192 words after its header, and a stream entered in
-  // mid-fragment the fragment that was cut and the next one. Every later
-  // fragment must leave, and every fragment from index "first" on where
-  // that is set.
-  function automatic void marked_stream(input int port, input int fragments, input int count, input int position,
-                                        input int marker_count, input logic [63:0] fixed, input int count_field,
+  // Fragments of one length whose payload words at "positions" read as
+  // headers of the matching "counts", or are "fixed" where that is not zero.
+  // A count of 0 places a word with bits 63:32 zero that does not read as a
+  // header.
+  // The first fragment either carries a corrupted count or is entered "skip"
+  // words after its start. A corrupted count may cost the fragments that
+  // begin less than 132 words after its header, the bound for fragments of
+  // one length. So may a stream entered at a header-like word, because the
+  // framer is still in step and takes that word for a header. A stream
+  // entered at any other word may cost the fragment that was cut and the
+  // next one. Every later fragment must leave, and every fragment from index
+  // "first" on where that is set.
+  function automatic void marked_stream(input int port, input int fragments, input int count, input int positions[$],
+                                        input int counts[$], input logic [63:0] fixed, input int count_field,
                                         input int skip, input int first = -1);
     logic [31:0] slice;
+    logic [63:0] words[$];
     int          offset;
+    bit          header_entry;
 
-    offset = 0;
+    header_entry = skip == 0;
+    foreach (positions[marker])
+      if (positions[marker] == skip)
+        header_entry = 1'b1;
+    offset = -skip;
     /*verilator unroll_disable*/
     for (int index = 0; index < fragments; index++) begin
       slice = fresh_slice(port, random_range(0, 63));
-      send_marked(port, slice, count, position, fixed != 64'd0 ? fixed : marker_of(marker_count),
-                  index == 0 ? count_field : count, -1, index == 0 ? skip : 0);
-      if (first >= 0 ? index >= first : skip > 0 ? index >= 2 : offset >= 192) begin
+      words.delete();
+      foreach (counts[marker])
+        words.push_back(fixed != 64'd0 ? fixed : counts[marker] == 0 ? {32'd0, 1'b1, 31'(random32())} :
+                        marker_of(counts[marker]));
+      send_marked(port, slice, count, positions, words, index == 0 ? count_field : count, -1, index == 0 ? skip : 0);
+      if (first >= 0 ? index >= first : header_entry ? offset >= 132 : index >= 2) begin
         recover_port.push_back(port);
         recover_slice.push_back(slice);
       end
       offset += count + 2;
     end
+  endfunction
+
+  // Fragment of "count" payload words that carries a whole fragment of
+  // "inner_count" payload words with a good CRC, from payload word
+  // "start" + 1 on
+  function automatic void send_nested(input int port, input logic [31:0] slice, input int count, input int start,
+                                      input int inner_count);
+    int          positions[$];
+    logic [63:0] words[$];
+    logic [63:0] word;
+    logic [31:0] crc;
+
+    word = {random32(), 16'd0, 16'(inner_count)};
+    crc  = crc_word(32'hFFFF_FFFF, word);
+    positions.push_back(start + 1);
+    words.push_back(word);
+    /*verilator unroll_disable*/
+    for (int index = 1; index <= inner_count; index++) begin
+      word = {random32(), random32()};
+      crc  = crc_word(crc, word);
+      positions.push_back(start + 1 + index);
+      words.push_back(word);
+    end
+    positions.push_back(start + inner_count + 2);
+    words.push_back({32'd0, ~crc});
+    send_marked(port, slice, count, positions, words, count, -1, 0);
   endfunction
 
   function automatic void check_recovery(input string why);
@@ -2721,9 +2928,30 @@ module tsa_tb;
     recover_slice.delete();
   endfunction
 
+  // A stream can end inside a false fragment. Words outside the header
+  // pattern, more than any payload, and one plain fragment bring every port
+  // back into step.
+  task automatic resync_ports();
+    logic [31:0] slice;
+
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++) begin
+      send_order(port, WORDS_GARBAGE, 32'd0, 66, 0, 0, -1, -1);
+      slice = fresh_slice(port, random_range(0, 63));
+      send_fragment(port, slice, random_range(1, 64), WORDS_PLAIN, 0);
+      recover_port.push_back(port);
+      recover_slice.push_back(slice);
+    end
+    drain(2000);
+    check_recovery("plain fragment after words outside the header pattern");
+  endtask
+
   task automatic test_marked_hunt();
-    int count;
-    int position;
+    int          count;
+    int          position;
+    int          start;
+    int          inner_count;
+    logic [31:0] slice;
 
     recover_port.delete();
     recover_slice.delete();
@@ -2732,32 +2960,81 @@ module tsa_tb;
       feed_slice[port] = 32'h0400_0000 * 32'(port + 1);
 
     // corrupted count, the last payload word a header of one word
-    marked_stream(0, 40, 8, 8, 1, 64'h1234_5678_0000_0001, 9, 0);
-    marked_stream(1, 40, 8, 8, 1, 64'h1234_5678_0000_0001, 12, 0);
-    marked_stream(2, 40, 8, 8, 1, 64'h1234_5678_0000_0001, 3, 0);
-    marked_stream(3, 30, 8, 3, 8, 64'd0, random_range(9, 64), 0);
+    marked_stream(0, 40, 8, '{8}, '{1}, 64'h1234_5678_0000_0001, 9, 0);
+    marked_stream(1, 40, 8, '{8}, '{1}, 64'h1234_5678_0000_0001, 12, 0);
+    marked_stream(2, 40, 8, '{8}, '{1}, 64'h1234_5678_0000_0001, 3, 0);
+    marked_stream(3, 30, 8, '{3}, '{8}, 64'd0, random_range(9, 64), 0);
     drain(8000);
     check_recovery("corrupted count with header-like payload");
 
-    // 12 payload words, word 5 a header of 11 words, entered at every offset
+    // 12 payload words, word 5 a header of 11 words, entered at every
+    // offset. Entered at word 5 the stream must recover within 132 words.
     /*verilator unroll_disable*/
     for (int skip = 1; skip <= 13; skip++)
-      marked_stream((skip - 1) % 4, 7, 12, 5, 11, 64'd0, 12, skip);
+      marked_stream((skip - 1) % 4, skip == 5 ? 12 : 7, 12, '{5}, '{11}, 64'd0, 12, skip);
     drain(8000);
     check_recovery("stream entered in mid-fragment with header-like payload");
 
-    // The checker's two ways out. With 2 payload words, word 2 a header of
-    // 62 words and a count of 61 in the first header, the checker follows a
-    // header-like word while the next one goes by as payload, and only the
-    // stale mark frees it at the framer's next header. With 1 payload word,
-    // a header of 2 words and a count of 63, the checker is freed by its own
-    // failing trailer, and the reference model stores every fragment from
-    // the fourth on. Without the stale mark the port stays misaligned, and
-    // without the second rule the model loses 20 fragments more.
-    marked_stream(0, 150, 2, 2, 62, 64'd0, 61, 0);
-    marked_stream(1, 40, 1, 1, 2, 64'd0, 63, 0, 3);
+    // Counts that end the false fragment on a header-like payload word. In
+    // step that failing trailer is not taken for a header, so the hunt finds
+    // the next true header without a checker. With 1 payload word, a header
+    // of 2 words and a count of 63, every fragment from the 23rd on is
+    // stored.
+    marked_stream(0, 150, 2, '{2}, '{62}, 64'd0, 61, 0);
+    marked_stream(1, 40, 1, '{1}, '{2}, 64'd0, 63, 0, 22);
     drain(8000);
-    check_recovery("checker freed by its stale mark and by its own trailer");
+    check_recovery("failing trailer of header form in step");
+
+    // Payload words 1 and 4 headers of 2 and 7 words, the stream entered at
+    // payload words 1 to 4 and behind a count of 11 for 8. Entered at word 4,
+    // which the framer takes for a header while in step, the port loses the
+    // next two fragments as well, as it does after the count of 11.
+    /*verilator unroll_disable*/
+    for (int skip = 1; skip <= 4; skip++)
+      marked_stream(skip - 1, 10, 8, '{1, 4}, '{2, 7}, 64'd0, 8, skip, skip == 4 ? 3 : -1);
+    marked_stream(0, 10, 8, '{1, 4}, '{2, 7}, 64'd0, 11, 0, 3);
+    drain(8000);
+    check_recovery("two header-like payload words");
+
+    // whole fragments with a good CRC inside payloads, all in step
+    if (!in_step[2] || frame_state[2] != HUNT)
+      fail("bench: ig2 out of step before the fragments inside payloads");
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 20; index++) begin
+      inner_count = random_range(1, 6);
+      start       = random_range(1, 20);
+      count       = random_range(start + inner_count + 2, 64);
+      slice       = fresh_slice(2, random_range(0, 63));
+      send_nested(2, slice, count, start, inner_count);
+      recover_port.push_back(2);
+      recover_slice.push_back(slice);
+      slice = fresh_slice(2, random_range(0, 63));
+      send_fragment(2, slice, random_range(1, 64), WORDS_PLAIN, 0);
+      recover_port.push_back(2);
+      recover_slice.push_back(slice);
+    end
+    drain(8000);
+    check_recovery("whole fragment inside a payload");
+
+    // Header-like words behind words with bits 63:32 zero are qualified
+    // candidates, so the qualified checker passes over some, a qualified
+    // candidate replaces the plain checker's, and the plain checker finds
+    // the boundary. Recovery then depends on the pass-over register and has
+    // no bound, so the counters carry the check. Of the first three streams
+    // the last 4 of 28 fragments must leave. The last three may never
+    // recover. They exercise a qualified candidate that the free qualified
+    // checker passes over, one on the qualified checker's trailer word, which
+    // replaces the plain checker's candidate, and one on the plain checker's
+    // trailer word.
+    marked_stream(0, 28, 12, '{2, 3, 6, 7, 12}, '{0, 30, 0, 3, 33}, 64'd0, 12, 1, 24);
+    marked_stream(1, 28, 10, '{1, 2, 4, 5, 8, 9, 10}, '{0, 38, 0, 22, 0, 7, 28}, 64'd0, 11, 0, 24);
+    marked_stream(2, 28, 15, '{8, 9, 12, 13}, '{64, 4, 0, 16}, 64'd0, 15, 5, 24);
+    marked_stream(3, 28, 11, '{5, 7, 8, 9, 10}, '{37, 0, 50, 0, 6}, 64'd0, 55, 0, 28);
+    marked_stream(0, 28, 13, '{6, 7, 8, 9, 10}, '{0, 24, 29, 0, 4}, 64'd0, 59, 0, 28);
+    marked_stream(1, 28, 16, '{5, 11, 12, 14}, '{41, 0, 33, 3}, 64'd0, 16, 1, 28);
+    drain(8000);
+    check_recovery("header-like words behind words with bits 63:32 zero");
+    resync_ports();
 
     // any length, position and count
     /*verilator unroll_disable*/
@@ -2766,11 +3043,13 @@ module tsa_tb;
       for (int port = 0; port < 4; port++) begin
         count    = random_range(1, 64);
         position = random_range(1, count);
-        marked_stream(port, 6, count, position, random_range(1, 64), 64'd0, count, random_range(1, count + 1));
+        marked_stream(port, 6, count, '{position}, '{random_range(1, 64)}, 64'd0, count, random_range(1, count + 1));
       end
     end
     drain(12000);
     check_recovery("random header-like payload words");
+
+    resync_ports();
     check_registers("header hunt with header-like payload words");
   endtask
 

@@ -31,6 +31,8 @@ package tsa_tb_pkg;
     WORDS_MARKED
   } order_kind_t;
 
+  localparam int MARKER_LIMIT = 8;
+
   // One fragment as a source sends it, with any fault it carries
   typedef struct {
     order_kind_t kind;
@@ -40,8 +42,9 @@ package tsa_tb_pkg;
     int          count_field;
     int          header_flip;
     int          trailer_flip;
-    int          marker_position;
-    logic [63:0] marker_word;
+    int          markers;
+    int          marker_position[MARKER_LIMIT];
+    logic [63:0] marker_word[MARKER_LIMIT];
     int          skip_words;
   } order_t;
 

@@ -122,12 +122,17 @@ every word that leaves the skid buffer.
   unless that is set to pass over one, and that setting is then cleared.
 - A busy checker counts every word as its payload, whatever the framer does
   with it, until its count is reached. The next word is its trailer, after
-  which the checker is free. It does not take that word.
+  which the checker is free. It does not take that word, and on that word
+  it counts as busy, so its candidate is neither replaced nor taken by it.
+  A qualified candidate on the qualified checker's trailer word can thus
+  replace the plain checker's candidate, and a candidate on the plain
+  checker's trailer word that the qualified checker does not take is
+  dropped.
 - When a checker's trailer fails, a 16-bit shift register sets the
   checker to pass over its next candidate or not, from bit 14 for the
   qualified checker and bit 15 for the plain checker. The register holds
-  0xACE1 after a core reset and, on each word with a failing checker
-  trailer, shifts left by one with bit 15 XOR bit 13 XOR bit 12 XOR bit 10
+  0xACE1 after a core reset, when both settings are clear, and on each word
+  with a failing checker trailer, also beside a passing one, shifts left by one with bit 15 XOR bit 13 XOR bit 12 XOR bit 10
   entering at bit 0 (x^16 + x^14 + x^13 + x^11 + 1).
 - A passing checker trailer shows that the framer is misaligned. A framer in
   a payload drops its fragment on that word, so nothing is written, the queue
@@ -1763,9 +1768,13 @@ Run                   Content
 ``test=reset_core``   core reset in mid-traffic, during an APB write and during
                       an APB read, with an access in the first cycle after it
                       ends; resets of 3 to 8 cycles in a payload with a
-                      header-like word at positions 4 to 12; 96 resets of 0.25
-                      to 6 ``clk`` periods with four transfers right behind
-                      the release
+                      header-like word at positions 4 to 12; resets of 3 to 8
+                      cycles while a port offers payload word 1 or 2 of
+                      8-word fragments whose words 1 and 4 read as headers
+                      of 2 and 7 words, the source held while the tables are
+                      written again, every fragment after the cut one and
+                      the next required; 96 resets of 0.25 to 6 ``clk``
+                      periods with four transfers right behind the release
 ``test=reset_apb``    APB reset during a transfer, with an access in the first
                       cycle after it ends, while traffic runs
 ``test=reset_crc``    core reset on each edge from a failing trailer to its
@@ -1787,8 +1796,16 @@ Run                   Content
                       and next header
 ``test=review2``      header hunt locked onto payload, a corrupted count over
                       payloads with a header-like word, payloads with a
-                      header-like word entered at every offset, circular ages
-                      and starvation out of phase (section 19.2)
+                      header-like word entered at every offset; the stream
+                      of ``test=reset_core``'s two header-like words entered
+                      at payload words 1 to 4 and behind a count of 11 for
+                      8 (in step, so read as a corrupted count); 20
+                      fragments in step that each carry a whole fragment
+                      with a good CRC, all required; streams with
+                      header-like words after words with bits 63:32 zero
+                      that drive both pass-over bits, the replacement and
+                      the plain checker; circular ages and starvation out
+                      of phase (section 19.2)
 ``test=normal``       as ``test=normal``, with a second seed
 ``+seed=2``
 ====================  ========================================================

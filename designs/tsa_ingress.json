@@ -2,7 +2,8 @@
   "top": "tsa_ingress",
   "files": [
     "rtl/tsa_clock_gate.v", "rtl/tsa_sram_2p512x32.v", "rtl/tsa_ig_crc32.v", "rtl/tsa_ig_receive.v",
-    "rtl/tsa_ig_framer.v", "rtl/tsa_ig_map_table.v", "rtl/tsa_ig_config.v", "rtl/tsa_ig_queue_write.v",
+    "rtl/tsa_ig_checker.v", "rtl/tsa_ig_framer.v", "rtl/tsa_ig_map_table.v", "rtl/tsa_ig_config.v",
+    "rtl/tsa_ig_queue_write.v",
     "rtl/tsa_ig_desc_fifo.v", "rtl/tsa_ig_request.v", "rtl/tsa_ig_burst_read.v", "rtl/tsa_ingress.v"
   ],
   "inc": [],

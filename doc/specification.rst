@@ -1773,7 +1773,8 @@ Run                   Content
                       8-word fragments whose words 1 and 4 read as headers
                       of 2 and 7 words, the source held while the tables are
                       written again, every fragment after the cut one and
-                      the next required; 96 resets of 0.25 to 6 ``clk``
+                      the next required; a reset with the qualified
+                      pass-over set, which the reset must clear; 96 resets of 0.25 to 6 ``clk``
                       periods with four transfers right behind the release
 ``test=reset_apb``    APB reset during a transfer, with an access in the first
                       cycle after it ends, while traffic runs
@@ -1804,8 +1805,13 @@ Run                   Content
                       with a good CRC, all required; streams with
                       header-like words after words with bits 63:32 zero
                       that drive both pass-over bits, the replacement and
-                      the plain checker; circular ages and starvation out
-                      of phase (section 19.2)
+                      the plain checker; checker trailers with the right
+                      low half and bits 63:32 not zero; 24 probes per port
+                      whose pass-over decisions, after the qualified
+                      checker waits at its trailer across idle cycles and
+                      the room check, fix the shift register's taps and
+                      phase; circular ages and starvation out of phase
+                      (section 19.2)
 ``test=normal``       as ``test=normal``, with a second seed
 ``+seed=2``
 ====================  ========================================================

@@ -267,6 +267,24 @@ module tsa_tb;
     return {random32(), 16'd0, 16'(count)};
   endfunction
 
+  // Payload word outside the header pattern, bits 63:32 zero if asked
+  function automatic logic [63:0] plain_word(input bit upper_zero);
+    logic [63:0] word;
+    word = {random32(), 1'b1, 31'(random32())};
+    if (upper_zero)
+      word[63:32] = 32'd0;
+    return word;
+  endfunction
+
+  // Trailer value of a header and its payload
+  function automatic logic [31:0] trailer_crc(input logic [63:0] words[$]);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    foreach (words[index])
+      crc = crc_word(crc, words[index]);
+    return ~crc;
+  endfunction
+
   function automatic void send_fragment(input int port, input logic [31:0] slice, input int count,
                                         input order_kind_t kind, input int gap_percent);
     send_order(port, kind, slice, count, gap_percent, count, -1, -1);
@@ -274,6 +292,13 @@ module tsa_tb;
 
   function automatic void queue_idle(input int port, input int cycles);
     send_order(port, WORDS_IDLE, 32'd0, cycles, 0, 0, -1, -1);
+  endfunction
+
+  // Plain fragment with a failing trailer, which leaves the framer out of step
+  function automatic void send_bad_trailer(input int port, input int entries);
+    int count;
+    count = random_range(1, 4);
+    send_order(port, WORDS_PLAIN, fresh_slice(port, random_range(0, entries - 1)), count, 0, count, -1, 0);
   endfunction
 
   function automatic void push_word(input int port, input logic [63:0] word, input int gap_percent);
@@ -2026,6 +2051,49 @@ module tsa_tb;
     check_registers($sformatf("core reset trial %0d at an offered payload word", trial));
   endtask
 
+  // Failing qualified checker trailers out of step until the qualified
+  // checker is set to pass over its next candidate, then a core reset. After
+  // the release a count of 20 for 4 words runs over the next fragment, whose
+  // header is the first qualified candidate. The free qualified checker must
+  // take it and realign the framer ahead of the third fragment.
+  task automatic pass_over_reset_trial(input int port);
+    logic [31:0] slices[$];
+    int          tries;
+
+    send_bad_trailer(port, 8);
+    /*verilator unroll_disable*/
+    for (tries = 0; tries < 16 && !pass_over[port][QUALIFIED]; tries++) begin
+      send_marked(port, fresh_slice(port, random_range(0, 7)), 5, '{2, 3, 5},
+                  '{plain_word(1'b1), marker_of(1), plain_word(1'b0)}, 5, 0, 0);
+      @(negedge clk);
+      wait (transmit[port].size() == 0);
+      @(negedge clk);
+    end
+    if (!pass_over[port][QUALIFIED])
+      fail($sformatf("bench: ig%0d qualified checker never set to pass over", port));
+    wait_cycles(20);
+
+    #(clk_period * 0.3);
+    core_reset_assert();
+    wait_cycles(4);
+    core_reset_release();
+    wait_ready_after_reset();
+    wait_armed();
+    program_map_mod4(8);
+
+    send_order(port, WORDS_PLAIN, fresh_slice(port, random_range(0, 7)), 4, 0, 20, -1, -1);
+    send_fragment(port, fresh_slice(port, random_range(0, 7)), 3, WORDS_PLAIN, 0);
+    repeat (3) begin
+      slices.push_back(fresh_slice(port, random_range(0, 7)));
+      send_fragment(port, slices[$], 8, WORDS_PLAIN, 0);
+    end
+    drain(3000);
+    foreach (slices[index])
+      require_delivered(port, slices[index], "core reset with the qualified checker set to pass over");
+    $display("cycle %0d: ig%0d core reset after %0d failing qualified checker trailers", cycle, port, tries);
+    check_registers("core reset with a pass-over setting");
+  endtask
+
   // ==========================================================================
   // Short core resets against APB transfers
   // ==========================================================================
@@ -2287,6 +2355,11 @@ module tsa_tb;
     /*verilator unroll_disable*/
     for (int trial = 0; trial < 4; trial++)
       offered_reset_trial(trial);
+
+    // core reset while the qualified checker is set to pass over
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++)
+      pass_over_reset_trial(port);
 
     // short core resets with transfers right behind the release
     /*verilator unroll_disable*/
@@ -3053,6 +3126,88 @@ module tsa_tb;
     check_registers("header hunt with header-like payload words");
   endtask
 
+  // ==========================================================================
+  // Checker trailers and the pass-over register
+  // ==========================================================================
+
+  // A qualified candidate of one payload word whose checker trailer has the
+  // right low half and a random upper half. The checker must fail it, so the
+  // fragment is stored.
+  function automatic void send_upper_half_trailer(input int port);
+    logic [63:0] header;
+    logic [63:0] payload;
+    logic [31:0] upper;
+
+    send_bad_trailer(port, 64);
+    header  = marker_of(1);
+    payload = plain_word(1'b0);
+    upper   = random32() | 32'h0001_0000;
+    send_marked(port, fresh_slice(port, random_range(0, 63)), 5, '{1, 2, 3, 4},
+                '{plain_word(1'b1), header, payload, {upper, trailer_crc('{header, payload})}}, 5, -1, 0);
+  endfunction
+
+  // Out of step, a qualified candidate whose checker trailer fails, then a
+  // whole fragment with a good CRC as the next qualified candidate. The
+  // pass-over bit read on the failing trailer decides whether the outer
+  // fragment is dropped or stored, and the register shifts once per probe.
+  function automatic void send_pass_over_probe(input int port);
+    logic [63:0] header;
+    logic [63:0] payload;
+
+    send_bad_trailer(port, 64);
+    header  = marker_of(1);
+    payload = plain_word(1'b0);
+    send_marked(port, fresh_slice(port, random_range(0, 63)), 8, '{1, 2, 3, 4, 5, 6, 7, 8},
+                '{plain_word(1'b1), marker_of(1), plain_word(1'b0), plain_word(1'b0), plain_word(1'b1), header,
+                  payload, {32'd0, trailer_crc('{header, payload})}}, 8, -1, 0);
+  endfunction
+
+  task automatic test_pass_over();
+    logic [15:0] register_before[4];
+    logic [31:0] dropped_before[4];
+
+    // upper half of a checker trailer
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++)
+      /*verilator unroll_disable*/
+      for (int port = 0; port < 4; port++)
+        send_upper_half_trailer(port);
+    drain(3000);
+    check_registers("checker trailers with bits 63:32 set");
+
+    // The qualified checker waits at its trailer word, first across idle
+    // cycles before a header, then at a first payload word in the room
+    // check. The register must shift once for each, not once per cycle.
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++) begin
+      send_bad_trailer(port, 64);
+      send_marked(port, fresh_slice(port, random_range(0, 63)), 4, '{3, 4}, '{plain_word(1'b1), marker_of(1)}, 4, 0,
+                  0);
+      queue_idle(port, 3 + 2 * port);
+      send_fragment(port, fresh_slice(port, random_range(0, 63)), random_range(1, 8), WORDS_PLAIN, 0);
+      send_bad_trailer(port, 64);
+      send_marked(port, fresh_slice(port, random_range(0, 63)), 4, '{3, 4}, '{plain_word(1'b1), marker_of(2)}, 4, 0,
+                  0);
+      send_fragment(port, fresh_slice(port, random_range(0, 63)), random_range(2, 8), WORDS_PLAIN, 0);
+    end
+    drain(3000);
+
+    // Any 17 pass-over decisions in a row tell the register from one with
+    // other feedback or another phase.
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++) begin
+      register_before[port] = pass_over_lfsr[port];
+      dropped_before[port]  = model_crc[port];
+      repeat (24) send_pass_over_probe(port);
+    end
+    drain(4000);
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++)
+      $display("cycle %0d: ig%0d pass-over probes from register %04h, %0d of 24 outer fragments dropped", cycle, port,
+               register_before[port], model_crc[port] - dropped_before[port] - 24);
+    check_registers("pass-over probes");
+  endtask
+
   task automatic test_review2();
     logic [31:0] slice;
     logic [31:0] ten_slices[$];
@@ -3113,6 +3268,7 @@ module tsa_tb;
     check_registers("review cases");
 
     test_marked_hunt();
+    test_pass_over();
 
     // Sources 2 and 3 wait together at eg3 behind a burst of source 0. Their
     // slices agree in bits 31:22 and differ first in bits 21:20, and the

@@ -72,6 +72,10 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``30_release_candidate.rst`` (h)        touch-up      +0.923    0         +0.009  n/a       n/a  n/a
 ``31_release_1_3.rst`` (d)              sign-off      +0.489    0         +0.019  0         0    497,240
 ``31_release_1_3.rst``                  sign-off      +0.901    0         +0.010  0         0    484,510
+``32_partition_checkers.rst`` (d)       clock tree    -0.833    -34.84    +0.046  n/a       n/a  n/a
+``32_partition_checkers.rst`` (d)       clock tree    +0.011    0         +0.050  n/a       n/a  n/a
+``32_partition_checkers.rst`` (d)       global route  -0.055    -0.061    +0.053  0         n/a  n/a
+``32_partition_checkers.rst`` (d)       routed        +0.514    0         +0.007  0         n/a  n/a
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

@@ -695,7 +695,9 @@ The partition is sized from its standard-cell area at a starting utilization
 of 52%. The outline is fixed at RTL freeze from the synthesized area. The
 derivation is listed below, with the measured values taken from the trial
 synthesis (section 14) and the first floorplan of the flow, with scan flops
-in place.
+in place. The cell area of RTL freeze (419,934 um2) fills 0.516 of the frozen
+outline's free core, and release 1.4's RTL, with the framer's two checkers,
+fills 0.540.
 
 =================================================  ===========================
 Quantity                                           Value

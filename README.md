@@ -15,201 +15,57 @@ macros each), and the top `canary_tsa`.
 
 ![canary_tsa, routed top with the four partitions, run 31](runs/31_canary_tsa_route.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 1ab403b, built and judged by run 31. It mends three
-faults of release 1.2 that lose or change data, and keeps its ports,
-outline, pin positions, port budgets, bus latencies and goals. Run 31 built
-every level with `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-with an empty build folder, placed beside the locked limits so that the
-check `lock` is judged, and then ran `signoff run --release` on each level
-of the same build. Both levels end in **SIGNOFF PASS** (partition 29 checks,
-top 30), and the release check passes at the partition (30 checks) and at
-the top (31 checks). Flat timing across both levels passes in both modes at
-slow, typical and fast (setup +0.731 ns at slow, hold +0.010 ns at fast),
-and the scan flush of all chains, the latency bench on the final netlists,
-the four-state reset check, the floorplan check (22 of 22) and the strict
-antenna probe pass. Nothing stands in `signoff/pending`. `runs/signoff.csv`
-holds run 31's recorded figures. Commits after 1ab403b change documents and
-run records only.
+Release 1.4 is commit 3081b3f, built and judged by run 33. It gives the
+framer of each ingress port two checkers in place of one, so that a port
+that keeps sending after a lost fragment boundary stores again within the
+bounds of the specification, section 3.2, however many of its payload words
+read as headers (where none follows a word with bits 63:32 zero), and so
+that a fragment in step is stored whatever its payload holds. Ports,
+outline, pin positions, port budgets, bus latencies and goals are those of
+release 1.3. Run 33 built every level with `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder,
+placed beside the locked limits so that the check `lock` is judged, and then
+ran `signoff run --release` on each level of the same build. @@VERDICTS@@
 
-What release 1.3 changes (run record 31):
+What release 1.4 changes:
 
-- Framer (specification, section 3.2): a second CRC register, the checker,
-  replaces the one-word slip. After a lost fragment boundary it follows the
-  first header-like payload word alongside the framer, and when its trailer
-  passes the framer drops its fragment and hunts from the next word. With
-  at most one header-like word among the payload and trailer of each
-  fragment, a core reset loses the cut fragment and at most the next one
-  (the first stored header at most 131 words after the release), a
-  corrupted count the fragments that begin within 192 words of its header,
-  and link errors only the failing fragments, and the next one where a
-  failing trailer reads as a header (the reference model's sweeps of every
-  payload length with a header-like payload word or trailer, and of runs of
-  failing trailers, `model/framer_sweep.py`).
-- APB bridge (specification, section 8): the core side arms only after the
-  APB side has seen it unarmed and the request has been low for 12 `clk`
-  edges, so a core reset of any length down to 5 ns ends every transfer
-  either with PSLVERR and no effect or normally with its own data. The APB
-  side sees the core side armed at most 14 running `pclk` cycles after the
-  release, and `pclk` must run at 50 MHz while `rst_n` can change.
-- Testbench: the runs `review2`, `discards` and `reset_core` hold the
-  faults' cases, each of which fails on the RTL of release 1.2, and the
-  checker's two ways out, which two surviving mutants of the checker fail.
-  `make test` passes (12 of 12).
-- Antenna: a diode in the row nearest each SRAM input that a logic cell
-  drives (224 in the partition, at most 24.64 um from the pin), since the
-  SRAM's abstract leaves out the metal inside the macro; and a diode beside
-  each cell that the top's repair on global routes adds on a
-  partition-driven net (specification, section 12.7). The strict antenna
-  probe finds no gate over the ratio on the merged layout (run 29: five).
-- Touch-up: a clock leaf that drives a clock pin over 0.23 ns at slow steps
-  up one size, and so does a buffer or inverter within 5% of its
-  capacitance limit on the ECO's extraction.
+- Framer (specification, section 3.2): a header-like payload word after a
+  word with bits 63:32 zero, as a true header follows a trailer, goes to the
+  qualified checker, and any other to the plain checker. Both are idle while
+  the framer is in step, a failing trailer in step is its fragment's
+  trailer, and a failing checker may pass over its next candidate on a bit
+  of a 16-bit shift register. On the reference model a core reset loses the
+  cut fragment and at most the next one (first stored header at most 131
+  words after the release), a corrupted count the fragments that begin less
+  than 196 words after its header (132 with fragments of one length), and
+  mixed runs of failing trailers at most 10 good fragments of 24 beyond the
+  failing ones (release 1.3: 21). Whole fragments inside payloads are
+  stored in step. The sweeps are listed in the specification, section 19.2.
+- Testbench: `test=reset_core` and `test=review2` hold the cases of two
+  header-like payload words (core reset at payload word 1 or 2, entry at
+  payload words 1 to 4, a count 3 too high) and of whole fragments in
+  payloads, each of which fails on release 1.3's RTL, and directed cases
+  for the checkers' trailer check, pass-over register and reset, which
+  four mutants that the first bench left alive each fail.
+- Floorplan check: the outline is judged with the cell area of RTL freeze
+  that fixed it (0.516 of the free core); the present RTL fills 0.540.
+- Clock tree stage: a gated group too late for the spread stop takes its
+  gate's clock from ahead of a delay buffer that the SRAM clock paths keep,
+  and spare flops stay out of that stop (run record 32).
 
-On the throughput workload at typical the block takes 103.73 mW (goal at
-most 104.9 mW; release 1.2: 102.41 mW), the partition 18.17 mW each. The
-cell area is 484,510 um2 at the top and 497,240 um2 in the partition (goals
-506,900 and 508,000 um2). Sign-off setup is +0.901 ns at the top and
-+0.489 ns in the partition, hold +0.010 and +0.019 ns.
+## Earlier releases
 
-Three whole runs came before it:
+Each release stays buildable from its commit with `make signoff`. The run
+records hold their figures and the runs that came before them.
 
-| Run | Commit | Result |
-|---|---|---|
-| 28 | c36c234 | partition over its cell area goal (512,170 um2) and its frozen outline: each CRC unit kept all columns, and the outline followed the cell area; fixed by 44dc3bf and efc44ed (run record 28) |
-| 29 | efc44ed | every check passes but the partition's clock slew at typical on four spare flops (154 ps; touch-up of 9ea7f0f), `record` against release 1.2's figures and the strict antenna probe (five gates; 1479cd5) (run record 29) |
-| 30 | 1479cd5 | the antenna probe passes; the top fails one capacitance limit (302.8 fF against 300 on the core reset of `u_ingress1`; touch-up of 1ab403b) (run record 30) |
-
-## Release 1.2
-
-Release 1.2 is commit 741032e, built and judged by run 27. It hardens the
-block for hand-off without giving up a target or goal of release 1.1. Run 27
-built every level with `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone with an empty build folder, placed beside the locked limits so that
-the check `lock` is judged, and then ran `signoff run --release` on each
-level of the same build. Both levels end in **SIGNOFF PASS** (partition 29
-checks, top 30), and the release check passes at the partition (30 checks)
-and at the top (31 checks). Flat timing across both levels passes in both
-modes at slow, typical and fast, and the scan flush of all chains, the
-latency bench on the final netlists, the four-state reset check, the
-floorplan check (22 of 22) and the strict antenna probe pass. Nothing stands
-in `signoff/pending`. `runs/signoff.csv` holds run 27's recorded figures.
-Commits after 741032e change documents and run records only.
-
-What release 1.2 changes, with run 27's figures (run record 27):
-
-- Clock trees: the clock tree stage balances the registers again after the
-  leaf sizes are set, and at the top it meets each partition pin with the
-  partition's mean register insertion (specification, section 15.1). The
-  partition's registers spread over 0.486 ns at slow (release 1.1:
-  0.880 ns) and the top's over 0.262 ns (0.580 ns), and the partitions'
-  means lie 0.09 to 0.19 ns ahead of the top's (0.73 to 0.77 ns). Hold
-  cells fall from 540 to 455 in the partition and from 1,088 to 331 at the
-  top.
-- Antenna: each partition input pin has its own diode inside the
-  partition, the partition's abstract gives each pin's gate and diffusion
-  areas, and the top's ECO and touch-up put a diode beside each cell that
-  they add on a partition-driven net (specification, section 12.7).
-  `scripts/antenna_probe.sh` reads the kit's antenna deck without its
-  credit for a diffusion joined only through a higher metal; on run 27's
-  merged layout it finds no gate over the ratio (release 1.1: three).
-- Spare cells: 23 groups (253 cells) in the partition and 28 (308 cells) at
-  the top, 1% of each level's cells, clocked and on the scan chains
-  (specification, section 12.6; integration notes, section 9).
-- Budgets: the shift-mode figures of the partition's scan and ingress ports
-  count the route from the die pins (12.5 and 10.5 ns), and the top's
-  touch-up puts 318 delay cells on the top's side of the partition data
-  outputs so that their hold figure keeps the partition's minimum of 0.0 ns
-  (+0.006 ns used at fast, -0.084 ns without them). Flat timing uses two
-  figures beyond budget where release 1.1 used six, the hold of the
-  ingress inputs at fast in both modes, with positive slack (open items).
-- Views: the hand-off sets hold Liberty of modes `func` and `shift` at each
-  corner, the partition's views are written with the clock slew that the top
-  gives at its pin, and no timing model counts a clock port driver.
-- A touch-up stage at the partition too, which mends up to ten hold or slew
-  misses that the ECO's reroute leaves with one cell each. In run 27 it put
-  one `sg13g2_buf_4` at an SRAM address pin.
-
-On the throughput workload at typical the block takes 102.41 mW (goal at
-most 104.9 mW; release 1.1: 101.72 mW), and the cell area is 483,276 um2 at
-the top and 484,125 um2 in the partition, spare and budget cells included,
-under release 1.0's 506,816 and 507,967 um2.
-
-Three whole runs came before it:
-
-| Run | Commit | Result |
-|---|---|---|
-| 24 | 3990938 | partition failed one SRAM address slew after the ECO's reroute, the probe one ECO hold cell; mended by 85151f5 and 050bca1 (run record 24) |
-| 25 | 8bc9a84 and a trial branch | two negative hold minimums for the partition budgets, built to the partition's touch-up; neither taken (run record 25) |
-| 26 | 502bb76 | every check and the release check pass at both levels, four budget figures used beyond their minimum; the top's budget cells of 741032e hold two (run record 26) |
-
-## Release 1.1
-
-Release 1.1 is commit 7d23515, built and judged by run 23. It takes power
-and area out of the block without giving up a target of release 1.0. Run 23
-built every level with `make signoff SIGNOFF_FLAGS=--record` from a clean
-clone with an empty build folder, placed beside the locked limits so that
-the check `lock` is judged, and then ran `signoff run --release` on each
-level of the same build. Both levels end in **SIGNOFF PASS** with the new
-goals (partition 29 checks, top 30), and the release check passes at the
-partition (30 checks) and at the top (31 checks). Flat timing across both
-levels passes in both modes at slow, typical and fast, and the scan flush of
-all 20 chains, the latency bench on the final netlists, the four-state reset
-check and the floorplan check (21 of 21) pass. Nothing stands in
-`signoff/pending`. `runs/signoff.csv` holds run 23's recorded figures.
-It stays buildable from that commit.
-
-On the throughput workload at typical the block takes 101.72 mW against
-116.54 mW in release 1.0 (goal at most 104.9 mW), and the cell area falls to
-485,916 um2 at the top and 481,108 um2 in the partition (release 1.0:
-506,816 and 507,967 um2). The cuts, each weighed at the clock tree stage
-before a whole run, are in the specification, section 18.3:
-
-- Clock trees at both levels: branches `sg13g2_buf_8` and leaves
-  `sg13g2_buf_4` in place of `sg13g2_buf_16` at every level, each buffer
-  judged by the estimated slew at its register and gate clock pins; the
-  top's drivers of the partition clock pins keep `sg13g2_buf_16`. The kit's
-  fanout limit of 8 binds clock nets too, so clusters stay at 8 sinks.
-- Snapshot trunks rooted behind the first buffer of the top's tree, so a
-  partition's insertion delay no longer moves them (design review, C2).
-- `cfg_wdata[31:3]` off the partition ports, which never read them.
-
-Two release candidates came before it (runs 21 and 22). Each found faults
-that a later commit mends (design review, V5 and V6):
-
-| Run | Commit | Result |
-|---|---|---|
-| 21 | 3b46320 | partition clock slew 180 ps at one register that hangs from a branch net; fixed by ab807d7 |
-| 21 | 3b46320 | flat hold 0.069 ns short on the snapshot inputs; fixed by 9303e51 |
-| 22 | 9303e51 | both levels pass sign-off and the release check, flat hold 0.497 ns short on `scan_in[16]` and 0.023 ns on `scan_in[18]`; fixed by 7d23515 |
-
-The smaller clock leaves spread the partition's registers, so the
-partitions' mean clock arrival lies about 0.75 ns ahead of the top's at slow,
-and flat timing takes a partition register as the port budgets' reference.
-The touch-up therefore delays the snapshot inputs and the top's core-clock
-scan inputs by cells sized for that reference (run record 23).
-
-## Release 1.0
-
-Release 1.0 is commit 945ca1e, built and judged by run 18: every level built
-from a clean clone with an empty build folder (`make signoff`), then the
-sign-off command with its release bars on each level and the project's own
-checks on the final databases and netlists. Both levels end in **SIGNOFF
-PASS** (partition 29 checks, top 30). Flat timing across both levels passes
-in both modes at slow, typical and fast, and the scan flush of all 20 chains,
-the latency bench on the final netlists, the four-state reset check and the
-floorplan check pass. Nothing stands in `signoff/pending`.
-
-Run 17 (commit 6505b55) was the first clean rebuild with the new clock
-trunks. It signed both levels off, with the release bars too, but flat
-timing missed hold by 0.006 ns at slow on one snapshot input; the touch-up
-of commit 945ca1e puts a delay cell ahead of every snapshot input, and run 18
-is that rebuild. `make signoff` of run 18 was started with
-`SIGNOFF_FLAGS="--record --release"`, which the sign-off command refuses,
-so its sign-off runs and own checks were run by hand on the same build with
-the commands that `make signoff` uses (run record 18). Commits up to
-3c15402 change documents and run records only.
+| Release | Commit | Run | Content |
+|---|---|---|---|
+| 1.3 | 1ab403b | 31 | framer checker and APB bridge arming, antenna diodes at SRAM inputs |
+| 1.2 | 741032e | 27 | clock balance, partition-edge antenna diodes, spare cells, budgets of mode `shift`, hand-off views per mode |
+| 1.1 | 7d23515 | 23 | power and area recovery: clock tree sizes, snapshot trunks, fewer partition ports |
+| 1.0 | 945ca1e | 18 | first signed-off release |
 
 ## Targets and results
 
@@ -255,12 +111,13 @@ stand beside those of release 1.2 (run 27).
   performed while it ends with PSLVERR. A return-to-zero arming handshake
   would lift the rule and was not built, and the testbench runs `pclk`
   freely.
-- The framer's bounds hold for at most one header-like word among a
-  fragment's payload and trailer; the model's sweeps place that word in the
-  payload or in a valid trailer, and put runs of failing trailers into an
-  aligned stream. A fragment with both loses more (22 fragments in the
-  review's case), and a payload that holds a whole fragment with a good
-  CRC is dropped (design review, F2 and F3).
+- The framer's bounds (specification, section 3.2) hold where no
+  header-like payload word follows a word with bits 63:32 zero. With such
+  words, such as 64-bit words of value 1 to 64, the model's sweeps find
+  streams that recover only after hundreds of words or not while the
+  pattern lasts (section 19.2; design review, N4). Out of step, a whole
+  fragment with a good CRC inside a payload can be stored as a fragment of
+  its own, and the fragment that holds it dropped (N1, N2).
 - The short core resets of `test=reset_core` start 0.05 ns after a `pclk`
   edge: in the time step of a `pclk` edge Verilator missed the
   asynchronous reset of the flattened design that mutants and gate runs

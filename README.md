@@ -15,21 +15,31 @@ macros each), and the top `canary_tsa`.
 
 ![canary_tsa, routed top with the four partitions, run 31](runs/31_canary_tsa_route.png)
 
-## Release 1.4
+## Release 1.3 and the release 1.4 candidate
 
-Release 1.4 is commit 3081b3f, built and judged by run 33. It gives the
-framer of each ingress port two checkers in place of one, so that a port
-that keeps sending after a lost fragment boundary stores again within the
-bounds of the specification, section 3.2, however many of its payload words
-read as headers (where none follows a word with bits 63:32 zero), and so
-that a fragment in step is stored whatever its payload holds. Ports,
-outline, pin positions, port budgets, bus latencies and goals are those of
-release 1.3. Run 33 built every level with `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder,
-placed beside the locked limits so that the check `lock` is judged, and then
-ran `signoff run --release` on each level of the same build. @@VERDICTS@@
+The current release is 1.3, commit 1ab403b, built and judged by run 31:
+both levels end in **SIGNOFF PASS** with `--record` and with the release
+bars, and flat timing and every own check pass (run record 31). Its figures
+are in the table below.
 
-What release 1.4 changes:
+Commit 3081b3f is the candidate for release 1.4, and run 33 is its
+release build (`make signoff SIGNOFF_FLAGS=--record` from a clean clone with
+an empty build folder, beside the locked limits), which had not ended when
+this was written: its partition ended in **SIGNOFF PASS** (29 checks, with `--record`;
+setup +0.513 ns, hold +0.010 ns, cell area 503,882 um2, 18.49 mW on the
+workload, IR drop 0.105%, port register skew 0.323 ns, clock slew 119 ps),
+and its top was in detailed routing. The partition's 18.49 mW, 0.32 mW above
+release 1.3's, puts the block's power at about 105.0 mW by release 1.3's
+top figure (31.06 mW), over the goal of 104.9 mW, so the candidate's top is
+expected to miss that goal (open item). Release 1.4 gives the framer of each ingress
+port two checkers in place of one, so that a port that keeps sending after
+a lost fragment boundary stores again within the bounds of the
+specification, section 3.2, however many of its payload words read as
+headers (where none follows a word with bits 63:32 zero), and so that a
+fragment in step is stored whatever its payload holds. Ports, outline, pin
+positions, port budgets, bus latencies and goals are those of release 1.3.
+
+What the candidate changes:
 
 - Framer (specification, section 3.2): a header-like payload word after a
   word with bits 63:32 zero, as a true header follows a trailer, goes to the
@@ -69,37 +79,42 @@ records hold their figures and the runs that came before them.
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in `runs/`, with
-the commit of each run. The table below has not been brought up to release
-1.3: its figures of run 31 are in the section Release 1.3 and run record
-31, and `runs/signoff.csv` holds the figures that run 31's sign-off
-recorded. The figures of releases 1.1 (run 23) and 1.0 (run 18)
-stand beside those of release 1.2 (run 27).
+The table gives the measured results of release 1.3, the release that this
+checkout hands over, from run 31 (commit 1ab403b) and its recorded figures
+in `runs/signoff.csv`. Where run 31 did not record a figure, the table says
+so and gives release 1.2's (run 27), whose layout differs only in the
+partition's framer and antenna diodes.
 
-| Target | Limit | Release 1.2, run 27 (741032e) | Release 1.1, run 23 (7d23515) | Release 1.0, run 18 (945ca1e) |
-| --- | --- | --- | --- | --- |
-| Block power, workload, typical | at most 104.9 mW | **102.41 mW**: top's own cells 30.80 mW, partition 17.90 mW each | 101.72 mW: 31.43 and 17.57 mW | 116.54 mW: 36.18 and 20.09 mW |
-| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 483,276 um2, partition 484,125 um2, spare and budget cells included | 485,916 and 481,108 um2 | 506,816 and 507,967 um2 |
-| Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.907 ns, partition +0.390 ns at sign-off; flat +0.390 ns | +0.918, +0.257; flat +0.257 ns | +0.818, +0.321; flat +0.321 ns |
-| Hold at fast (50 ps uncertainty) | >= 0 | top +0.043 ns, partition +0.049 ns at sign-off; flat +0.043 ns | +0.051, +0.051; flat +0.051 ns | +0.013, +0.007; flat +0.007 ns |
-| Hold, flat across both levels, slow and typical | >= 0 | +0.139 ns at slow, +0.086 ns at typical | +0.143 and +0.087 ns | +0.141 and +0.042 ns |
-| Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; flat timing passes in both; 4,449 scan flops a partition and 3,371 at the top, spare flops included; the partition's 4 chains and the block's 20 flushed | met; 4,426 and 3,343 scan flops | met; 3,401 registers at the top |
-| Port delays: ingress and egress 3.5 ns, snapshot 3.9 ns, APB 10 ns | met | in the SDC of each mode; slack, sdc and constrained pass | met | met |
-| Port register skew, every corner | 0.5 ns | top 0.137 ns, partition 0.168 ns (slow) | 0.356 and 0.232 ns | 0.183 ns top |
-| Clock slew at typical | 150 ps | 87 ps top, 137 ps partition | 82 and 120 ps | 82 and 93 ps |
-| Aggregate throughput, workload | >= 3.6 words/cycle | 3.821 (bench at both levels); 3.815 (reference model) | 3.821 | 3.821 |
-| Uncontended grant loop | <= 8 cycles | 4 to 5 on RTL and final netlists | 4 to 5 | 4 to 5 |
-| Data path, grant to egress | <= 10 cycles | 7, and 8 with a start delay, on RTL and final netlists | 7 and 8 | 7 and 8 |
-| Snapshot bus | exactly 3 cycles | 3 on RTL and final netlists | 3 | 3 |
-| Partition starting utilization | 52% | 51.6% of the free core | 51.6% | 51.6% |
-| Channels between partitions | <= 60 um | 49.14 um | 49.14 um | 49.14 um |
-| Outline | about 1.6 : 1, frozen | 3,544.32 x 2,109.24 um (1.68 : 1) | the same | the same |
-| Static IR drop per rail | 3%, 1.5% a level | partition 0.111% (VDD), top 0.418% (VSS), sum 0.529% | 0.109%, 0.426%, 0.535% | 0.111%, 0.492%, 0.603% |
-| Size | about 79,000 placed cells, 16 SRAMs | 85,316 cells at both levels with four partitions; 16 macros | 85,316 | 85,374 |
-| DRC and LVS | clean | clean at both levels | clean | clean |
+| Target | Limit | Release 1.3, run 31 |
+|---|---|---|
+| Block power, workload, typical | at most 104.9 mW | **103.73 mW**, partition 18.17 mW each |
+| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 484,510 um2, partition 497,240 um2 |
+| Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.901 ns, partition +0.489 ns at sign-off; flat +0.731 ns |
+| Hold at fast (50 ps uncertainty) | >= 0 | top +0.010 ns, partition +0.019 ns at sign-off; flat +0.010 ns |
+| Hold, flat across both levels, slow and typical | >= 0 | +0.051 ns at slow, +0.034 ns at typical |
+| Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; flat timing passes in both; the partition's 4 chains (1,122 flops each) and the top's 20 flushed, 3,378 scan flops at the top |
+| Port delays: ingress and egress 3.5 ns, snapshot 3.9 ns, APB 10 ns | met | in the SDC of each mode; slack, sdc and constrained pass |
+| Port register skew, every corner | 0.5 ns | passes at sign-off (`clocks`); figure not recorded in run 31 (run 27: top 0.137 ns, partition 0.168 ns) |
+| Clock slew at typical | 150 ps | passes at sign-off (`clocks`); figure not recorded in run 31 (run 27: 87 ps top, 137 ps partition) |
+| Aggregate throughput, workload | >= 3.6 words/cycle | 3.833 (bench at both levels) |
+| Uncontended grant loop | <= 8 cycles | 4 to 5 on RTL and final netlists |
+| Data path, grant to egress | <= 10 cycles | 7, and 8 with a start delay, on RTL and final netlists |
+| Snapshot bus | exactly 3 cycles | 3 on RTL and final netlists |
+| Partition starting utilization | 52% | 51.6% of the free core at RTL freeze, which fixed the outline |
+| Channels between partitions | <= 60 um | 49.14 um |
+| Outline | about 1.6 : 1, frozen | 3,544.32 x 2,109.24 um (1.68 : 1) |
+| Static IR drop per rail | 3%, 1.5% a level | passes at sign-off (`ir`); figure not recorded in run 31 (run 27: partition 0.111%, top 0.418%) |
+| Size | about 79,000 placed cells, 16 SRAMs | 16 macros; synthesized cells 23,107 at the top and 17,517 a partition |
+| DRC and LVS | clean | clean at both levels |
 
 ## Open items and known weaknesses
 
+- Release 1.4 is not released: run 33 of the candidate 3081b3f had signed
+  off the partition but not the top when this checkout was written, and
+  the block's power on the workload is expected at about 105.0 mW against
+  the goal of 104.9 mW (the partition takes 0.32 mW more with the two
+  checkers, their clock gates and compares). The partition's sign-off hold
+  at fast is +0.010 ns.
 - The partition's and the top's hold slack at sign-off are thin in release
   1.3: +0.019 and +0.010 ns at fast (run 31; release 1.2: +0.049 and
   +0.043 ns), and flat hold at fast +0.010 ns. Three snapshot flops drive

@@ -76,6 +76,7 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``32_partition_checkers.rst`` (d)       clock tree    +0.011    0         +0.050  n/a       n/a  n/a
 ``32_partition_checkers.rst`` (d)       global route  -0.055    -0.061    +0.053  0         n/a  n/a
 ``32_partition_checkers.rst`` (d)       routed        +0.514    0         +0.007  0         n/a  n/a
+``33_release_candidate.rst`` (d)        sign-off      +0.513    0         +0.010  0         0    503,882
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

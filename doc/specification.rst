@@ -112,28 +112,25 @@ every word that leaves the skid buffer.
 
 - A header-like word that the framer takes as payload is a candidate. It is
   qualified when the word that left the skid buffer before it has bits 63:32
-  zero, as every trailer has.
+  zero and does not read as a header. Every trailer has bits 63:32 zero, and
+  its CRC reads as a header for 64 of the 2^32 values only.
 - A free qualified checker takes a qualified candidate unless it is set to
-  pass over one, and that setting is then cleared. A candidate that it
-  passes over goes to neither checker. A qualified candidate
-  that finds the qualified checker busy replaces the candidate of a busy
-  plain checker that was not qualified when taken, whatever the plain
-  checker's setting. Any other candidate goes to a free plain checker
-  unless that is set to pass over one, and that setting is then cleared.
+  pass over one, and that setting is then cleared.
+- A free plain checker takes a candidate that the qualified checker does not
+  take on the same word when bits 5:0 of a 16-bit shift register are all
+  zero, which is one word in 64. Nothing replaces a checker's candidate.
 - A busy checker counts every word as its payload, whatever the framer does
   with it, until its count is reached. The next word is its trailer, after
   which the checker is free. It does not take that word, and on that word
-  it counts as busy, so its candidate is neither replaced nor taken by it.
-  A qualified candidate on the qualified checker's trailer word can thus
-  replace the plain checker's candidate, and a candidate on the plain
-  checker's trailer word that the qualified checker does not take is
-  dropped.
-- When a checker's trailer fails, a 16-bit shift register sets the
-  checker to pass over its next candidate or not, from bit 14 for the
-  qualified checker and bit 15 for the plain checker. The register holds
-  0xACE1 after a core reset, when both settings are clear, and on each word
-  with a failing checker trailer, also beside a passing one, shifts left by one with bit 15 XOR bit 13 XOR bit 12 XOR bit 10
-  entering at bit 0 (x^16 + x^14 + x^13 + x^11 + 1).
+  it counts as busy.
+- The shift register holds 0xACE1 after a core reset. On every word that
+  leaves the skid buffer out of step it shifts left by six places, each
+  place with bit 15 XOR bit 13 XOR bit 12 XOR bit 10 entering at bit 0
+  (x^16 + x^14 + x^13 + x^11 + 1), so that each word has six bits of its
+  own. A word decides with the value that the register holds before that
+  word's shift. In step the register holds.
+- When the qualified checker's trailer fails, bit 14 of the shift register
+  sets it to pass over its next qualified candidate or not.
 - A passing checker trailer shows that the framer is misaligned. A framer in
   a payload drops its fragment on that word, so nothing is written, the queue
   is rewound and its room returned as for a failing trailer, and CRC_DROP
@@ -141,7 +138,7 @@ every word that leaves the skid buffer.
   word is never taken as a header, the framer is in step from the next word,
   and a framer trailer on the same word is checked as usual.
 - A passing trailer of the framer or of either checker frees both checkers
-  and clears both pass-over settings.
+  and clears the pass-over setting.
 
 A true header follows the trailer of the fragment before it, so it is a
 qualified candidate unless that trailer was corrupted. Where no header-like

@@ -168,10 +168,8 @@ class Ingress:
     def reset(self):
         self.state = "hunt"
         self.in_step = False
-        self.after_upper_zero = True
-        self.plain_skip = False
+        self.after_qualifier = True
         self.qualified_skip = False
-        self.plain_qualified = False
         self.skip_lfsr = SKIP_SEED
         self.checkers = {"qualified": None, "plain": None}
         self.header = None
@@ -327,55 +325,48 @@ class Ingress:
         if self.checker_rule:
             self.step_checkers(word, header_like, trailers, passed, taken_as_payload,
                                framer_passed or realign)
+        if not self.in_step:
+            for _ in range(6):
+                feedback = (self.skip_lfsr >> 15 ^ self.skip_lfsr >> 13 ^ self.skip_lfsr >> 12
+                            ^ self.skip_lfsr >> 10) & 1
+                self.skip_lfsr = (self.skip_lfsr << 1 | feedback) & 0xFFFF
         if framer_passed or realign:
             self.in_step = True
         elif framer_failed or discarded:
             self.in_step = False
-        self.after_upper_zero = word >> 32 == 0
+        self.after_qualifier = word >> 32 == 0 and not header_like
         if taken_as_header:
             self.take_header(word)
 
     # Checkers: out of step, a header-like payload word after a word with
-    # bits 63:32 zero goes to the qualified checker, or else replaces an
-    # unmarked candidate of the plain checker. Any other goes to a free plain
+    # bits 63:32 zero that does not read as a header goes to a free qualified
     # checker, which may pass over one after each of its failing trailers.
+    # A free plain checker takes any candidate that the qualified checker
+    # leaves when bits 5:0 of the shift register are zero.
     def step_checkers(self, word, header_like, trailers, passed, taken_as_payload, clear):
         for name in trailers:
             self.checkers[name] = None
-        failed = [name for name in trailers if name not in passed]
-        if "qualified" in failed:
+        if "qualified" in trailers and "qualified" not in passed:
             self.qualified_skip = bool(self.skip_lfsr >> 14 & 1) and not clear
-        if "plain" in failed:
-            self.plain_skip = bool(self.skip_lfsr >> 15 & 1) and not clear
-        if failed:
-            feedback = (self.skip_lfsr >> 15 ^ self.skip_lfsr >> 13 ^ self.skip_lfsr >> 12
-                        ^ self.skip_lfsr >> 10) & 1
-            self.skip_lfsr = (self.skip_lfsr << 1 | feedback) & 0xFFFF
         for name, checker in self.checkers.items():
             if checker is not None and name not in trailers:
                 checker[0] -= 1
                 checker[1] = zlib.crc32(word.to_bytes(8, "little"), checker[1])
         if taken_as_payload and header_like and not self.in_step:
             new = [word & 0xFFFF, crc_words([word])]
-            if self.after_upper_zero and self.checkers["qualified"] is None \
-                    and "qualified" not in trailers and self.qualified_skip:
-                self.qualified_skip = False
-            elif self.after_upper_zero and self.checkers["qualified"] is None \
+            taken = False
+            if self.after_qualifier and self.checkers["qualified"] is None \
                     and "qualified" not in trailers:
-                self.checkers["qualified"] = new
-            elif self.checkers["plain"] is None and "plain" not in trailers:
-                if self.plain_skip:
-                    self.plain_skip = False
+                if self.qualified_skip:
+                    self.qualified_skip = False
                 else:
-                    self.checkers["plain"] = new
-                    self.plain_qualified = self.after_upper_zero
-            elif self.after_upper_zero and self.checkers["plain"] is not None \
-                    and not self.plain_qualified:
-                self.checkers["plain"] = new
-                self.plain_qualified = True
+                    self.checkers["qualified"] = new
+                    taken = True
+            if not taken and self.checkers["plain"] is None and "plain" not in trailers \
+                    and self.skip_lfsr & 0x3F == 0:
+                self.checkers["plain"] = list(new)
         if clear:
             self.checkers = {"qualified": None, "plain": None}
-            self.plain_skip = False
             self.qualified_skip = False
 
     def take_header(self, word):

@@ -36,10 +36,8 @@ module tsa_ig_framer (
     reg [31:0] crc;
     reg        fragment_mapped;
     reg        in_step;
-    reg        after_upper_zero;
+    reg        after_qualifier;
     reg        qualified_skip;
-    reg        plain_skip;
-    reg        plain_qualified;
     reg [15:0] skip_lfsr;
 
     wire in_hunt    = state == HUNT;
@@ -127,19 +125,29 @@ module tsa_ig_framer (
     // ------------------------------------------------------------------------
     // Out of step, every header-like word that the framer takes as payload is
     // a candidate boundary. A true header follows a trailer, whose bits 63:32
-    // are zero, so a candidate after such a word goes to the qualified
-    // checker, or else to the plain checker, where it replaces a candidate
-    // without that mark. Both are freed when a trailer of the framer or of a
+    // are zero and which does not read as a header, so a candidate after such
+    // a word goes to the free qualified checker. The plain checker takes a
+    // candidate that the qualified checker leaves on one word in 64, chosen
+    // by the shift register, so that no payload keeps it off the true
+    // boundary for long. Both are freed when a trailer of the framer or of a
     // checker passes.
+    function [15:0] lfsr_step6;
+        input [15:0] value;
+        integer step;
+        begin
+            lfsr_step6 = value;
+            for (step = 0; step < 6; step = step + 1)
+                lfsr_step6 = {lfsr_step6[14:0], lfsr_step6[15] ^ lfsr_step6[13] ^ lfsr_step6[12] ^ lfsr_step6[10]};
+        end
+    endfunction
+
     wire candidate       = payload_pop & head_header & ~in_step;
-    wire qualified_open  = candidate & after_upper_zero & ~qualified_busy;
+    wire qualified_open  = candidate & after_qualifier & ~qualified_busy;
     wire take_qualified  = qualified_open & ~qualified_skip;
-    wire plain_open      = candidate & ~qualified_open & ~plain_busy;
-    wire plain_displace  = candidate & after_upper_zero & qualified_busy & plain_busy & ~plain_trailer & ~plain_qualified;
-    wire take_plain      = (plain_open & ~plain_skip) | plain_displace;
+    wire plain_coin      = skip_lfsr[5:0] == 6'd0;
+    wire take_plain      = candidate & ~take_qualified & ~plain_busy & plain_coin;
     wire checker_clear   = (trailer_pop & trailer_good) | realign;
     wire qualified_fail  = pop & qualified_trailer & ~qualified_pass;
-    wire plain_fail      = pop & plain_trailer & ~plain_pass;
 
     tsa_ig_checker u_qualified (
         .clk             (clk),
@@ -171,17 +179,15 @@ module tsa_ig_framer (
         .pass            (plain_pass)
     );
 
-    // A checker that failed may pass over its next candidate, on a
-    // pseudo-random bit, so that a stream of one repeated layout does not
-    // keep both checkers off the true boundary.
+    // A qualified checker that failed may pass over its next candidate, on
+    // a pseudo-random bit. Out of step, the shift register moves six places
+    // on every word, so that each word's draw has bits of its own.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_step          <= 1'b0;
-            after_upper_zero <= 1'b1;
-            qualified_skip   <= 1'b0;
-            plain_skip       <= 1'b0;
-            plain_qualified  <= 1'b0;
-            skip_lfsr        <= 16'hACE1;
+            in_step         <= 1'b0;
+            after_qualifier <= 1'b1;
+            qualified_skip  <= 1'b0;
+            skip_lfsr       <= 16'hACE1;
         end else begin
             if (checker_clear)
                 in_step <= 1'b1;
@@ -189,13 +195,10 @@ module tsa_ig_framer (
                 in_step <= 1'b0;
 
             if (pop)
-                after_upper_zero <= head_upper_zero;
+                after_qualifier <= head_upper_zero & ~head_header;
 
-            if (take_plain)
-                plain_qualified <= after_upper_zero;
-
-            if (qualified_fail | plain_fail)
-                skip_lfsr <= {skip_lfsr[14:0], skip_lfsr[15] ^ skip_lfsr[13] ^ skip_lfsr[12] ^ skip_lfsr[10]};
+            if (pop & ~in_step)
+                skip_lfsr <= lfsr_step6(skip_lfsr);
 
             if (checker_clear)
                 qualified_skip <= 1'b0;
@@ -203,13 +206,6 @@ module tsa_ig_framer (
                 qualified_skip <= skip_lfsr[14];
             else if (qualified_open)
                 qualified_skip <= 1'b0;
-
-            if (checker_clear)
-                plain_skip <= 1'b0;
-            else if (plain_fail)
-                plain_skip <= skip_lfsr[15];
-            else if (plain_open)
-                plain_skip <= 1'b0;
         end
     end
 

@@ -114,31 +114,31 @@ every word that leaves the skid buffer.
   qualified when the word that left the skid buffer before it has bits 63:32
   zero and does not read as a header. Every trailer has bits 63:32 zero, and
   its CRC reads as a header for 64 of the 2^32 values only.
-- A free qualified checker takes a qualified candidate unless it is set to
-  pass over one, and that setting is then cleared.
+- A free qualified checker takes a qualified candidate. After a failing
+  trailer of its own it takes one only when bit 6 of a 16-bit shift
+  register is set, which is one word in two, until it has taken one.
 - A free plain checker takes a candidate that the qualified checker does not
-  take on the same word when bits 5:0 of a 16-bit shift register are all
-  zero, which is one word in 64. Nothing replaces a checker's candidate.
+  take on the same word when bits 5:0 of the shift register are all zero,
+  which is one word in 64. Nothing replaces a checker's candidate.
 - A busy checker counts every word as its payload, whatever the framer does
   with it, until its count is reached. The next word is its trailer, after
   which the checker is free. It does not take that word, and on that word
   it counts as busy.
 - The shift register holds 0xACE1 after a core reset. On every word that
-  leaves the skid buffer out of step it shifts left by six places, each
+  leaves the skid buffer out of step it shifts left by seven places, each
   place with bit 15 XOR bit 13 XOR bit 12 XOR bit 10 entering at bit 0
-  (x^16 + x^14 + x^13 + x^11 + 1), so that each word has six bits of its
-  own. A word decides with the value that the register holds before that
-  word's shift. In step the register holds.
-- When the qualified checker's trailer fails, bit 14 of the shift register
-  sets it to pass over its next qualified candidate or not.
+  (x^16 + x^14 + x^13 + x^11 + 1), so that bits 6:0 are new on each word.
+  A word's draws use the value that the register holds before that word's
+  shift. In step the register holds.
 - A passing checker trailer shows that the framer is misaligned. A framer in
   a payload drops its fragment on that word, so nothing is written, the queue
   is rewound and its room returned as for a failing trailer, and CRC_DROP
   counts the fragment. A hunting framer discards the word into HUNT_DROP. The
   word is never taken as a header, the framer is in step from the next word,
   and a framer trailer on the same word is checked as usual.
-- A passing trailer of the framer or of either checker frees both checkers
-  and clears the pass-over setting.
+- A passing trailer of the framer or of either checker frees both checkers,
+  and the qualified checker then takes the next qualified candidate again
+  without a draw.
 
 A true header follows the trailer of the fragment before it, so it is a
 qualified candidate unless that trailer was corrupted. Where no header-like

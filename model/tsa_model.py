@@ -67,7 +67,7 @@ REPOST_DELAY = 2
 HEADER_FIFO_DEPTH = 2
 
 # Plain checker's pass-over register after a core reset
-SKIP_SEED = 0xACE1
+DRAW_SEED = 0xACE1
 
 
 # -----------------------------------------------------------------------------
@@ -169,8 +169,8 @@ class Ingress:
         self.state = "hunt"
         self.in_step = False
         self.after_qualifier = True
-        self.qualified_skip = False
-        self.skip_lfsr = SKIP_SEED
+        self.qualified_drawn = False
+        self.draw_lfsr = DRAW_SEED
         self.checkers = {"qualified": None, "plain": None}
         self.header = None
         self.destination = None
@@ -326,10 +326,10 @@ class Ingress:
             self.step_checkers(word, header_like, trailers, passed, taken_as_payload,
                                framer_passed or realign)
         if not self.in_step:
-            for _ in range(6):
-                feedback = (self.skip_lfsr >> 15 ^ self.skip_lfsr >> 13 ^ self.skip_lfsr >> 12
-                            ^ self.skip_lfsr >> 10) & 1
-                self.skip_lfsr = (self.skip_lfsr << 1 | feedback) & 0xFFFF
+            for _ in range(7):
+                feedback = (self.draw_lfsr >> 15 ^ self.draw_lfsr >> 13 ^ self.draw_lfsr >> 12
+                            ^ self.draw_lfsr >> 10) & 1
+                self.draw_lfsr = (self.draw_lfsr << 1 | feedback) & 0xFFFF
         if framer_passed or realign:
             self.in_step = True
         elif framer_failed or discarded:
@@ -340,14 +340,15 @@ class Ingress:
 
     # Checkers: out of step, a header-like payload word after a word with
     # bits 63:32 zero that does not read as a header goes to a free qualified
-    # checker, which may pass over one after each of its failing trailers.
-    # A free plain checker takes any candidate that the qualified checker
-    # leaves when bits 5:0 of the shift register are zero.
+    # checker; after a failing trailer it takes one only when bit 6 of the
+    # shift register is set, until it takes one. A free plain checker takes
+    # any candidate that the qualified checker leaves when bits 5:0 of the
+    # shift register are zero.
     def step_checkers(self, word, header_like, trailers, passed, taken_as_payload, clear):
         for name in trailers:
             self.checkers[name] = None
         if "qualified" in trailers and "qualified" not in passed:
-            self.qualified_skip = bool(self.skip_lfsr >> 14 & 1) and not clear
+            self.qualified_drawn = True
         for name, checker in self.checkers.items():
             if checker is not None and name not in trailers:
                 checker[0] -= 1
@@ -357,17 +358,16 @@ class Ingress:
             taken = False
             if self.after_qualifier and self.checkers["qualified"] is None \
                     and "qualified" not in trailers:
-                if self.qualified_skip:
-                    self.qualified_skip = False
-                else:
+                if not self.qualified_drawn or self.draw_lfsr >> 6 & 1:
                     self.checkers["qualified"] = new
+                    self.qualified_drawn = False
                     taken = True
             if not taken and self.checkers["plain"] is None and "plain" not in trailers \
-                    and self.skip_lfsr & 0x3F == 0:
+                    and self.draw_lfsr & 0x3F == 0:
                 self.checkers["plain"] = list(new)
         if clear:
             self.checkers = {"qualified": None, "plain": None}
-            self.qualified_skip = False
+            self.qualified_drawn = False
 
     def take_header(self, word):
         self.header = word

@@ -8,7 +8,7 @@ module tsa_ig_checker (
     input  wire        pop,
     input  wire        take,
     input  wire        clear,
-    input  wire [63:0] head_data,
+    input  wire [31:0] head_low,
     input  wire        head_upper_zero,
     input  wire [31:0] data_term,
     output reg         busy,
@@ -51,7 +51,7 @@ module tsa_ig_checker (
     // Count and trailer
     // ------------------------------------------------------------------------
     assign trailer = busy & (remaining == 7'd0);
-    assign pass    = trailer & head_upper_zero & (head_data[31:0] == ~crc);
+    assign pass    = trailer & head_upper_zero & (head_low == ~crc);
 
     // The registers are clocked only on words that the checker takes or
     // counts. Count and CRC are left stale after the trailer, since the next
@@ -73,7 +73,7 @@ module tsa_ig_checker (
             crc       <= 32'd0;
         end else begin
             busy      <= ~(clear | trailer);
-            remaining <= take ? head_data[6:0] : remaining - 7'd1;
+            remaining <= take ? head_low[6:0] : remaining - 7'd1;
             crc       <= (take ? SEED_TERM : state_term) ^ data_term;
         end
     end

@@ -37,8 +37,8 @@ module tsa_ig_framer (
     reg        fragment_mapped;
     reg        in_step;
     reg        after_qualifier;
-    reg        qualified_skip;
-    reg [15:0] skip_lfsr;
+    reg        qualified_drawn;
+    reg [15:0] draw_lfsr;
 
     wire in_hunt    = state == HUNT;
     wire in_check   = state == CHECK;
@@ -63,7 +63,6 @@ module tsa_ig_framer (
     wire qualified_trailer;
     wire qualified_pass;
     wire plain_busy;
-    wire plain_trailer;
     wire plain_pass;
     wire checker_pass = qualified_pass | plain_pass;
 
@@ -126,28 +125,35 @@ module tsa_ig_framer (
     // Out of step, every header-like word that the framer takes as payload is
     // a candidate boundary. A true header follows a trailer, whose bits 63:32
     // are zero and which does not read as a header, so a candidate after such
-    // a word goes to the free qualified checker. The plain checker takes a
-    // candidate that the qualified checker leaves on one word in 64, chosen
-    // by the shift register, so that no payload keeps it off the true
-    // boundary for long. Both are freed when a trailer of the framer or of a
-    // checker passes.
-    function [15:0] lfsr_step6;
+    // a word goes to the free qualified checker, which after a failing
+    // trailer takes one only on a draw of one in two until it takes one. The
+    // plain checker takes a candidate that the qualified checker leaves on a
+    // draw of one in 64, so that no payload keeps it off the true boundary
+    // for long. Both are freed when a trailer of the framer or of a checker
+    // passes.
+    function [15:0] lfsr_step7;
         input [15:0] value;
         integer step;
         begin
-            lfsr_step6 = value;
-            for (step = 0; step < 6; step = step + 1)
-                lfsr_step6 = {lfsr_step6[14:0], lfsr_step6[15] ^ lfsr_step6[13] ^ lfsr_step6[12] ^ lfsr_step6[10]};
+            lfsr_step7 = value;
+            for (step = 0; step < 7; step = step + 1)
+                lfsr_step7 = {lfsr_step7[14:0], lfsr_step7[15] ^ lfsr_step7[13] ^ lfsr_step7[12] ^ lfsr_step7[10]};
         end
     endfunction
 
     wire candidate       = payload_pop & head_header & ~in_step;
     wire qualified_open  = candidate & after_qualifier & ~qualified_busy;
-    wire take_qualified  = qualified_open & ~qualified_skip;
-    wire plain_coin      = skip_lfsr[5:0] == 6'd0;
+    wire take_qualified  = qualified_open & (~qualified_drawn | draw_lfsr[6]);
+    wire plain_coin      = draw_lfsr[5:0] == 6'd0;
     wire take_plain      = candidate & ~take_qualified & ~plain_busy & plain_coin;
     wire checker_clear   = (trailer_pop & trailer_good) | realign;
     wire qualified_fail  = pop & qualified_trailer & ~qualified_pass;
+
+    // In step both checkers are free and take nothing, so their word inputs
+    // are held at zero there and their logic stays still while the stream
+    // flows.
+    wire [31:0] checker_low  = head_data[31:0] & {32{~in_step}};
+    wire [31:0] checker_term = data_term & {32{~in_step}};
 
     tsa_ig_checker u_qualified (
         .clk             (clk),
@@ -156,9 +162,9 @@ module tsa_ig_framer (
         .pop             (pop),
         .take            (take_qualified),
         .clear           (checker_clear),
-        .head_data       (head_data),
+        .head_low        (checker_low),
         .head_upper_zero (head_upper_zero),
-        .data_term       (data_term),
+        .data_term       (checker_term),
         .busy            (qualified_busy),
         .trailer         (qualified_trailer),
         .pass            (qualified_pass)
@@ -171,23 +177,22 @@ module tsa_ig_framer (
         .pop             (pop),
         .take            (take_plain),
         .clear           (checker_clear),
-        .head_data       (head_data),
+        .head_low        (checker_low),
         .head_upper_zero (head_upper_zero),
-        .data_term       (data_term),
+        .data_term       (checker_term),
         .busy            (plain_busy),
-        .trailer         (plain_trailer),
+        .trailer         (),
         .pass            (plain_pass)
     );
 
-    // A qualified checker that failed may pass over its next candidate, on
-    // a pseudo-random bit. Out of step, the shift register moves six places
-    // on every word, so that each word's draw has bits of its own.
+    // Out of step, the shift register moves seven places on every word, so
+    // that each word's draws have bits of their own.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_step         <= 1'b0;
             after_qualifier <= 1'b1;
-            qualified_skip  <= 1'b0;
-            skip_lfsr       <= 16'hACE1;
+            qualified_drawn <= 1'b0;
+            draw_lfsr       <= 16'hACE1;
         end else begin
             if (checker_clear)
                 in_step <= 1'b1;
@@ -198,14 +203,14 @@ module tsa_ig_framer (
                 after_qualifier <= head_upper_zero & ~head_header;
 
             if (pop & ~in_step)
-                skip_lfsr <= lfsr_step6(skip_lfsr);
+                draw_lfsr <= lfsr_step7(draw_lfsr);
 
             if (checker_clear)
-                qualified_skip <= 1'b0;
+                qualified_drawn <= 1'b0;
             else if (qualified_fail)
-                qualified_skip <= skip_lfsr[14];
-            else if (qualified_open)
-                qualified_skip <= 1'b0;
+                qualified_drawn <= 1'b1;
+            else if (take_qualified)
+                qualified_drawn <= 1'b0;
         end
     end
 

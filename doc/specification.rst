@@ -112,8 +112,8 @@ every word that leaves the skid buffer.
 
 - A header-like word that the framer takes as payload is a candidate. It is
   qualified when the word that left the skid buffer before it has bits 63:32
-  zero and does not read as a header. Every trailer has bits 63:32 zero, and
-  its CRC reads as a header for 64 of the 2^32 values only.
+  zero and bits 31:16 not zero. Every trailer has bits 63:32 zero, and bits
+  31:16, the upper half of its CRC, are zero for one CRC in 65,536 only.
 - A free qualified checker takes a qualified candidate. After a failing
   trailer of its own it takes one only when bit 6 of a 16-bit shift
   register is set, which is one word in two, until it has taken one.

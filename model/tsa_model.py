@@ -334,12 +334,12 @@ class Ingress:
             self.in_step = True
         elif framer_failed or discarded:
             self.in_step = False
-        self.after_qualifier = word >> 32 == 0 and not header_like
+        self.after_qualifier = word >> 32 == 0 and word >> 16 & 0xFFFF != 0
         if taken_as_header:
             self.take_header(word)
 
     # Checkers: out of step, a header-like payload word after a word with
-    # bits 63:32 zero that does not read as a header goes to a free qualified
+    # bits 63:32 zero and bits 31:16 not zero goes to a free qualified
     # checker; after a failing trailer it takes one only when bit 6 of the
     # shift register is set, until it takes one. A free plain checker takes
     # any candidate that the qualified checker leaves when bits 5:0 of the

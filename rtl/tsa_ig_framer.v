@@ -124,13 +124,13 @@ module tsa_ig_framer (
     // ------------------------------------------------------------------------
     // Out of step, every header-like word that the framer takes as payload is
     // a candidate boundary. A true header follows a trailer, whose bits 63:32
-    // are zero and which does not read as a header, so a candidate after such
-    // a word goes to the free qualified checker, which after a failing
-    // trailer takes one only on a draw of one in two until it takes one. The
-    // plain checker takes a candidate that the qualified checker leaves on a
-    // draw of one in 64, so that no payload keeps it off the true boundary
-    // for long. Both are freed when a trailer of the framer or of a checker
-    // passes.
+    // are zero and whose bits 31:16 hold the CRC's upper half, so a candidate
+    // after a word with bits 63:32 zero and bits 31:16 not zero goes to the
+    // free qualified checker, which after a failing trailer takes one only
+    // on a draw of one in two until it takes one. The plain checker takes a
+    // candidate that the qualified checker leaves on a draw of one in 64, so
+    // that no payload keeps it off the true boundary for long. Both are
+    // freed when a trailer of the framer or of a checker passes.
     function [15:0] lfsr_step7;
         input [15:0] value;
         integer step;
@@ -200,7 +200,7 @@ module tsa_ig_framer (
                 in_step <= 1'b0;
 
             if (pop)
-                after_qualifier <= head_upper_zero & ~head_header;
+                after_qualifier <= head_upper_zero & (head_data[31:16] != 16'd0);
 
             if (pop & ~in_step)
                 draw_lfsr <= lfsr_step7(draw_lfsr);

@@ -468,13 +468,12 @@ module tsa_tb;
   logic [63:0] frame_words[4][$];
   longint      frame_header_cycle[4];
   bit          in_step[4];
-  bit          previous_upper_zero[4];
+  bit          previous_qualifier[4];
   bit          checker_busy[4][2];
   int          checker_remaining[4][2];
   logic [31:0] checker_crc[4][2];
-  bit          plain_qualified[4];
-  bit          pass_over[4][2];
-  logic [15:0] pass_over_lfsr[4];
+  bit          qualified_draws[4];
+  logic [15:0] draw_lfsr[4];
 
   logic [31:0] model_frags[4];
   logic [31:0] model_hunt[4];
@@ -529,23 +528,33 @@ module tsa_tb;
     checker_crc[port][unit]       = crc_word(32'hFFFF_FFFF, word);
   endfunction
 
+  // Seven places of x^16 + x^14 + x^13 + x^11 + 1
+  function automatic logic [15:0] lfsr_step7(input logic [15:0] value);
+    logic [15:0] result;
+    result = value;
+    repeat (7)
+      result = {result[14:0], result[15] ^ result[13] ^ result[12] ^ result[10]};
+    return result;
+  endfunction
+
   // Every word that leaves the skid buffer, in order
   function automatic void model_word(input int port, input logic [63:0] word);
-    bit header_like;
-    bit qualified;
-    bit was_in_step;
-    bit at_trailer[2];
-    bit checker_passed[2];
-    bit checker_failed;
-    bit realign;
-    bit taken_payload;
-    bit trailer_passed;
-    bit leave_step;
-    bit to_plain;
+    bit          header_like;
+    bit          qualified;
+    bit          was_in_step;
+    bit          at_trailer[2];
+    bit          checker_passed[2];
+    bit          realign;
+    bit          taken_payload;
+    bit          trailer_passed;
+    bit          leave_step;
+    bit          taken_qualified;
+    logic [15:0] draw;
 
     header_like    = looks_like_header(word);
-    qualified      = previous_upper_zero[port];
+    qualified      = previous_qualifier[port];
     was_in_step    = in_step[port];
+    draw           = draw_lfsr[port];
     realign        = 1'b0;
     taken_payload  = 1'b0;
     trailer_passed = 1'b0;
@@ -598,63 +607,45 @@ module tsa_tb;
     endcase
 
     // checkers count the word or end on it
-    checker_failed = 1'b0;
     /*verilator unroll_disable*/
     for (int unit = 0; unit < 2; unit++) begin
       if (at_trailer[unit]) begin
         checker_busy[port][unit] = 1'b0;
-        if (!checker_passed[unit]) begin
-          pass_over[port][unit] = pass_over_lfsr[port][unit == QUALIFIED ? 14 : 15];
-          checker_failed        = 1'b1;
-        end
+        if (unit == QUALIFIED && !checker_passed[unit])
+          qualified_draws[port] = 1'b1;
       end
       else if (checker_busy[port][unit]) begin
         checker_crc[port][unit] = crc_word(checker_crc[port][unit], word);
         checker_remaining[port][unit]--;
       end
     end
-    if (checker_failed)
-      pass_over_lfsr[port] = {pass_over_lfsr[port][14:0], pass_over_lfsr[port][15] ^ pass_over_lfsr[port][13] ^
-                              pass_over_lfsr[port][12] ^ pass_over_lfsr[port][10]};
 
     // candidates, out of step only
     if (!was_in_step && taken_payload && header_like) begin
-      to_plain = 1'b1;
-      if (qualified && !checker_busy[port][QUALIFIED] && !at_trailer[QUALIFIED]) begin
-        to_plain = 1'b0;
-        if (pass_over[port][QUALIFIED])
-          pass_over[port][QUALIFIED] = 1'b0;
-        else
-          start_checker(port, QUALIFIED, word);
+      taken_qualified = 1'b0;
+      if (qualified && !checker_busy[port][QUALIFIED] && !at_trailer[QUALIFIED] &&
+          (!qualified_draws[port] || draw[6])) begin
+        start_checker(port, QUALIFIED, word);
+        taken_qualified       = 1'b1;
+        qualified_draws[port] = 1'b0;
       end
-      else if (qualified && (checker_busy[port][QUALIFIED] || at_trailer[QUALIFIED]) && checker_busy[port][PLAIN] &&
-               !plain_qualified[port]) begin
-        to_plain = 1'b0;
+      if (!taken_qualified && !checker_busy[port][PLAIN] && !at_trailer[PLAIN] && draw[5:0] == 6'd0)
         start_checker(port, PLAIN, word);
-        plain_qualified[port] = 1'b1;
-      end
-      if (to_plain && !checker_busy[port][PLAIN] && !at_trailer[PLAIN]) begin
-        if (pass_over[port][PLAIN])
-          pass_over[port][PLAIN] = 1'b0;
-        else begin
-          start_checker(port, PLAIN, word);
-          plain_qualified[port] = qualified;
-        end
-      end
     end
 
     // step
+    if (!was_in_step)
+      draw_lfsr[port] = lfsr_step7(draw_lfsr[port]);
     if (trailer_passed || realign) begin
-      in_step[port] = 1'b1;
+      in_step[port]         = 1'b1;
+      qualified_draws[port] = 1'b0;
       /*verilator unroll_disable*/
-      for (int unit = 0; unit < 2; unit++) begin
+      for (int unit = 0; unit < 2; unit++)
         checker_busy[port][unit] = 1'b0;
-        pass_over[port][unit]    = 1'b0;
-      end
     end
     else if (leave_step)
       in_step[port] = 1'b0;
-    previous_upper_zero[port] = word[63:32] == 32'd0;
+    previous_qualifier[port] = word[63:32] == 32'd0 && word[31:16] != 16'd0;
   endfunction
 
   // ==========================================================================
@@ -821,15 +812,14 @@ module tsa_tb;
       frame_header_cycle[port]  = 0;
       frame_words[port].delete();
       in_step[port]             = 1'b0;
-      previous_upper_zero[port] = 1'b0;
-      plain_qualified[port]     = 1'b0;
-      pass_over_lfsr[port]      = 16'hACE1;
+      previous_qualifier[port]  = 1'b0;
+      qualified_draws[port]     = 1'b0;
+      draw_lfsr[port]           = 16'hACE1;
       /*verilator unroll_disable*/
       for (int unit = 0; unit < 2; unit++) begin
         checker_busy[port][unit]      = 1'b0;
         checker_remaining[port][unit] = 0;
         checker_crc[port][unit]       = 32'd0;
-        pass_over[port][unit]         = 1'b0;
       end
       model_frags[port]         = 32'd0;
       model_hunt[port]          = 32'd0;
@@ -1967,11 +1957,12 @@ module tsa_tb;
   endtask
 
   // One port sends fragments of 8 payload words whose words 1 and 4 read as
-  // headers of 2 and 7 words. The reset strikes while the port offers
+  // headers of 2 and 7 words, or with small_values set, of the 5 payload
+  // words 1, 26, 53, 60 and 41. The reset strikes while the port offers
   // payload word 1 or 2, and the source offers that word again after the
   // release. Once the core side answers, the source is held while the
   // tables are written again, so that no header meets a table write.
-  task automatic offered_reset_trial(input int trial);
+  task automatic offered_reset_trial(input int trial, input bit small_values);
     int          port;
     int          hold;
     int          cut_at;
@@ -1981,8 +1972,12 @@ module tsa_tb;
     logic [31:0] slice;
     logic [31:0] slices[$];
     longint      headers[$];
+    logic [31:0] stored;
+    logic [31:0] dropped;
     bit          running;
+    string       name;
 
+    name     = $sformatf("%score reset trial %0d", small_values ? "small-value " : "", trial);
     port     = trial % 4;
     hold     = 3 + trial * 5 % 6;
     cut_at   = 1 + trial % 2;
@@ -1997,7 +1992,10 @@ module tsa_tb;
             slice = fresh_slice(port, random_range(0, 7));
             slices.push_back(slice);
             headers.push_back(words_ahead(port));
-            send_marked(port, slice, 8, '{1, 4}, '{marker_of(2), marker_of(7)}, 8, -1, 0);
+            if (small_values)
+              send_marked(port, slice, 5, '{1, 2, 3, 4, 5}, '{64'd1, 64'd26, 64'd53, 64'd60, 64'd41}, 5, -1, 0);
+            else
+              send_marked(port, slice, 8, '{1, 4}, '{marker_of(2), marker_of(7)}, 8, -1, 0);
           end
           @(negedge clk);
         end
@@ -2040,37 +2038,41 @@ module tsa_tb;
     foreach (headers[index]) begin
       if (headers[index] >= released) begin
         if (after > 0 && headers[index] < resumed)
-          require_framed(port, slices[index], $sformatf("core reset trial %0d at payload word %0d", trial, cut_at));
+          require_framed(port, slices[index], $sformatf("%s at payload word %0d", name, cut_at));
         if (after > 0 && headers[index] >= resumed)
-          require_delivered(port, slices[index], $sformatf("core reset trial %0d at payload word %0d", trial, cut_at));
+          require_delivered(port, slices[index], $sformatf("%s at payload word %0d", name, cut_at));
         after++;
       end
     end
-    $display("cycle %0d: core reset trial %0d on ig%0d, %0d cycles at offered payload word %0d, %0d fragments after",
-             cycle, trial, port, hold, cut_at, after);
-    check_registers($sformatf("core reset trial %0d at an offered payload word", trial));
+    reg_read(part_address(port, REG_FRAG_COUNT), stored);
+    reg_read(part_address(port, REG_MAP_DROP), dropped);
+    $display("cycle %0d: %s on ig%0d, %0d cycles at offered payload word %0d, %0d of %0d later fragments framed", cycle,
+             name, port, hold, cut_at, stored + dropped, after);
+    check_registers($sformatf("%s at an offered payload word", name));
   endtask
 
-  // Failing qualified checker trailers out of step until the qualified
-  // checker is set to pass over its next candidate, then a core reset. After
-  // the release a count of 20 for 4 words runs over the next fragment, whose
-  // header is the first qualified candidate. The free qualified checker must
-  // take it and realign the framer ahead of the third fragment.
+  // A failing qualified checker trailer out of step leaves the qualified
+  // checker drawing for its next candidate, then a core reset. After the
+  // release a count of 20 for 4 words runs over the next fragment, whose
+  // header is the first qualified candidate. The reset must have ended the
+  // draws, because the draw on that header would pass it over (bit 6 of
+  // the register is 0 after 42 places from 0xACE1). The free qualified
+  // checker must take it and realign the framer ahead of the third fragment.
   task automatic pass_over_reset_trial(input int port);
     logic [31:0] slices[$];
     int          tries;
 
     send_bad_trailer(port, 8);
     /*verilator unroll_disable*/
-    for (tries = 0; tries < 16 && !pass_over[port][QUALIFIED]; tries++) begin
+    for (tries = 0; tries < 16 && !qualified_draws[port]; tries++) begin
       send_marked(port, fresh_slice(port, random_range(0, 7)), 5, '{2, 3, 5},
                   '{plain_word(1'b1), marker_of(1), plain_word(1'b0)}, 5, 0, 0);
       @(negedge clk);
       wait (transmit[port].size() == 0);
       @(negedge clk);
     end
-    if (!pass_over[port][QUALIFIED])
-      fail($sformatf("bench: ig%0d qualified checker never set to pass over", port));
+    if (!qualified_draws[port])
+      fail($sformatf("bench: ig%0d qualified checker never failed a trailer", port));
     wait_cycles(20);
 
     #(clk_period * 0.3);
@@ -2089,9 +2091,9 @@ module tsa_tb;
     end
     drain(3000);
     foreach (slices[index])
-      require_delivered(port, slices[index], "core reset with the qualified checker set to pass over");
+      require_delivered(port, slices[index], "core reset with the qualified checker drawing");
     $display("cycle %0d: ig%0d core reset after %0d failing qualified checker trailers", cycle, port, tries);
-    check_registers("core reset with a pass-over setting");
+    check_registers("core reset with the qualified checker drawing");
   endtask
 
   // ==========================================================================
@@ -2354,9 +2356,9 @@ module tsa_tb;
     // core reset at an offered payload word with two header-like words
     /*verilator unroll_disable*/
     for (int trial = 0; trial < 4; trial++)
-      offered_reset_trial(trial);
+      offered_reset_trial(trial, 1'b0);
 
-    // core reset while the qualified checker is set to pass over
+    // core reset while the qualified checker draws for its candidates
     /*verilator unroll_disable*/
     for (int port = 0; port < 4; port++)
       pass_over_reset_trial(port);
@@ -2929,8 +2931,8 @@ module tsa_tb;
 
   // Fragments of one length whose payload words at "positions" read as
   // headers of the matching "counts", or are "fixed" where that is not zero.
-  // A count of 0 places a word with bits 63:32 zero that does not read as a
-  // header.
+  // A count of 0 places a word with bits 63:32 zero and bit 31 set, which
+  // makes a header-like word after it a qualified candidate.
   // The first fragment either carries a corrupted count or is entered "skip"
   // words after its start. A corrupted count may cost the fragments that
   // begin less than 132 words after its header, the bound for fragments of
@@ -3089,16 +3091,13 @@ module tsa_tb;
     drain(8000);
     check_recovery("whole fragment inside a payload");
 
-    // Header-like words behind words with bits 63:32 zero are qualified
-    // candidates, so the qualified checker passes over some, a qualified
-    // candidate replaces the plain checker's, and the plain checker finds
-    // the boundary. Recovery then depends on the pass-over register and has
-    // no bound, so the counters carry the check. Of the first three streams
-    // the last 4 of 28 fragments must leave. The last three may never
-    // recover. They exercise a qualified candidate that the free qualified
-    // checker passes over, one on the qualified checker's trailer word, which
-    // replaces the plain checker's candidate, and one on the plain checker's
-    // trailer word.
+    // Header-like words behind words with bits 63:32 zero and bits 31:16 not
+    // zero are qualified candidates beside the true headers, so the
+    // qualified checker fails trailers and then draws for its candidates,
+    // and the plain checker samples some. Recovery then depends on the draw
+    // register and has no bound, so the counters carry the check. Of the
+    // first three streams the last 4 of 28 fragments must leave. The last
+    // three carry no such requirement.
     marked_stream(0, 28, 12, '{2, 3, 6, 7, 12}, '{0, 30, 0, 3, 33}, 64'd0, 12, 1, 24);
     marked_stream(1, 28, 10, '{1, 2, 4, 5, 8, 9, 10}, '{0, 38, 0, 22, 0, 7, 28}, 64'd0, 11, 0, 24);
     marked_stream(2, 28, 15, '{8, 9, 12, 13}, '{64, 4, 0, 16}, 64'd0, 15, 5, 24);
@@ -3127,7 +3126,7 @@ module tsa_tb;
   endtask
 
   // ==========================================================================
-  // Checker trailers and the pass-over register
+  // Checker trailers and the draw register
   // ==========================================================================
 
   // A qualified candidate of one payload word whose checker trailer has the
@@ -3148,9 +3147,9 @@ module tsa_tb;
 
   // Out of step, a qualified candidate whose checker trailer fails, then a
   // whole fragment with a good CRC as the next qualified candidate. The
-  // pass-over bit read on the failing trailer decides whether the outer
-  // fragment is dropped or stored, and the register shifts once per probe.
-  function automatic void send_pass_over_probe(input int port);
+  // draw on its header, bit 6 of the register, decides whether the outer
+  // fragment is dropped or stored.
+  function automatic void send_draw_probe(input int port);
     logic [63:0] header;
     logic [63:0] payload;
 
@@ -3177,7 +3176,8 @@ module tsa_tb;
 
     // The qualified checker waits at its trailer word, first across idle
     // cycles before a header, then at a first payload word in the room
-    // check. The register must shift once for each, not once per cycle.
+    // check. The register must move seven places for each word, not for
+    // each cycle.
     /*verilator unroll_disable*/
     for (int port = 0; port < 4; port++) begin
       send_bad_trailer(port, 64);
@@ -3192,20 +3192,172 @@ module tsa_tb;
     end
     drain(3000);
 
-    // Any 17 pass-over decisions in a row tell the register from one with
-    // other feedback or another phase.
+    // Two dozen draws in a row tell the register from one with other
+    // feedback, another phase or another number of places per word.
     /*verilator unroll_disable*/
     for (int port = 0; port < 4; port++) begin
-      register_before[port] = pass_over_lfsr[port];
+      register_before[port] = draw_lfsr[port];
       dropped_before[port]  = model_crc[port];
-      repeat (24) send_pass_over_probe(port);
+      repeat (24) send_draw_probe(port);
     end
     drain(4000);
     /*verilator unroll_disable*/
     for (int port = 0; port < 4; port++)
-      $display("cycle %0d: ig%0d pass-over probes from register %04h, %0d of 24 outer fragments dropped", cycle, port,
+      $display("cycle %0d: ig%0d draw probes from register %04h, %0d of 24 outer fragments dropped", cycle, port,
                register_before[port], model_crc[port] - dropped_before[port] - 24);
-    check_registers("pass-over probes");
+    check_registers("draw probes");
+  endtask
+
+  // ==========================================================================
+  // Payload words of small values
+  // ==========================================================================
+
+  localparam int SMALL_FIXED   = 0;
+  localparam int SMALL_DRAWN   = 1;
+  localparam int SMALL_SAMPLES = 2;
+
+  int          stream_port[$];
+  int          stream_skip[$];
+  int          stream_count[$];
+  int          stream_start[$];
+  int          stream_fragments[$];
+  logic [31:0] stream_slices[$];
+
+  // Payload words of value 1 to 64 read as headers, and as their bits 31:16
+  // are zero none of them makes the word after it a qualified candidate.
+  // Every fragment carries 1, 26, 53, 60 and 41 (SMALL_FIXED), values of 1
+  // to 64 drawn anew (SMALL_DRAWN), or 16-bit values of which about half
+  // read as headers (SMALL_SAMPLES). The first fragment is entered at
+  // payload word "skip".
+  // Entered out of step, behind a failing trailer, the stream may lose the
+  // fragment entered in and the next one. Entered in step, the framer takes
+  // the entry word for a header as it would a corrupted count, so only the
+  // fragments that begin 132 words or more after that word must leave.
+  function automatic void small_value_stream(input int port, input int fragments, input int count, input int values,
+                                             input int skip, input bit entered_in_step);
+    logic [31:0] slice;
+    int          positions[$];
+    logic [63:0] words[$];
+    int          offset;
+
+    if (!entered_in_step)
+      send_bad_trailer(port, 64);
+    stream_port.push_back(port);
+    stream_skip.push_back(skip);
+    stream_count.push_back(count);
+    stream_start.push_back(stream_slices.size());
+    stream_fragments.push_back(fragments);
+    /*verilator unroll_disable*/
+    for (int position = 1; position <= count; position++)
+      positions.push_back(position);
+    offset = -skip;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < fragments; index++) begin
+      slice = fresh_slice(port, random_range(0, 63));
+      words.delete();
+      if (values == SMALL_FIXED)
+        words = '{64'd1, 64'd26, 64'd53, 64'd60, 64'd41};
+      else if (values == SMALL_DRAWN)
+        repeat (count) words.push_back(64'(random_range(1, 64)));
+      else
+        repeat (count) words.push_back(64'(random_range(0, 1) == 0 ? random_range(1, 64) : random_range(65, 65535)));
+      send_marked(port, slice, count, positions, words, count, -1, index == 0 ? skip : 0);
+      stream_slices.push_back(slice);
+      if (entered_in_step ? offset >= 132 : index >= 2) begin
+        recover_port.push_back(port);
+        recover_slice.push_back(slice);
+      end
+      offset += count + 2;
+    end
+  endfunction
+
+  // Fragments delivered of each stream, and the index of the first
+  function automatic void report_streams(input string what);
+    int first;
+    int stored;
+    foreach (stream_port[index]) begin
+      first  = -1;
+      stored = 0;
+      /*verilator unroll_disable*/
+      for (int fragment = 0; fragment < stream_fragments[index]; fragment++) begin
+        if (delivered.exists({2'(stream_port[index]), stream_slices[stream_start[index] + fragment]})) begin
+          if (first < 0)
+            first = fragment;
+          stored++;
+        end
+      end
+      $display("cycle %0d: ig%0d %s, %0d payload words entered at word %0d: %0d of %0d fragments delivered, first %0d",
+               cycle, stream_port[index], what, stream_count[index], stream_skip[index], stored,
+               stream_fragments[index], first);
+    end
+    stream_port.delete();
+    stream_skip.delete();
+    stream_count.delete();
+    stream_start.delete();
+    stream_fragments.delete();
+    stream_slices.delete();
+  endfunction
+
+  task automatic test_small_values();
+    int lengths[3] = '{4, 10, 7};
+    int count;
+
+    recover_port.delete();
+    recover_slice.delete();
+    resync_ports();
+
+    // 1, 26, 53, 60 and 41 entered at payload words 1 to 3 out of step
+    /*verilator unroll_disable*/
+    for (int skip = 1; skip <= 3; skip++)
+      small_value_stream(skip - 1, 12, 5, SMALL_FIXED, skip, 1'b0);
+    drain(4000);
+    report_streams("1, 26, 53, 60, 41 out of step");
+    check_recovery("payload 1, 26, 53, 60, 41 entered out of step");
+
+    // the same entered in step
+    /*verilator unroll_disable*/
+    for (int skip = 1; skip <= 3; skip++) begin
+      if (!in_step[skip - 1] || frame_state[skip - 1] != HUNT)
+        fail($sformatf("bench: ig%0d out of step before the stream entered in step", skip - 1));
+      small_value_stream(skip - 1, 30, 5, SMALL_FIXED, skip, 1'b1);
+    end
+    drain(6000);
+    report_streams("1, 26, 53, 60, 41 in step");
+    check_recovery("payload 1, 26, 53, 60, 41 entered in step");
+
+    // values that differ in every fragment, entered out of step
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 3; round++) begin
+      /*verilator unroll_disable*/
+      for (int port = 0; port < 4; port++) begin
+        count = lengths[(round + port) % 3];
+        small_value_stream(port, 8, count, SMALL_DRAWN, random_range(1, count), 1'b0);
+      end
+    end
+    drain(6000);
+    report_streams("values 1 to 64 out of step");
+    check_recovery("payload of values 1 to 64 entered out of step");
+
+    // 16-bit values, of which only those of 1 to 64 read as headers
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      /*verilator unroll_disable*/
+      for (int port = 0; port < 4; port++) begin
+        count = lengths[(round + port) % 3];
+        small_value_stream(port, 8, count, SMALL_SAMPLES, random_range(1, count), 1'b0);
+      end
+    end
+    drain(6000);
+    report_streams("16-bit values out of step");
+    check_recovery("payload of 16-bit values entered out of step");
+    check_registers("payload words of small values");
+  endtask
+
+  // Core resets of 3 to 8 cycles at payload word 1 or 2
+  task automatic test_small_value_reset();
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 8; trial++)
+      offered_reset_trial(trial, 1'b1);
   endtask
 
   task automatic test_review2();
@@ -3293,6 +3445,10 @@ module tsa_tb;
         fail($sformatf("age pair trial %0d: eg3 sent slice %08h of source %0d ahead of older slice %08h of source %0d",
                        trial, egress_log[3][1].slice, egress_log[3][1].source, older, older_source));
     end
+
+    // The core resets leave only table entries 0 to 7 written, so they run last
+    test_small_values();
+    test_small_value_reset();
   endtask
 
   // ==========================================================================

@@ -31,7 +31,7 @@ package tsa_tb_pkg;
     WORDS_MARKED
   } order_kind_t;
 
-  localparam int MARKER_LIMIT = 8;
+  localparam int MARKER_LIMIT = 16;
 
   // One fragment as a source sends it, with any fault it carries
   typedef struct {

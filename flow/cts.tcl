@@ -696,7 +696,6 @@ if {[info exists clock_balance_window]} {
     set_propagated_clock [all_clocks]
     set padding 0
     set settled {}
-    set lifted_gates {}
     for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         estimate_parasitics -placement
         set groups [balance_groups]
@@ -757,41 +756,6 @@ if {[info exists clock_balance_window]} {
                 dict lappend reaches [$buffer getName] $key
             }
         }
-        # The latest gated group, where it lies behind a delay buffer that an
-        # SRAM path keeps and is too late for the spread that stops the
-        # stage, takes its gate's clock from ahead of that buffer. Pads bring
-        # it back where that leaves it early.
-        if {!$padding} {
-            set latest_key ""
-            set latest_arrival [expr {$target + $clock_balance_spread - $clock_balance_window}]
-            dict for {key group} $groups {
-                if {[dict exists $group block] || [dict exists $lifted_gates $key]} continue
-                set balance [dict get $group balance]
-                if {![string match *lgcp* [[[$balance getInst] getMaster] getName]]} continue
-                set group_latest [tcl::mathfunc::max {*}[dict get $group arrivals]]
-                if {$group_latest > $latest_arrival} {
-                    set latest_key $key
-                    set latest_arrival $group_latest
-                }
-            }
-            if {$latest_key ne ""} {
-                dict set lifted_gates $latest_key 1
-                set balance [dict get $groups $latest_key balance]
-                set held [lmap buffer [group_delay_buffers $balance] {
-                    expr {[dict exists $kept [$buffer getName]] ? $buffer : [continue]}
-                }]
-                if {[llength $held]} {
-                    set input [[lindex $held 0] findITerm A]
-                    set saved [expr {[pin_arrival $balance] - [pin_arrival $input]}]
-                    $balance disconnect
-                    $balance connect [$input getNet]
-                    puts [format "  gate %s lifted past %s, latest register %+.3f ns, %.3f ns saved" $latest_key \
-                        [[lindex $held 0] getName] [expr {($latest_arrival - $target) * 1e9}] [expr {$saved * 1e9}]]
-                    continue
-                }
-            }
-        }
-
         set bypass {}
         dict for {name score} $scores {
             if {$score > 0 && (!$padding || [string match clkbal_pad_* $name])} {
@@ -835,7 +799,30 @@ if {[info exists clock_balance_window]} {
         }
 
         # Early groups: pad buffers by the delay of one pad, as measured on
-        # the pads of earlier rounds
+        # the pads of earlier rounds. Where the latest functional register,
+        # behind delay buffers that no bypass can take out (those that an
+        # SRAM clock path keeps), lies further above the mean than the spread
+        # that stops the stage less the window, the pads aim higher by the
+        # difference, so that the early groups come within that spread of it.
+        if {!$padding} {
+            set functional {}
+            dict for {key group} $groups {
+                if {[dict exists $group block]} continue
+                foreach pin [dict get $group pins] arrival [dict get $group arrivals] {
+                    if {![string match spare_* [[$pin getInst] getName]]} {
+                        lappend functional $arrival
+                    }
+                }
+            }
+            set floor [expr {[tcl::mathfunc::max {*}$functional] - ($clock_balance_spread - $clock_balance_window)}]
+            if {$floor > $target} {
+                puts [format "  pad aim raised from %.3f to %.3f ns by the latest register" \
+                    [expr {$target * 1e9}] [expr {$floor * 1e9}]]
+                set target $floor
+                set low  [expr {$target - $clock_balance_window}]
+                set high [expr {$target + $clock_balance_window}]
+            }
+        }
         set padding 1
         set pad_delays {}
         foreach inst [$block getInsts] {

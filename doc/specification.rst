@@ -112,18 +112,24 @@ every word that leaves the skid buffer.
 
 - A header-like word that the framer takes as payload is a candidate. It is
   qualified when the word that left the skid buffer before it has bits 63:32
-  zero and bits 31:16 not zero. Every trailer has bits 63:32 zero, and bits
-  31:16, the upper half of its CRC, are zero for one CRC in 65,536 only.
-- A free qualified checker takes a qualified candidate. After a failing
-  trailer of its own it takes one only when bit 6 of a 16-bit shift
-  register is set, which is one word in two, until it has taken one.
+  zero, as every trailer has, and a qualified candidate is strong when bits
+  31:16 of that word are not zero and weak when they are zero. A trailer's
+  bits 31:16 are the upper half of its CRC, zero for one CRC in 65,536,
+  while payload words of small values, counts or 16-bit samples have them
+  zero.
+- A free qualified checker takes a qualified candidate. From the word after
+  a failing trailer of its own on a strong candidate, it takes one only when
+  bit 6 of a 16-bit shift register is set, which is one word in two, until
+  it has taken one; a candidate on the failing trailer's own word is taken
+  without a draw. A busy qualified checker that holds a weak candidate drops
+  it for a strong one, whatever the draw.
 - A free plain checker takes a candidate that the qualified checker does not
   take on the same word when bits 5:0 of the shift register are all zero,
-  which is one word in 64. Nothing replaces a checker's candidate.
+  which is one word in 64. No other rule replaces a checker's candidate.
 - A busy checker counts every word as its payload, whatever the framer does
   with it, until its count is reached. The next word is its trailer, after
-  which the checker is free. It does not take that word, and on that word
-  it counts as busy.
+  which the checker is free, and on that word it is already free to take a
+  candidate when the trailer fails.
 - The shift register holds 0xACE1 after a core reset. On every word that
   leaves the skid buffer out of step it shifts left by seven places, each
   place with bit 15 XOR bit 13 XOR bit 12 XOR bit 10 entering at bit 0
@@ -140,47 +146,71 @@ every word that leaves the skid buffer.
   and the qualified checker then takes the next qualified candidate again
   without a draw.
 
-A true header follows the trailer of the fragment before it, so it is a
-qualified candidate unless that trailer was corrupted. Where no header-like
-payload word follows a word with bits 63:32 zero, the true header is then
-the only qualified candidate, and the qualified checker reaches the true
-boundary however many payload words read as headers and whether or not a
-trailer does. No rule depends on a count of CRC errors, so a run of them
-leaves no state behind.
+Every true header after a lost boundary is found by one of them or by the
+framer itself: the framer takes it as a header in the hunt or as a held
+failing trailer, or takes it as payload, and then it is a candidate. A true
+header follows the trailer of the fragment before it, so it is a qualified
+candidate unless that trailer was corrupted in bits 63:32, and a strong one
+unless that fragment's CRC has its upper half zero.
 
-The losses below hold for any number of header-like payload words at any
-positions and counts, with or without a valid trailer of header form, as
-long as no such word follows a word with bits 63:32 zero. They come from the
-reference model's sweeps (section 19.2).
+Two bounds follow, and they come from the reference model's sweeps (section
+19.2) and from the plain checker's draws.
+
+Where no header-like payload word follows a word with bits 63:32 zero and
+bits 31:16 not zero, no false candidate is strong. The qualified checker
+then takes the first true header that the framer takes as payload, whether
+it is free or holds a weak candidate, and never fails on a strong one, so it
+makes no draw. The losses in the table then hold however many payload words
+read as headers, whatever their bits 63:32 hold. Payloads of small values,
+such as counts of 0 to 64 or 16-bit samples in 64-bit words, fall in this
+case, since their bits 31:16 are zero and every candidate after them is
+weak. They hold too where a trailer reads as a header, which makes the true
+header after it weak, as long as no payload word reads as a header after a
+word with bits 63:32 zero.
 
 =====================================  ======================================
 Event, port still sending              Loss
 =====================================  ======================================
 core reset in mid-fragment             the cut fragment and at most the next
                                        one, the first stored header at most
-                                       131 words after the release
+                                       @RESET@ words after the release
 corrupted count                        that fragment and those that begin
-                                       less than 196 words after its header
-                                       (132 with fragments of one length)
+                                       less than @COUNT@ words after its
+                                       header
 failing trailers, boundaries intact,   the failing fragments only
 each after a passing one
 =====================================  ======================================
 
-A failing trailer that follows another failing trailer is taken out of
-step. Where it has the form of a header, the fragments that its false count
-covers are lost too, and with fragments of mixed lengths and up to 60% of
-failing trailers the model lost at most 10 good fragments in a stream of 24
-(release 1.3: 21).
+With any payload, the plain checker bounds the loss. It is free at a true
+header unless it took a candidate in the 65 words before it, since a count
+of 64 keeps it for 66 words, and it takes each candidate with probability
+1/64 when free. Taking its draws as fair coins, each true header after a
+lost boundary is therefore the boundary found with probability at least
+(1/64)(63/64)^65, more than 1/179, whatever the stream held before those
+65 words. Of the true headers after the event, count the first and then
+each first one that begins at least 66 words after the last counted, so
+that counted headers lie at most 131 words apart. The port stores again
+after at most k counted headers with probability at least 1 - (178/179)^k:
+one half by 124 counted headers (16,300 words), all but one in 1,000 by
+1,228 (160,900 words) and all but one in a million by 2,455 (321,700
+words). The draws are a fixed sequence of the register, which moves only
+on words out of step, so a given stream entered at a given word always
+gives the same result; only a payload built to match that sequence could
+do worse than the bound. The model's figures for streams outside the first
+bound, in section 19.2, lie far inside it.
 
-Two kinds of stream fall outside these bounds. Out of step, after a core
-reset, a corrupted count or a failing trailer, a whole fragment with a good
-CRC inside a payload reads the same as a true one, so the fragment that
-holds it can be dropped and the inner one stored as a fragment of its own.
-And where header-like payload
-words follow words with bits 63:32 zero, such as 64-bit words of value 1 to
-64, the true header is one of several qualified candidates. Recovery can
-then take hundreds of words or not come at all while the pattern lasts, and
-section 19.2 gives the figures.
+No rule depends on a count of CRC errors, so a run of them leaves no state
+behind, and a failing trailer that follows another failing trailer is taken
+out of step. Where it has the form of a header, the fragments that its
+false count covers are lost too, and with fragments of mixed lengths and up
+to 60% of failing trailers the model lost at most @MIXED@ good fragments in a
+stream of 24.
+
+Out of step, after a core reset, a corrupted count or a failing trailer, a
+whole fragment with a good CRC inside a payload reads the same as a true
+one, so the fragment that holds it can be dropped and the inner one stored
+as a fragment of its own. No framer can tell the two apart before the outer
+trailer, and the bounds above exclude such payloads.
 
 3.3 CRC check
 -------------
@@ -1554,10 +1584,10 @@ functional reset. The effect of each reset alone is listed below.
 A transfer in flight is therefore either completed or dropped, never
 performed twice or with changed data. A write that was performed just before
 a core reset is lost with the tables that it wrote. After a core reset the
-framer of every port hunts for a header, and a port that kept sending loses
-the fragment that was cut and at most the next one, for the payloads that
-section 3.2 gives. Map tables must be written again before
-traffic is stored.
+framer of every port hunts for a header. A port that kept sending loses the
+fragment that was cut and at most the next one where its payloads fall under
+the first bound of section 3.2, and with any payload stores again within the
+second. Map tables must be written again before traffic is stored.
 
 17 Test
 =======

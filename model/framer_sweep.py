@@ -11,13 +11,22 @@
 # fragment, as after a core reset, and has every wrong count in its first
 # header. With --trailer failing, runs of failing trailers of plain and of
 # header form stand in a stream whose boundaries are intact, and with
-# --nested every payload holds a whole fragment with a good CRC. Exit status
-# 1 on any failure.
+# --nested every payload holds a whole fragment with a good CRC. With --small
+# every payload word is a value of 0 to 64 with bits 63:32 zero, and with
+# --dense every second payload word reads as a header and follows a word with
+# bits 63:32 zero and bits 31:16 not zero, so that every such word is a
+# qualified candidate. Exit status 1 on any failure.
 import argparse
 import multiprocessing
 import random
 
 from tsa_model import MAX_PAYLOAD, Ingress, WordSource, crc_words, looks_like_header
+
+# Bounds of specification 3.2 for fragments of one length: the first stored
+# header at most this many words after a core reset's release, and after a
+# corrupted header
+RESET_BOUND = 2 * (MAX_PAYLOAD + 2) - 1
+COUNT_BOUND = 2 * (MAX_PAYLOAD + 2)
 
 
 # ----------------------------------------------------------------------------
@@ -291,12 +300,105 @@ def sweep_mixed(seed):
     return lost, span, seed
 
 
+# Payloads of small values, bits 63:32 zero: values of 1 to 64 or of 0 to
+# 64, the same layout in every fragment or new values in each. Every entry
+# and every ninth wrong count; at most the cut fragment and the next one may
+# be lost.
+def small_stream(length, fragments, rng, lowest, varying):
+    layout = [rng.randint(lowest, MAX_PAYLOAD) for _ in range(length)]
+    stream = []
+    for slice_number in range(fragments):
+        payload = [rng.randint(lowest, MAX_PAYLOAD) for _ in range(length)] if varying else list(layout)
+        header = ((slice_number + 1) << 32) | length
+        stream += [header] + payload + [crc_words([header] + payload)]
+    return stream
+
+
+def sweep_small(length, checker_rule):
+    rng = random.Random(length * 6131)
+    frame = length + 2
+    fragments = 3 * (3 * (MAX_PAYLOAD + 2)) // frame + 6
+    worst_reset = (0, None)
+    worst_count = (0, None)
+    failures = []
+    for layout in range(12):
+        lowest, varying = (1, False) if layout < 4 else (0, False) if layout < 8 else (0, True)
+        stream = small_stream(length, fragments, rng, lowest, varying)
+        for offset in range(1, frame):
+            start = first_pass(stream[offset:], checker_rule)
+            lost = None if start is None else (start + offset) // frame
+            if start is not None and start > worst_reset[0]:
+                worst_reset = (start, (layout, offset, lost))
+            if start is None or lost > 2 or start > RESET_BOUND:
+                failures.append(("small, reset", length, layout, offset, lost))
+        for wrong in range(1 + layout % 9, MAX_PAYLOAD + 1, 9):
+            if wrong == length:
+                continue
+            corrupted = list(stream)
+            corrupted[0] = (corrupted[0] & ~0xFFFF) | wrong
+            start = first_pass(corrupted, checker_rule)
+            if start is None or start > COUNT_BOUND:
+                failures.append(("small, count", length, layout, wrong))
+                continue
+            if start > worst_count[0]:
+                worst_count = (start, (layout, wrong))
+    return length, worst_reset, worst_count, failures
+
+
+# Every second payload word reads as a header after a word with bits 63:32
+# zero and bits 31:16 not zero, so every one is a qualified candidate: the
+# streams that section 3.2 bounds only through the plain checker's draws.
+# Counts are random per layout or new in each fragment. Each stream is
+# entered at every word of a fragment and runs for at least 20,000 words; one
+# that does not store again within it fails. Returns the words to the first
+# stored header of every entry.
+def dense_stream(length, words, rng, varying):
+    counts = [rng.randint(1, MAX_PAYLOAD) for _ in range(length)]
+    stream = []
+    slice_number = 0
+    while len(stream) < words:
+        slice_number += 1
+        payload = []
+        for position in range(length):
+            if position % 2 == 0:
+                payload.append(rng.randrange(1 << 16, 1 << 32))
+            else:
+                payload.append((rng.getrandbits(32) << 32 if rng.random() < 0.5 else 0)
+                               | (rng.randint(1, MAX_PAYLOAD) if varying else counts[position]))
+        header = (slice_number << 32) | length
+        stream += [header] + payload + [crc_words([header] + payload)]
+    return stream
+
+
+def sweep_dense(length, checker_rule):
+    rng = random.Random(length * 3571)
+    frame = length + 2
+    failures = []
+    starts = []
+    worst = (0, None)
+    for layout in range(4):
+        stream = dense_stream(length, 20000 + 3 * frame, rng, layout >= 2)
+        for offset in range(1, frame):
+            start = first_pass(stream[offset:], checker_rule)
+            if start is None:
+                failures.append(("dense", length, layout, offset))
+                continue
+            starts.append(start)
+            if start > worst[0]:
+                worst = (start, (layout, offset, (start + offset) // frame))
+    return length, worst, (0, None), failures, starts
+
+
 def sweep_length(arguments):
     length, checker_rule, trailer, several, zero_upper = arguments
     if trailer == "failing":
         return length, (0, None), (0, None), sweep_failing(length, checker_rule)
     if several == "nested":
         return length, (0, None), (0, None), sweep_nested(length, checker_rule)
+    if several == "small":
+        return sweep_small(length, checker_rule)
+    if several == "dense":
+        return sweep_dense(length, checker_rule)
     if several:
         return sweep_several(length, checker_rule, trailer, zero_upper)
     frame = length + 2
@@ -321,7 +423,7 @@ def sweep_length(arguments):
                 lost = (start + offset) // frame
                 if start > worst_reset[0]:
                     worst_reset = (start, (position, count, offset, lost))
-                if lost > 2:
+                if lost > 2 or start > RESET_BOUND:
                     failures.append(("reset", length, position, count, offset))
 
             # corrupted count of the first fragment
@@ -331,7 +433,7 @@ def sweep_length(arguments):
                 corrupted = list(stream)
                 corrupted[0] = (corrupted[0] & ~0xFFFF) | wrong
                 start = first_pass(corrupted, checker_rule)
-                if start is None:
+                if start is None or start > COUNT_BOUND:
                     failures.append(("count", length, position, count, wrong))
                     continue
                 if start > worst_count[0]:
@@ -340,9 +442,10 @@ def sweep_length(arguments):
 
 
 # Several header-like payload words. Every entry and, for a sample of
-# layouts, every wrong count. Where more than two such words follow a word
-# with bits 63:32 zero, no bound is claimed: the stream is four times as
-# long, and only one that never recovers fails.
+# layouts, every wrong count. Where such words follow a word with bits 63:32
+# zero (--zero-upper), they are strong candidates and only the plain
+# checker's draws bound the loss: the stream then runs for at least 20,000
+# words, and only one that never stores again fails.
 def sweep_several(length, checker_rule, trailer, zero_upper):
     rng = random.Random(length * 7727 + (1 if trailer else 0) + (2 if zero_upper else 0))
     frame = length + 2
@@ -352,8 +455,8 @@ def sweep_several(length, checker_rule, trailer, zero_upper):
     failures = []
     for number, marks in enumerate(several_layouts(length, rng, trailer)):
         trailer_count = rng.randint(1, MAX_PAYLOAD) if trailer else 0
-        bounded = not zero_upper or (zero_upper == "all" and len(marks) + (1 if trailer else 0) <= 2)
-        stream = build_marked_stream(length, marks, fragments if bounded else 4 * fragments,
+        bounded = not zero_upper
+        stream = build_marked_stream(length, marks, fragments if bounded else max(4 * fragments, 20000 // frame),
                                      rng.getrandbits(32), zero_upper, trailer_count)
         layout = (tuple(sorted(marks.items())), trailer_count)
         for offset in range(1, frame):
@@ -361,7 +464,7 @@ def sweep_several(length, checker_rule, trailer, zero_upper):
             lost = None if start is None else (start + offset) // frame
             if start is not None and start > worst_reset[0]:
                 worst_reset = (start, (layout, offset, lost))
-            if start is None or (bounded and lost > 2):
+            if start is None or (bounded and (lost > 2 or start > RESET_BOUND)):
                 failures.append(("reset" if bounded else "reset, no bound", length, layout, offset, lost))
         for wrong in range(1, MAX_PAYLOAD + 1, 1 if number % 4 == 0 else 9):
             if wrong == length:
@@ -369,7 +472,7 @@ def sweep_several(length, checker_rule, trailer, zero_upper):
             corrupted = list(stream)
             corrupted[0] = (corrupted[0] & ~0xFFFF) | wrong
             start = first_pass(corrupted, checker_rule)
-            if start is None:
+            if start is None or (bounded and start > COUNT_BOUND):
                 failures.append(("count" if bounded else "count, no bound", length, layout, wrong))
                 continue
             if start > worst_count[0]:
@@ -398,8 +501,13 @@ def main():
                              " corrupted count")
     parser.add_argument("--nested", action="store_true",
                         help="payloads hold whole fragments with a good CRC, in step")
+    parser.add_argument("--small", action="store_true",
+                        help="every payload word a value of 0 to 64, bits 63:32 zero")
+    parser.add_argument("--dense", action="store_true",
+                        help="every second payload word a qualified candidate")
     options = parser.parse_args()
-    several = "nested" if options.nested else options.several
+    several = ("nested" if options.nested else "small" if options.small
+               else "dense" if options.dense else options.several)
 
     if options.mixed:
         with multiprocessing.Pool(options.jobs) as pool:
@@ -420,10 +528,13 @@ def main():
     worst_reset = (0, None)
     worst_count = (0, None)
     failures = []
+    starts = []
     with multiprocessing.Pool(options.jobs) as pool:
-        for length, reset, count, failed in pool.imap_unordered(
+        for length, reset, count, failed, *extra in pool.imap_unordered(
                 sweep_length, [(length, not options.no_checker, options.trailer, several, options.zero_upper)
                                for length in lengths]):
+            if extra:
+                starts += extra[0]
             if options.trailer == "failing" or options.nested:
                 print("payload %2d words: %d failures" % (length, len(failed)), flush=True)
             else:
@@ -442,7 +553,12 @@ def main():
         worst = max(results)
         print("mixed lengths: 3000 streams, at most %d good fragments of 24 lost beyond the failing ones (seed %d)"
               % worst)
-    if options.trailer != "failing" and not options.nested:
+    if options.dense:
+        starts.sort()
+        print("entries: %d; words to the first stored header: median %d, 99%% %d, 99.9%% %d, most %d %s"
+              % (len(starts), starts[len(starts) // 2], starts[len(starts) * 99 // 100],
+                 starts[len(starts) * 999 // 1000], worst_reset[0], worst_reset[1]))
+    elif options.trailer != "failing" and not options.nested:
         print("core reset: first stored header at most %d words after the release %s"
               % (worst_reset[0], worst_reset[1]))
         print("corrupted count: first stored header at most %d words after the corrupted header %s"

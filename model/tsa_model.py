@@ -66,7 +66,7 @@ REPOST_DELAY = 2
 # popped when the first payload word enters the egress input register.
 HEADER_FIFO_DEPTH = 2
 
-# Plain checker's pass-over register after a core reset
+# Draw register of both checkers after a core reset
 DRAW_SEED = 0xACE1
 
 
@@ -168,8 +168,11 @@ class Ingress:
     def reset(self):
         self.state = "hunt"
         self.in_step = False
-        self.after_qualifier = True
+        self.after_upper_zero = True
+        self.after_strong = True
         self.qualified_drawn = False
+        self.qualified_failed = False
+        self.qualified_weak = False
         self.draw_lfsr = DRAW_SEED
         self.checkers = {"qualified": None, "plain": None}
         self.header = None
@@ -334,40 +337,50 @@ class Ingress:
             self.in_step = True
         elif framer_failed or discarded:
             self.in_step = False
-        self.after_qualifier = word >> 32 == 0 and word >> 16 & 0xFFFF != 0
+        self.after_upper_zero = word >> 32 == 0
+        self.after_strong = word >> 16 & 0xFFFF != 0
         if taken_as_header:
             self.take_header(word)
 
     # Checkers: out of step, a header-like payload word after a word with
-    # bits 63:32 zero and bits 31:16 not zero goes to a free qualified
-    # checker; after a failing trailer it takes one only when bit 6 of the
-    # shift register is set, until it takes one. A free plain checker takes
-    # any candidate that the qualified checker leaves when bits 5:0 of the
-    # shift register are zero.
+    # bits 63:32 zero goes to a free qualified checker; after a failing
+    # trailer it takes one only when bit 6 of the shift register is set,
+    # until it takes one. A strong one, after a word with bits 31:16 not
+    # zero, replaces a weak one that the busy qualified checker holds. A free
+    # plain checker takes any candidate that the qualified checker leaves
+    # when bits 5:0 of the shift register are zero.
     def step_checkers(self, word, header_like, trailers, passed, taken_as_payload, clear):
+        drawn = self.qualified_drawn
+        weak = self.qualified_weak
+        qualified_failed = "qualified" in trailers and "qualified" not in passed
         for name in trailers:
             self.checkers[name] = None
-        if "qualified" in trailers and "qualified" not in passed:
-            self.qualified_drawn = True
         for name, checker in self.checkers.items():
-            if checker is not None and name not in trailers:
+            if checker is not None:
                 checker[0] -= 1
                 checker[1] = zlib.crc32(word.to_bytes(8, "little"), checker[1])
+        taken = False
         if taken_as_payload and header_like and not self.in_step:
             new = [word & 0xFFFF, crc_words([word])]
-            taken = False
-            if self.after_qualifier and self.checkers["qualified"] is None \
-                    and "qualified" not in trailers:
-                if not self.qualified_drawn or self.draw_lfsr >> 6 & 1:
+            if self.after_upper_zero:
+                if self.checkers["qualified"] is None:
+                    taken = not drawn or bool(self.draw_lfsr >> 6 & 1)
+                else:
+                    taken = self.after_strong and weak
+                if taken:
                     self.checkers["qualified"] = new
-                    self.qualified_drawn = False
-                    taken = True
-            if not taken and self.checkers["plain"] is None and "plain" not in trailers \
-                    and self.draw_lfsr & 0x3F == 0:
+                    self.qualified_weak = not self.after_strong
+            if not taken and self.checkers["plain"] is None and self.draw_lfsr & 0x3F == 0:
                 self.checkers["plain"] = list(new)
+        if clear or taken:
+            self.qualified_drawn = False
+        elif qualified_failed and not weak and self.qualified_failed:
+            self.qualified_drawn = True
+        if qualified_failed and not weak:
+            self.qualified_failed = True
         if clear:
             self.checkers = {"qualified": None, "plain": None}
-            self.qualified_drawn = False
+            self.qualified_failed = False
 
     def take_header(self, word):
         self.header = word

@@ -72,7 +72,7 @@ module tsa_ig_checker (
             remaining <= 7'd0;
             crc       <= 32'd0;
         end else begin
-            busy      <= ~(clear | trailer);
+            busy      <= take | ~(clear | trailer);
             remaining <= take ? head_low[6:0] : remaining - 7'd1;
             crc       <= (take ? SEED_TERM : state_term) ^ data_term;
         end

@@ -36,8 +36,11 @@ module tsa_ig_framer (
     reg [31:0] crc;
     reg        fragment_mapped;
     reg        in_step;
-    reg        after_qualifier;
+    reg        after_upper_zero;
+    reg        after_strong;
     reg        qualified_drawn;
+    reg        qualified_failed;
+    reg        qualified_weak;
     reg [15:0] draw_lfsr;
 
     wire in_hunt    = state == HUNT;
@@ -63,6 +66,7 @@ module tsa_ig_framer (
     wire qualified_trailer;
     wire qualified_pass;
     wire plain_busy;
+    wire plain_trailer;
     wire plain_pass;
     wire checker_pass = qualified_pass | plain_pass;
 
@@ -124,10 +128,12 @@ module tsa_ig_framer (
     // ------------------------------------------------------------------------
     // Out of step, every header-like word that the framer takes as payload is
     // a candidate boundary. A true header follows a trailer, whose bits 63:32
-    // are zero and whose bits 31:16 hold the CRC's upper half, so a candidate
-    // after a word with bits 63:32 zero and bits 31:16 not zero goes to the
-    // free qualified checker, which after a failing trailer takes one only
-    // on a draw of one in two until it takes one. The plain checker takes a
+    // are zero, so a candidate after such a word goes to the free qualified
+    // checker, which after a failing trailer takes one only on a draw of one
+    // in two until it takes one. Bits 31:16 of a trailer are its CRC's upper
+    // half and seldom zero, as they are in small payload values, so a strong
+    // candidate, after a word with bits 31:16 not zero, replaces a weak one
+    // that the qualified checker holds. The plain checker takes a
     // candidate that the qualified checker leaves on a draw of one in 64, so
     // that no payload keeps it off the true boundary for long. Both are
     // freed when a trailer of the framer or of a checker passes.
@@ -142,10 +148,12 @@ module tsa_ig_framer (
     endfunction
 
     wire candidate       = payload_pop & head_header & ~in_step;
-    wire qualified_open  = candidate & after_qualifier & ~qualified_busy;
-    wire take_qualified  = qualified_open & (~qualified_drawn | draw_lfsr[6]);
+    wire qualified_open  = candidate & after_upper_zero & (~qualified_busy | qualified_trailer);
+    wire qualified_swap  = candidate & after_upper_zero & after_strong & qualified_busy & ~qualified_trailer
+                           & qualified_weak;
+    wire take_qualified  = (qualified_open & (~qualified_drawn | draw_lfsr[6])) | qualified_swap;
     wire plain_coin      = draw_lfsr[5:0] == 6'd0;
-    wire take_plain      = candidate & ~take_qualified & ~plain_busy & plain_coin;
+    wire take_plain      = candidate & ~take_qualified & (~plain_busy | plain_trailer) & plain_coin;
     wire checker_clear   = (trailer_pop & trailer_good) | realign;
     wire qualified_fail  = pop & qualified_trailer & ~qualified_pass;
 
@@ -181,7 +189,7 @@ module tsa_ig_framer (
         .head_upper_zero (head_upper_zero),
         .data_term       (checker_term),
         .busy            (plain_busy),
-        .trailer         (),
+        .trailer         (plain_trailer),
         .pass            (plain_pass)
     );
 
@@ -189,28 +197,42 @@ module tsa_ig_framer (
     // that each word's draws have bits of their own.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_step         <= 1'b0;
-            after_qualifier <= 1'b1;
-            qualified_drawn <= 1'b0;
-            draw_lfsr       <= 16'hACE1;
+            in_step          <= 1'b0;
+            after_upper_zero <= 1'b1;
+            after_strong     <= 1'b1;
+            qualified_drawn  <= 1'b0;
+            qualified_failed <= 1'b0;
+            qualified_weak   <= 1'b0;
+            draw_lfsr        <= 16'hACE1;
         end else begin
             if (checker_clear)
                 in_step <= 1'b1;
             else if (trailer_bad | drop_pop)
                 in_step <= 1'b0;
 
-            if (pop)
-                after_qualifier <= head_upper_zero & (head_data[31:16] != 16'd0);
+            if (pop) begin
+                after_upper_zero <= head_upper_zero;
+                after_strong     <= head_data[31:16] != 16'd0;
+            end
+
+            if (take_qualified)
+                qualified_weak <= ~after_strong;
 
             if (pop & ~in_step)
                 draw_lfsr <= lfsr_step7(draw_lfsr);
 
-            if (checker_clear)
+            // The qualified checker draws from its second failing trailer on
+            // strong candidates since the checkers were last freed, so that
+            // one CRC error leaves no draw behind
+            if (checker_clear | take_qualified)
                 qualified_drawn <= 1'b0;
-            else if (qualified_fail)
+            else if (qualified_fail & ~qualified_weak & qualified_failed)
                 qualified_drawn <= 1'b1;
-            else if (take_qualified)
-                qualified_drawn <= 1'b0;
+
+            if (checker_clear)
+                qualified_failed <= 1'b0;
+            else if (qualified_fail & ~qualified_weak)
+                qualified_failed <= 1'b1;
         end
     end
 

@@ -862,10 +862,11 @@ simulation. The findings are listed below.
      - reference model sweeps of two, three and every payload word
        reading as headers, ``test=review2`` and ``test=reset_core``
 
-7 Framer recovery of release 1.4
-================================
+7 Framer recovery, first version of release 1.4
+================================================
 
-Release 1.4 gives the framer two checkers, the qualified checker for
+The first version of release 1.4 (commit 18a1efb) gives the framer two
+checkers, the qualified checker for
 header-like payload words that follow a word with bits 63:32 zero and the
 plain checker for the others, an in-step state in which both are idle, and
 a pass-over bit for each checker from a 16-bit shift register (Canary-TSA
@@ -932,14 +933,17 @@ was run again on the mended RTL (300 streams, no difference).
        value 48 and the plain checker the count 59, so no checker takes the
        true headers.
      - moderate
-     - A qualified candidate that finds the qualified checker busy now
-       replaces an unqualified candidate of the plain checker, and the
-       qualified checker has a pass-over bit too. The case now loses only
-       the cut fragment and the next one. Section 3.2 no longer claims
-       bounds for header-like words after a word with bits 63:32 zero, and
-       section 19.2 gives the figures, with streams that do not recover.
-     - reference model sweeps with such words (``--zero-upper``), which
-       still find streams without recovery (open item)
+     - First version: a qualified candidate replaced an unqualified one
+       of the plain checker, and a pass-over bit, which left streams
+       without recovery where such words follow words with bits 63:32 zero
+       (values of 1 to 64 among them). Now (section 8): small values make
+       only weak candidates, which a strong one, such as the true header,
+       replaces at the qualified checker, and the plain checker's draws
+       bound the loss for any payload; the case loses the cut fragment and
+       the next one.
+     - reference model sweeps ``--zero-upper``, ``--small`` and ``--dense``,
+       which find no stream without recovery (specification, section
+       19.2); ``test=review2``
    * - N5
      - Section 3.2 held placeholders for its bounds, section 19.2 described
        one checker, and entry F3 cited a rule on payloads that the change
@@ -952,4 +956,114 @@ was run again on the mended RTL (300 streams, no difference).
        acts, because that word is taken as a header or discarded.
      - minor
      - The clause is removed from section 3.2.
+     - none needed
+
+8 Framer recovery of release 1.4
+================================
+
+Payloads of small values, 64-bit words of 1 to 64, made every payload word a
+qualified candidate in the first version (section 7), and a port could stop
+storing for good after a core reset. Release 1.4 now marks a qualified
+candidate strong when the word before it has bits 31:16 not zero, as a
+trailer has unless its CRC's upper half is zero, lets a strong candidate
+replace a weak one at the qualified checker, makes the plain checker take
+candidates on a draw of one in 64 from a 16-bit shift register, and lets the
+qualified checker draw one in two from its second failing trailer on a
+strong candidate (Canary-TSA specification, section 3.2). The review below
+was made on an intermediate version, commit 020fa33, in which a candidate
+was qualified only after a word with bits 63:32 zero and bits 31:16 not
+zero and the qualified checker drew after its first failing trailer. It
+was made against the requirements, the specification, the RTL and the
+reference model. It compared the RTL of the port register, skid buffer,
+framer and both checkers in an Icarus bench with the model on 300 random
+streams of 793,492 words, with gaps of 30 to 100% in the port, 20 to 100%
+of queue room and zero to three core resets in each, and found no
+difference; with the register moved six places instead of seven the bench
+found 23 mismatching segments. It ran the model's sweeps with valid and
+failing trailers of header form and of small values, 3,000 random streams
+with a reset and a corrupted count, 600 streams of 32-bit values, and its
+own cases. It did not run the other sweeps, the testbench, a netlist or the
+scan chains, and it did not review the final version, commit 81f9a2c. Its
+findings and their fixes follow; the fixes were checked on the model's
+sweeps and by the Icarus comparison of RTL and model on 900 more streams
+(specification, section 19.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A trailer whose CRC has bits 31:16 zero, every trailer of header form
+       among them, left the true header after it unqualified. Payloads of
+       20 words of 0 to 64 with one such trailer lost three fragments after
+       a reset at 17 of 21 entry words; with 1-word payloads and every
+       trailer of the valid form 1, the first stored slice was the 64th in
+       the median and the 112th at worst. The valid-trailer and
+       failing-trailer sweeps failed (up to 867 words, 2,720 runs).
+     - moderate
+     - A candidate is qualified after any word with bits 63:32 zero again,
+       strong where that word's bits 31:16 are not zero and weak where they
+       are zero; a strong candidate replaces a weak one at the qualified
+       checker. Where both a trailer of header form and small payload
+       values meet, only the plain checker's bound holds (section 3.2).
+     - reference model sweeps ``--trailer valid``, ``--trailer failing``,
+       ``--several --trailer valid``, ``--small``
+   * - R2
+     - A core reset inside slice 1 and one CRC error in slice 2, payloads
+       of 0 to 64: the qualified checker took slice 2's header, failed and
+       drew, and slices 3 to 6 were lost; up to 12 good fragments beyond
+       the failing one over 1,885 entries. Section 3.2's sentence that a
+       run of CRC errors leaves no state behind was false.
+     - moderate
+     - The qualified checker draws only from its second failing trailer on
+       a strong candidate since the checkers were last freed. Section 3.2
+       states it.
+     - ``test=review2`` (the bench's reference follows the rule); no sweep
+       of its own
+   * - R3
+     - The probability argument did not say that a corrupted count in step
+       hides the true headers in its false count, that a header found costs
+       its own fragment, that the draws are a fixed sequence from the core
+       reset (a stream of 3,000 fragments built so that each next header
+       misses a plain draw stored nothing in the model or the RTL, and
+       stored from word 504, 1,373 or 2,714 when entered 1 to 3 words
+       later), and it rounded 1/178.1 and the counts of counted headers.
+     - minor
+     - Section 3.2 states each of these and gives 1/178.1 and 124, 1,234
+       and 2,467 counted headers.
+     - none needed
+   * - R4
+     - Section 3.2 kept the old condition in two places, the claim that the
+       bounds hold whether or not a trailer reads as a header, values of 1
+       to 64 as the example of the unbounded case, and did not say on which
+       side of step the register moves.
+     - moderate
+     - Section 3.2 rewritten for the final rules.
+     - this document and the specification
+   * - R5
+     - Section 19.2 gave the first version's figures, and two sweeps failed
+       on the intermediate version.
+     - moderate
+     - Every sweep was run again on the final model, with ``--small`` and
+       ``--dense`` added; section 19.2 gives the figures.
+     - specification, section 19.2
+   * - R6
+     - The sweep failed a corrupted count only where the stream never
+       stored again, and a reset only by fragments, not by the 131 words.
+     - minor
+     - Bounded streams now fail beyond 131 words after a reset and 132
+       after a corrupted header (fragments of one length).
+     - reference model sweeps
+   * - R7
+     - The checker's comment on replacement did not hold in the
+       intermediate version, and the model called the draw register the
+       plain checker's pass-over register.
+     - minor
+     - Replacement holds again in the final version; the model's comment
+       is mended.
      - none needed

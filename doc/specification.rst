@@ -118,11 +118,12 @@ every word that leaves the skid buffer.
   while payload words of small values, counts or 16-bit samples have them
   zero.
 - A free qualified checker takes a qualified candidate. From the word after
-  a failing trailer of its own on a strong candidate, it takes one only when
-  bit 6 of a 16-bit shift register is set, which is one word in two, until
-  it has taken one; a candidate on the failing trailer's own word is taken
-  without a draw. A busy qualified checker that holds a weak candidate drops
-  it for a strong one, whatever the draw.
+  its second failing trailer on a strong candidate since both checkers were
+  last freed, and after every later one, it takes one only when bit 6 of a
+  16-bit shift register is set, which is one word in two, until it has
+  taken one; a candidate on a failing trailer's own word is taken without a
+  draw and ends the drawing. A busy qualified checker that holds a weak
+  candidate drops it for a strong one, whatever the draw.
 - A free plain checker takes a candidate that the qualified checker does not
   take on the same word when bits 5:0 of the shift register are all zero,
   which is one word in 64. No other rule replaces a checker's candidate.
@@ -131,7 +132,8 @@ every word that leaves the skid buffer.
   which the checker is free, and on that word it is already free to take a
   candidate when the trailer fails.
 - The shift register holds 0xACE1 after a core reset. On every word that
-  leaves the skid buffer out of step it shifts left by seven places, each
+  leaves the skid buffer while the framer is out of step, as it stands
+  before that word, the register shifts left by seven places, each
   place with bit 15 XOR bit 13 XOR bit 12 XOR bit 10 entering at bit 0
   (x^16 + x^14 + x^13 + x^11 + 1), so that bits 6:0 are new on each word.
   A word's draws use the value that the register holds before that word's
@@ -146,12 +148,16 @@ every word that leaves the skid buffer.
   and the qualified checker then takes the next qualified candidate again
   without a draw.
 
-Every true header after a lost boundary is found by one of them or by the
-framer itself: the framer takes it as a header in the hunt or as a held
-failing trailer, or takes it as payload, and then it is a candidate. A true
-header follows the trailer of the fragment before it, so it is a qualified
-candidate unless that trailer was corrupted in bits 63:32, and a strong one
-unless that fragment's CRC has its upper half zero.
+Once the framer is out of step, every true header that follows is found by
+one of the checkers or by the framer itself: the framer takes it as a header
+in the hunt or as a held failing trailer, or takes it as payload, and then it
+is a candidate. A header that the framer takes is stored with its fragment;
+one that a checker finds costs its own fragment, which the framer drops or
+has taken from a wrong word, and the next good fragment is stored. A true header follows the trailer of the fragment before it, so it is
+a qualified candidate unless that trailer was corrupted in bits 63:32, and a
+strong one unless that fragment's CRC has its upper half zero. A corrupted
+count in step hides the true headers inside its false count: they are
+payload in step, and the framer leaves step only on its false trailer.
 
 Two bounds follow, and they come from the reference model's sweeps (section
 19.2) and from the plain checker's draws.
@@ -173,38 +179,45 @@ Event, port still sending              Loss
 =====================================  ======================================
 core reset in mid-fragment             the cut fragment and at most the next
                                        one, the first stored header at most
-                                       @RESET@ words after the release
+                                       131 words after the release
 corrupted count                        that fragment and those that begin
-                                       less than @COUNT@ words after its
-                                       header
+                                       less than 196 words after its header
+                                       (132 with fragments of one length)
 failing trailers, boundaries intact,   the failing fragments only
 each after a passing one
 =====================================  ======================================
 
-With any payload, the plain checker bounds the loss. It is free at a true
-header unless it took a candidate in the 65 words before it, since a count
-of 64 keeps it for 66 words, and it takes each candidate with probability
-1/64 when free. Taking its draws as fair coins, each true header after a
-lost boundary is therefore the boundary found with probability at least
-(1/64)(63/64)^65, more than 1/179, whatever the stream held before those
-65 words. Of the true headers after the event, count the first and then
-each first one that begins at least 66 words after the last counted, so
-that counted headers lie at most 131 words apart. The port stores again
-after at most k counted headers with probability at least 1 - (178/179)^k:
-one half by 124 counted headers (16,300 words), all but one in 1,000 by
-1,228 (160,900 words) and all but one in a million by 2,455 (321,700
-words). The draws are a fixed sequence of the register, which moves only
-on words out of step, so a given stream entered at a given word always
-gives the same result; only a payload built to match that sequence could
-do worse than the bound. The model's figures for streams outside the first
-bound, in section 19.2, lie far inside it.
+No fixed bound can hold for every payload with a fixed number of CRC
+registers: a payload can hold a header-like word at every position, each
+holds a register for up to 66 words, and only its trailer tells a true
+header from a false one. With any payload of good fragments, the plain
+checker's draws bound the loss instead. From
+the word on which the framer is out of step, it is free at a true header
+unless it took a candidate in the 65 words before it, since a count of 64
+keeps it for 66 words, and it takes each candidate with probability 1/64
+when free. Taking its draws as fair coins, each true header is therefore
+found with probability at least (1/64)(63/64)^65 = 1/178.1, whatever the
+stream held before those 65 words. Of the true headers after the framer
+leaves step, count the first and then each first one that begins at least
+66 words after the last counted, so that counted headers lie at most 131
+words apart. The port stores again after at most k counted headers with
+probability at least 1 - (178/179)^k: one half by 124 counted headers
+(16,300 words), all but one in 1,000 by 1,234 (161,700 words) and all but
+one in a million by 2,467 (323,200 words). The draws are a fixed sequence
+of the register, which restarts at a core reset and moves only on words out
+of step, so a given stream entered at a given word always gives the same
+result, and a payload built to match that sequence can keep a port from
+storing for as long as it lasts; the bound holds over payloads that are not
+so built. The model's figures for streams outside the first bound, in
+section 19.2, lie far inside it.
 
-No rule depends on a count of CRC errors, so a run of them leaves no state
-behind, and a failing trailer that follows another failing trailer is taken
-out of step. Where it has the form of a header, the fragments that its
-false count covers are lost too, and with fragments of mixed lengths and up
-to 60% of failing trailers the model lost at most @MIXED@ good fragments in a
-stream of 24.
+A single failing trailer leaves no draw behind: the qualified checker draws
+only from its second failing trailer on a strong candidate since the
+checkers were last freed. A failing trailer that follows another failing
+trailer is taken out of step. Where it has the form of a header, the
+fragments that its false count covers are lost too, and with fragments of
+mixed lengths and up to 60% of failing trailers the model lost at most
+8 good fragments in a stream of 24 (release 1.3: 21).
 
 Out of step, after a core reset, a corrupted count or a failing trailer, a
 whole fragment with a good CRC inside a payload reads the same as a true
@@ -1802,9 +1815,10 @@ Run                   Content
                       8-word fragments whose words 1 and 4 read as headers
                       of 2 and 7 words, the source held while the tables are
                       written again, every fragment after the cut one and
-                      the next required; a reset with the qualified
-                      pass-over set, which the reset must clear; 96 resets of 0.25 to 6 ``clk``
-                      periods with four transfers right behind the release
+                      the next required; a reset while the qualified
+                      checker draws, which the reset must end; 96 resets of
+                      0.25 to 6 ``clk`` periods with four transfers right
+                      behind the release
 ``test=reset_apb``    APB reset during a transfer, with an access in the first
                       cycle after it ends, while traffic runs
 ``test=reset_crc``    core reset on each edge from a failing trailer to its
@@ -1833,14 +1847,21 @@ Run                   Content
                       fragments in step that each carry a whole fragment
                       with a good CRC, all required; streams with
                       header-like words after words with bits 63:32 zero
-                      that drive both pass-over bits, the replacement and
-                      the plain checker; checker trailers with the right
-                      low half and bits 63:32 not zero; 24 probes per port
-                      whose pass-over decisions, after the qualified
-                      checker waits at its trailer across idle cycles and
-                      the room check, fix the shift register's taps and
-                      phase; circular ages and starvation out of phase
-                      (section 19.2)
+                      that drive both checkers' draws and the replacement
+                      of weak candidates; checker trailers with the right
+                      low half and bits 63:32 not zero; 24 probes per port,
+                      each after two failing strong trailers, whose draws,
+                      after the qualified checker waits at its trailer
+                      across idle cycles and the room check, fix the shift
+                      register's taps and phase; payloads of 1, 26, 53, 60,
+                      41 entered at payload words 1 to 3 out of step and in
+                      step, and cut by core resets of 3 to 8 cycles at
+                      payload word 1 or 2 on each port; payloads of values
+                      1 to 64 new in each fragment (4, 7 and 10 words) and
+                      of 16-bit values; one failing fragment after a core
+                      reset, with every good fragment from the second
+                      after it required; circular ages and starvation out
+                      of phase (section 19.2)
 ``test=normal``       as ``test=normal``, with a second seed
 ``+seed=2``
 ====================  ========================================================
@@ -1963,42 +1984,56 @@ The bounds of section 3.2 come from sweeps of the framer on the model over
 every payload length of 1 to 64 words, listed below. Each enters the stream
 at every word of a fragment, as after a core reset, and gives the first
 fragment every wrong count (every ninth count for three of four layouts of
-the several-word sweeps). A stream that never stores again, or that loses
-more than section 3.2 allows, fails the sweep. The figures are those of the
-model of release 1.4 on 5 processes.
+the several-word sweeps and for the small-value sweep). Where section 3.2's
+first bound applies, a stream fails the sweep if it stores nothing more
+than 131 words after the entry or 132 after the corrupted header, or loses
+more than the cut fragment and the next one. Where only the plain
+checker's bound applies (strong false candidates: ``--zero-upper``,
+``--dense``), a stream runs for at least 20,000 words and, where it has not
+stored by then, again on the same stream drawn on to 323,200 words, the
+words within which that bound leaves one entry in a million without a
+stored fragment; it fails if it stores nothing there. The figures are those
+of the final model of release 1.4 (commit 81f9a2c's model, run on 7
+processes).
 
 ====================================  ========================================
 Sweep                                 Result
 ====================================  ========================================
 one header-like payload word, every   0 failures, first stored header at most
 position and count                    131 words after a reset and 132 after
-                                      a corrupted header (24 minutes)
+                                      a corrupted header (28 minutes)
 valid trailer of header form, every   0 failures, 131 and 132 words
 count (its CRC forced by the last
 payload word)
 two, three and every payload word     0 failures, 131 and 132 words, also
 reading as a header, 24 random        beside a valid trailer of header form
 layouts each, bits 63:32 not zero
+every payload word a value of 0 to    0 failures, 131 and 132 words
+64 (bits 63:32 zero), 12 layouts a
+length, fixed or new in each
+fragment
 runs of 1 to 3 failing trailers of    0 failures; in 3,000 random streams of
 plain or header form, boundaries      24 fragments of mixed lengths with up
-intact                                to 60% failing trailers, at most 10
+intact                                to 60% failing trailers, at most 8
                                       good fragments lost beyond the failing
-                                      ones
+                                      ones (release 1.3: 21)
 every second payload a whole          0 failures, every fragment stored
 fragment with a good CRC, in step
 30,000 random streams of mixed        0 streams losing more than the cut
 lengths, reset and corrupted count    fragment and the next one, first
                                       stored header at most 195 words after
                                       a corrupted one
-one marked word and the word before   no bound claimed: 49 runs without
-it with bits 63:32 zero               recovery in four times the stream
-                                      length, the worst recovery 558 words
-                                      after a reset and 1,496 after a
+one marked word and the word before   0 streams without a stored fragment;
+it with bits 63:32 zero (a strong     the worst first stored header 17,567
+false candidate in every fragment)    words after a reset and 9,486 after a
                                       corrupted count
-every payload word with bits 63:32    no bound claimed: with two marked
-zero                                  words, 74 corrupted counts not
-                                      recovered; with more, 7,412 runs
-                                      without recovery
+every payload word with bits 63:32    0 streams without a stored fragment;
+zero, two or three marked words       the worst 18,954 and 9,486 words
+every second payload word a strong    0 of 8,576 entries without a stored
+false candidate, counts fixed or new  fragment; first stored header after a
+in each fragment                      median of 209 words, 8,596 at the
+                                      99th percentile, 21,406 at the 99.9th
+                                      and 34,118 at most
 ====================================  ========================================
 
 Without the checkers, ports never recover, for example with 8-word payloads
@@ -2006,15 +2041,17 @@ whose first word reads as a header of count 19.
 
 .. code-block:: console
 
-   python3 model/framer_sweep.py --jobs 5
-   python3 model/framer_sweep.py --trailer valid --jobs 5
-   python3 model/framer_sweep.py --several --jobs 5
-   python3 model/framer_sweep.py --several --trailer valid --jobs 5
-   python3 model/framer_sweep.py --trailer failing --jobs 5
-   python3 model/framer_sweep.py --nested --jobs 5
-   python3 model/framer_sweep.py --mixed 30000 --jobs 5
-   python3 model/framer_sweep.py --several --zero-upper one --jobs 5
-   python3 model/framer_sweep.py --several --zero-upper all --jobs 5
+   python3 model/framer_sweep.py --jobs 7
+   python3 model/framer_sweep.py --trailer valid --jobs 7
+   python3 model/framer_sweep.py --several --jobs 7
+   python3 model/framer_sweep.py --several --trailer valid --jobs 7
+   python3 model/framer_sweep.py --small --jobs 7
+   python3 model/framer_sweep.py --trailer failing --jobs 7
+   python3 model/framer_sweep.py --nested --jobs 7
+   python3 model/framer_sweep.py --mixed 30000 --jobs 7
+   python3 model/framer_sweep.py --several --zero-upper one --jobs 7
+   python3 model/framer_sweep.py --several --zero-upper all --jobs 7
+   python3 model/framer_sweep.py --dense --jobs 7
 
 19.3 Long runs and directed benches
 -----------------------------------

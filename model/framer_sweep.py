@@ -27,6 +27,7 @@ from tsa_model import MAX_PAYLOAD, Ingress, WordSource, crc_words, looks_like_he
 # corrupted header
 RESET_BOUND = 2 * (MAX_PAYLOAD + 2) - 1
 COUNT_BOUND = 2 * (MAX_PAYLOAD + 2)
+LONG_WORDS = 323200
 
 
 # ----------------------------------------------------------------------------
@@ -349,9 +350,11 @@ def sweep_small(length, checker_rule):
 # zero and bits 31:16 not zero, so every one is a qualified candidate: the
 # streams that section 3.2 bounds only through the plain checker's draws.
 # Counts are random per layout or new in each fragment. Each stream is
-# entered at every word of a fragment and runs for at least 20,000 words; one
-# that does not store again within it fails. Returns the words to the first
-# stored header of every entry.
+# entered at every word of a fragment and runs for at least 20,000 words; an
+# entry that does not store again within it runs again on the same stream
+# drawn on to LONG_WORDS, the words within which section 3.2's bound gives
+# all but one in a million entries a stored fragment, and fails there.
+# Returns the words to the first stored header of every entry.
 def dense_stream(length, words, rng, varying):
     counts = [rng.randint(1, MAX_PAYLOAD) for _ in range(length)]
     stream = []
@@ -377,9 +380,13 @@ def sweep_dense(length, checker_rule):
     starts = []
     worst = (0, None)
     for layout in range(4):
-        stream = dense_stream(length, 20000 + 3 * frame, rng, layout >= 2)
+        seed = rng.getrandbits(32)
+        stream = dense_stream(length, 20000 + 3 * frame, random.Random(seed), layout >= 2)
         for offset in range(1, frame):
             start = first_pass(stream[offset:], checker_rule)
+            if start is None:
+                longer = dense_stream(length, LONG_WORDS + 3 * frame, random.Random(seed), layout >= 2)
+                start = first_pass(longer[offset:], checker_rule)
             if start is None:
                 failures.append(("dense", length, layout, offset))
                 continue
@@ -456,11 +463,16 @@ def sweep_several(length, checker_rule, trailer, zero_upper):
     for number, marks in enumerate(several_layouts(length, rng, trailer)):
         trailer_count = rng.randint(1, MAX_PAYLOAD) if trailer else 0
         bounded = not zero_upper
+        stream_seed = rng.getrandbits(32)
         stream = build_marked_stream(length, marks, fragments if bounded else max(4 * fragments, 20000 // frame),
-                                     rng.getrandbits(32), zero_upper, trailer_count)
+                                     stream_seed, zero_upper, trailer_count)
         layout = (tuple(sorted(marks.items())), trailer_count)
         for offset in range(1, frame):
             start = first_pass(stream[offset:], checker_rule)
+            if start is None and not bounded:
+                longer = build_marked_stream(length, marks, LONG_WORDS // frame + 3, stream_seed, zero_upper,
+                                             trailer_count)
+                start = first_pass(longer[offset:], checker_rule)
             lost = None if start is None else (start + offset) // frame
             if start is not None and start > worst_reset[0]:
                 worst_reset = (start, (layout, offset, lost))

@@ -469,9 +469,13 @@ module tsa_tb;
   longint      frame_header_cycle[4];
   bit          in_step[4];
   bit          previous_qualifier[4];
+  bit          previous_strong[4];
   bit          checker_busy[4][2];
   int          checker_remaining[4][2];
   logic [31:0] checker_crc[4][2];
+  bit          qualified_strong[4];
+  int          qualified_failures[4];
+  int          strong_failures[4];
   bit          qualified_draws[4];
   logic [15:0] draw_lfsr[4];
 
@@ -541,6 +545,8 @@ module tsa_tb;
   function automatic void model_word(input int port, input logic [63:0] word);
     bit          header_like;
     bit          qualified;
+    bit          strong_candidate;
+    bit          drawing;
     bit          was_in_step;
     bit          at_trailer[2];
     bit          checker_passed[2];
@@ -551,14 +557,16 @@ module tsa_tb;
     bit          taken_qualified;
     logic [15:0] draw;
 
-    header_like    = looks_like_header(word);
-    qualified      = previous_qualifier[port];
-    was_in_step    = in_step[port];
-    draw           = draw_lfsr[port];
-    realign        = 1'b0;
-    taken_payload  = 1'b0;
-    trailer_passed = 1'b0;
-    leave_step     = 1'b0;
+    header_like      = looks_like_header(word);
+    qualified        = previous_qualifier[port];
+    strong_candidate = previous_strong[port];
+    drawing          = qualified_draws[port];
+    was_in_step      = in_step[port];
+    draw             = draw_lfsr[port];
+    realign          = 1'b0;
+    taken_payload    = 1'b0;
+    trailer_passed   = 1'b0;
+    leave_step       = 1'b0;
     /*verilator unroll_disable*/
     for (int unit = 0; unit < 2; unit++) begin
       at_trailer[unit]     = checker_busy[port][unit] && checker_remaining[port][unit] == 0;
@@ -607,12 +615,20 @@ module tsa_tb;
     endcase
 
     // checkers count the word or end on it
+    // Failing qualified trailers on strong candidates are counted until both
+    // checkers are freed. The second and every later one start the draws,
+    // which apply from the next word, so "drawing" keeps the mode from
+    // before this word.
     /*verilator unroll_disable*/
     for (int unit = 0; unit < 2; unit++) begin
       if (at_trailer[unit]) begin
         checker_busy[port][unit] = 1'b0;
-        if (unit == QUALIFIED && !checker_passed[unit])
-          qualified_draws[port] = 1'b1;
+        if (unit == QUALIFIED && !checker_passed[unit] && qualified_strong[port]) begin
+          qualified_failures[port]++;
+          strong_failures[port]++;
+          if (qualified_failures[port] >= 2)
+            qualified_draws[port] = 1'b1;
+        end
       end
       else if (checker_busy[port][unit]) begin
         checker_crc[port][unit] = crc_word(checker_crc[port][unit], word);
@@ -621,15 +637,20 @@ module tsa_tb;
     end
 
     // candidates, out of step only
+    // A busy qualified checker drops a weak candidate for a strong one
+    // without a draw. A checker freed by a failing trailer on this word can
+    // take the word.
     if (!was_in_step && taken_payload && header_like) begin
-      taken_qualified = 1'b0;
-      if (qualified && !checker_busy[port][QUALIFIED] && !at_trailer[QUALIFIED] &&
-          (!qualified_draws[port] || draw[6])) begin
+      if (checker_busy[port][QUALIFIED])
+        taken_qualified = qualified && strong_candidate && !qualified_strong[port];
+      else
+        taken_qualified = qualified && (!drawing || draw[6]);
+      if (taken_qualified) begin
         start_checker(port, QUALIFIED, word);
-        taken_qualified       = 1'b1;
-        qualified_draws[port] = 1'b0;
+        qualified_strong[port] = strong_candidate;
+        qualified_draws[port]  = 1'b0;
       end
-      if (!taken_qualified && !checker_busy[port][PLAIN] && !at_trailer[PLAIN] && draw[5:0] == 6'd0)
+      if (!taken_qualified && !checker_busy[port][PLAIN] && draw[5:0] == 6'd0)
         start_checker(port, PLAIN, word);
     end
 
@@ -637,15 +658,17 @@ module tsa_tb;
     if (!was_in_step)
       draw_lfsr[port] = lfsr_step7(draw_lfsr[port]);
     if (trailer_passed || realign) begin
-      in_step[port]         = 1'b1;
-      qualified_draws[port] = 1'b0;
+      in_step[port]            = 1'b1;
+      qualified_draws[port]    = 1'b0;
+      qualified_failures[port] = 0;
       /*verilator unroll_disable*/
       for (int unit = 0; unit < 2; unit++)
         checker_busy[port][unit] = 1'b0;
     end
     else if (leave_step)
       in_step[port] = 1'b0;
-    previous_qualifier[port] = word[63:32] == 32'd0 && word[31:16] != 16'd0;
+    previous_qualifier[port] = word[63:32] == 32'd0;
+    previous_strong[port]    = word[63:32] == 32'd0 && word[31:16] != 16'd0;
   endfunction
 
   // ==========================================================================
@@ -813,6 +836,10 @@ module tsa_tb;
       frame_words[port].delete();
       in_step[port]             = 1'b0;
       previous_qualifier[port]  = 1'b0;
+      previous_strong[port]     = 1'b0;
+      qualified_strong[port]    = 1'b0;
+      qualified_failures[port]  = 0;
+      strong_failures[port]     = 0;
       qualified_draws[port]     = 1'b0;
       draw_lfsr[port]           = 16'hACE1;
       /*verilator unroll_disable*/
@@ -2051,13 +2078,14 @@ module tsa_tb;
     check_registers($sformatf("%s at an offered payload word", name));
   endtask
 
-  // A failing qualified checker trailer out of step leaves the qualified
-  // checker drawing for its next candidate, then a core reset. After the
-  // release a count of 20 for 4 words runs over the next fragment, whose
-  // header is the first qualified candidate. The reset must have ended the
-  // draws, because the draw on that header would pass it over (bit 6 of
-  // the register is 0 after 42 places from 0xACE1). The free qualified
-  // checker must take it and realign the framer ahead of the third fragment.
+  // Two failing qualified checker trailers on strong candidates out of step
+  // leave the qualified checker drawing for its next candidate, then a core
+  // reset. After the release a count of 20 for 4 words runs over the next
+  // fragment, whose header is the first qualified candidate. The reset must
+  // have ended the draws, because the draw on that header would pass it
+  // over (bit 6 of the register is 0 after 42 places from 0xACE1). The free
+  // qualified checker must take it and realign the framer ahead of the third
+  // fragment.
   task automatic pass_over_reset_trial(input int port);
     logic [31:0] slices[$];
     int          tries;
@@ -2932,7 +2960,7 @@ module tsa_tb;
   // Fragments of one length whose payload words at "positions" read as
   // headers of the matching "counts", or are "fixed" where that is not zero.
   // A count of 0 places a word with bits 63:32 zero and bit 31 set, which
-  // makes a header-like word after it a qualified candidate.
+  // makes a header-like word after it a strong qualified candidate.
   // The first fragment either carries a corrupted count or is entered "skip"
   // words after its start. A corrupted count may cost the fragments that
   // begin less than 132 words after its header, the bound for fragments of
@@ -3092,15 +3120,18 @@ module tsa_tb;
     check_recovery("whole fragment inside a payload");
 
     // Header-like words behind words with bits 63:32 zero and bits 31:16 not
-    // zero are qualified candidates beside the true headers, so the
+    // zero are strong candidates beside the true headers, so the
     // qualified checker fails trailers and then draws for its candidates,
     // and the plain checker samples some. Recovery then depends on the draw
     // register and has no bound, so the counters carry the check. Of the
-    // first three streams the last 4 of 28 fragments must leave. The last
-    // three carry no such requirement.
+    // first two streams the last 4 of 28 fragments must leave. In the third
+    // a count of 16 puts the qualified checker's trailer on the same
+    // candidate one fragment later, and the checker takes it again there,
+    // so only the plain checker can find the boundary. The last four streams
+    // carry no such requirement.
     marked_stream(0, 28, 12, '{2, 3, 6, 7, 12}, '{0, 30, 0, 3, 33}, 64'd0, 12, 1, 24);
     marked_stream(1, 28, 10, '{1, 2, 4, 5, 8, 9, 10}, '{0, 38, 0, 22, 0, 7, 28}, 64'd0, 11, 0, 24);
-    marked_stream(2, 28, 15, '{8, 9, 12, 13}, '{64, 4, 0, 16}, 64'd0, 15, 5, 24);
+    marked_stream(2, 28, 15, '{8, 9, 12, 13}, '{64, 4, 0, 16}, 64'd0, 15, 5, 28);
     marked_stream(3, 28, 11, '{5, 7, 8, 9, 10}, '{37, 0, 50, 0, 6}, 64'd0, 55, 0, 28);
     marked_stream(0, 28, 13, '{6, 7, 8, 9, 10}, '{0, 24, 29, 0, 4}, 64'd0, 59, 0, 28);
     marked_stream(1, 28, 16, '{5, 11, 12, 14}, '{41, 0, 33, 3}, 64'd0, 16, 1, 28);
@@ -3145,9 +3176,9 @@ module tsa_tb;
                 '{plain_word(1'b1), header, payload, {upper, trailer_crc('{header, payload})}}, 5, -1, 0);
   endfunction
 
-  // Out of step, a qualified candidate whose checker trailer fails, then a
-  // whole fragment with a good CRC as the next qualified candidate. The
-  // draw on its header, bit 6 of the register, decides whether the outer
+  // Out of step, two strong candidates whose checker trailers fail, then a
+  // whole fragment with a good CRC as the next strong candidate. The draw
+  // on its header, bit 6 of the register, decides whether the outer
   // fragment is dropped or stored.
   function automatic void send_draw_probe(input int port);
     logic [63:0] header;
@@ -3156,9 +3187,10 @@ module tsa_tb;
     send_bad_trailer(port, 64);
     header  = marker_of(1);
     payload = plain_word(1'b0);
-    send_marked(port, fresh_slice(port, random_range(0, 63)), 8, '{1, 2, 3, 4, 5, 6, 7, 8},
-                '{plain_word(1'b1), marker_of(1), plain_word(1'b0), plain_word(1'b0), plain_word(1'b1), header,
-                  payload, {32'd0, trailer_crc('{header, payload})}}, 8, -1, 0);
+    send_marked(port, fresh_slice(port, random_range(0, 63)), 12, '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12},
+                '{plain_word(1'b1), marker_of(1), plain_word(1'b0), plain_word(1'b0),
+                  plain_word(1'b1), marker_of(1), plain_word(1'b0), plain_word(1'b0),
+                  plain_word(1'b1), header, payload, {32'd0, trailer_crc('{header, payload})}}, 12, -1, 0);
   endfunction
 
   task automatic test_pass_over();
@@ -3224,7 +3256,8 @@ module tsa_tb;
   logic [31:0] stream_slices[$];
 
   // Payload words of value 1 to 64 read as headers, and as their bits 31:16
-  // are zero none of them makes the word after it a qualified candidate.
+  // are zero a header-like word after one of them is a weak candidate,
+  // which a strong one, such as a true header after a trailer, replaces.
   // Every fragment carries 1, 26, 53, 60 and 41 (SMALL_FIXED), values of 1
   // to 64 drawn anew (SMALL_DRAWN), or 16-bit values of which about half
   // read as headers (SMALL_SAMPLES). The first fragment is entered at
@@ -3353,11 +3386,71 @@ module tsa_tb;
     check_registers("payload words of small values");
   endtask
 
+  // A core reset while the port offers payload word 1 of a fragment of 1,
+  // 26, 53, 60 and 41, after a plain fragment has brought it into step. The
+  // source is held until the tables are written again, then sends one
+  // fragment of the same values with a CRC bit flipped and seven good ones.
+  // The qualified checker fails the flipped trailer, a single failure on a
+  // strong candidate, so it must take the next header without a draw and
+  // realign the framer. Every fragment from the second after the flipped
+  // one must leave. That header is the 14th word after the release, where
+  // bit 6 of the register is 0 (91 places from 0xACE1), so a draw there
+  // would pass it over.
+  task automatic single_failure_reset_trial(input int port);
+    logic [31:0] slices[$];
+    int          flip;
+
+    send_fragment(port, fresh_slice(port, random_range(0, 7)), random_range(1, 8), WORDS_PLAIN, 0);
+    drain(1000);
+    if (!in_step[port] || frame_state[port] != HUNT)
+      fail($sformatf("bench: ig%0d out of step before the single failure trial", port));
+    send_marked(port, fresh_slice(port, random_range(0, 7)), 5, '{1, 2, 3, 4, 5},
+                '{64'd1, 64'd26, 64'd53, 64'd60, 64'd41}, 5, -1, 0);
+    /*verilator unroll_disable*/
+    for (int waited = 0; !(in_step[port] && frame_state[port] == PAYLOAD && frame_words[port].size() == 0);
+         waited++) begin
+      if (waited > 200) begin
+        fail($sformatf("bench: ig%0d never offered payload word 1 in step", port));
+        break;
+      end
+      @(negedge clk);
+    end
+    #(clk_period * 0.2);
+    core_reset_assert();
+    source_hold[port] = 1'b1;
+
+    flip = random_range(0, 31);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 8; index++) begin
+      slices.push_back(fresh_slice(port, random_range(0, 7)));
+      send_marked(port, slices[$], 5, '{1, 2, 3, 4, 5}, '{64'd1, 64'd26, 64'd53, 64'd60, 64'd41}, 5,
+                  index == 0 ? flip : -1, 0);
+    end
+    wait_cycles(5);
+    core_reset_release();
+    wait_ready_after_reset();
+    wait_armed();
+    program_map_mod4(8);
+    @(negedge clk);
+    source_hold[port] = 1'b0;
+    drain(3000);
+
+    if (strong_failures[port] != 1)
+      fail($sformatf("bench: ig%0d qualified checker failed %0d trailers on strong candidates, not 1", port,
+                     strong_failures[port]));
+    /*verilator unroll_disable*/
+    for (int index = 2; index < 8; index++)
+      require_delivered(port, slices[index], "single failing trailer after a core reset");
+    $display("cycle %0d: ig%0d single failing trailer after a core reset, CRC bit %0d flipped", cycle, port, flip);
+    check_registers("single failing trailer after a core reset");
+  endtask
+
   // Core resets of 3 to 8 cycles at payload word 1 or 2
   task automatic test_small_value_reset();
     /*verilator unroll_disable*/
     for (int trial = 0; trial < 8; trial++)
       offered_reset_trial(trial, 1'b1);
+    single_failure_reset_trial(1);
   endtask
 
   task automatic test_review2();

@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 BUILD       := build
 YOSYS       ?= yosys
 OPENROAD    ?= openroad -no_init -no_splash -exit
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 export NUM_THREADS
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen

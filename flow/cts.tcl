@@ -696,6 +696,7 @@ if {[info exists clock_balance_window]} {
     set_propagated_clock [all_clocks]
     set padding 0
     set settled {}
+    set lifted_gates {}
     for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         estimate_parasitics -placement
         set groups [balance_groups]
@@ -756,6 +757,37 @@ if {[info exists clock_balance_window]} {
                 dict lappend reaches [$buffer getName] $key
             }
         }
+        # A late gated group behind a delay buffer that an SRAM path keeps
+        # takes its gate's clock from ahead of that buffer where that lands
+        # it within the window, or within one pad below it. A gate that the
+        # lift would leave further ahead stays, and the pads below deal with
+        # the spread instead.
+        if {!$padding} {
+            set lifts 0
+            dict for {key group} $groups {
+                if {[dict exists $group block] || [dict exists $lifted_gates $key]} continue
+                set balance [dict get $group balance]
+                if {![string match *lgcp* [[[$balance getInst] getMaster] getName]]} continue
+                set arrivals [dict get $group arrivals]
+                set group_latest [tcl::mathfunc::max {*}$arrivals]
+                if {$group_latest <= $high} continue
+                set held [lmap buffer [group_delay_buffers $balance] {
+                    expr {[dict exists $kept [$buffer getName]] ? $buffer : [continue]}
+                }]
+                if {![llength $held]} continue
+                set input [[lindex $held 0] findITerm A]
+                set saved [expr {[pin_arrival $balance] - [pin_arrival $input]}]
+                if {$group_latest - $saved > $high || [mean $arrivals] - $saved < $low - $clock_pad_delay} continue
+                dict set lifted_gates $key 1
+                $balance disconnect
+                $balance connect [$input getNet]
+                puts [format "  gate %s lifted past %s, latest register %+.3f ns, %.3f ns saved" $key \
+                    [[lindex $held 0] getName] [expr {($group_latest - $target) * 1e9}] [expr {$saved * 1e9}]]
+                incr lifts
+            }
+            if {$lifts} continue
+        }
+
         set bypass {}
         dict for {name score} $scores {
             if {$score > 0 && (!$padding || [string match clkbal_pad_* $name])} {
@@ -799,30 +831,7 @@ if {[info exists clock_balance_window]} {
         }
 
         # Early groups: pad buffers by the delay of one pad, as measured on
-        # the pads of earlier rounds. Where the latest functional register,
-        # behind delay buffers that no bypass can take out (those that an
-        # SRAM clock path keeps), lies further above the mean than the spread
-        # that stops the stage less the window, the pads aim higher by the
-        # difference, so that the early groups come within that spread of it.
-        if {!$padding} {
-            set functional {}
-            dict for {key group} $groups {
-                if {[dict exists $group block]} continue
-                foreach pin [dict get $group pins] arrival [dict get $group arrivals] {
-                    if {![string match spare_* [[$pin getInst] getName]]} {
-                        lappend functional $arrival
-                    }
-                }
-            }
-            set floor [expr {[tcl::mathfunc::max {*}$functional] - ($clock_balance_spread - $clock_balance_window)}]
-            if {$floor > $target} {
-                puts [format "  pad aim raised from %.3f to %.3f ns by the latest register" \
-                    [expr {$target * 1e9}] [expr {$floor * 1e9}]]
-                set target $floor
-                set low  [expr {$target - $clock_balance_window}]
-                set high [expr {$target + $clock_balance_window}]
-            }
-        }
+        # the pads of earlier rounds
         set padding 1
         set pad_delays {}
         foreach inst [$block getInsts] {
@@ -954,7 +963,34 @@ if {[info exists clock_balance_window]} {
             }
             incr changes
         }
-        if {!$changes} break
+        if {!$changes} {
+            # Where the pads leave the functional registers spread wider
+            # than the stop less 20 ps, the latest lying behind delay
+            # buffers that no bypass takes out, the pads aim higher, so that
+            # the earliest groups come within the stop less half the window
+            # of the latest, and pad on
+            set functional {}
+            dict for {key group} $groups {
+                if {[dict exists $group block]} continue
+                foreach pin [dict get $group pins] arrival [dict get $group arrivals] {
+                    if {![string match spare_* [[$pin getInst] getName]]} {
+                        lappend functional $arrival
+                    }
+                }
+            }
+            set latest_functional [tcl::mathfunc::max {*}$functional]
+            set floor [expr {$latest_functional - $clock_balance_spread + $clock_balance_window / 2}]
+            if {$latest_functional - [tcl::mathfunc::min {*}$functional] > $clock_balance_spread - 20e-12
+                && $floor > $target + 5e-12} {
+                puts [format "  pad aim raised from %.3f to %.3f ns by the latest register" \
+                    [expr {$target * 1e9}] [expr {$floor * 1e9}]]
+                set target $floor
+                set low  [expr {$target - $clock_balance_window}]
+                set high [expr {$target + $clock_balance_window}]
+                continue
+            }
+            break
+        }
     }
     puts "Register balance: $removed delay buffers removed, $balance_pads pad buffers"
 

@@ -77,6 +77,8 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``32_partition_checkers.rst`` (d)       global route  -0.055    -0.061    +0.053  0         n/a  n/a
 ``32_partition_checkers.rst`` (d)       routed        +0.514    0         +0.007  0         n/a  n/a
 ``33_release_candidate.rst`` (d)        sign-off      +0.513    0         +0.010  0         0    503,882
+``34_release_candidate_pads.rst`` (d)   clock tree    +0.026    0         +0.050  n/a       n/a  n/a
+``34_release_candidate_pads.rst`` (i)   clock tree    +0.072    0         +0.052  n/a       n/a  n/a
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which
@@ -101,3 +103,6 @@ stage; the ECO stopped (run record 25).
 
 (h) Only the checks ``electrical`` and ``slack``, on the touch-up of commit
 1ab403b rerun by hand on run 30's ECO database of the top.
+
+(i) The partition's clock tree stage with the rule of commit 8161352, rerun
+in a scratch folder on the placement of run 34's second start.

@@ -343,12 +343,13 @@ class Ingress:
             self.take_header(word)
 
     # Checkers: out of step, a header-like payload word after a word with
-    # bits 63:32 zero goes to a free qualified checker; after a failing
-    # trailer it takes one only when bit 6 of the shift register is set,
-    # until it takes one. A strong one, after a word with bits 31:16 not
-    # zero, replaces a weak one that the busy qualified checker holds. A free
-    # plain checker takes any candidate that the qualified checker leaves
-    # when bits 5:0 of the shift register are zero.
+    # bits 63:32 zero goes to a free qualified checker; from its second
+    # failing trailer on a strong candidate it takes one only when bit 6 of
+    # the shift register is set, until it takes one. A strong one, after a
+    # word with bits 31:16 not zero, replaces a weak one that the busy
+    # qualified checker holds. A free plain checker takes any candidate, also
+    # one that the qualified checker takes, when bits 5:0 of the shift
+    # register are zero.
     def step_checkers(self, word, header_like, trailers, passed, taken_as_payload, clear):
         drawn = self.qualified_drawn
         weak = self.qualified_weak
@@ -370,7 +371,7 @@ class Ingress:
                 if taken:
                     self.checkers["qualified"] = new
                     self.qualified_weak = not self.after_strong
-            if not taken and self.checkers["plain"] is None and self.draw_lfsr & 0x3F == 0:
+            if self.checkers["plain"] is None and self.draw_lfsr & 0x3F == 0:
                 self.checkers["plain"] = list(new)
         if clear or taken:
             self.qualified_drawn = False

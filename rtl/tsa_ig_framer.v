@@ -133,10 +133,10 @@ module tsa_ig_framer (
     // in two until it takes one. Bits 31:16 of a trailer are its CRC's upper
     // half and seldom zero, as they are in small payload values, so a strong
     // candidate, after a word with bits 31:16 not zero, replaces a weak one
-    // that the qualified checker holds. The plain checker takes a
-    // candidate that the qualified checker leaves on a draw of one in 64, so
-    // that no payload keeps it off the true boundary for long. Both are
-    // freed when a trailer of the framer or of a checker passes.
+    // that the qualified checker holds. The plain checker takes any
+    // candidate, also one that the qualified checker takes, on a draw of one
+    // in 64, so that no payload keeps it off the true boundary for long.
+    // Both are freed when a trailer of the framer or of a checker passes.
     function [15:0] lfsr_step7;
         input [15:0] value;
         integer step;
@@ -153,7 +153,7 @@ module tsa_ig_framer (
                            & qualified_weak;
     wire take_qualified  = (qualified_open & (~qualified_drawn | draw_lfsr[6])) | qualified_swap;
     wire plain_coin      = draw_lfsr[5:0] == 6'd0;
-    wire take_plain      = candidate & ~take_qualified & (~plain_busy | plain_trailer) & plain_coin;
+    wire take_plain      = candidate & (~plain_busy | plain_trailer) & plain_coin;
     wire checker_clear   = (trailer_pop & trailer_good) | realign;
     wire qualified_fail  = pop & qualified_trailer & ~qualified_pass;
 

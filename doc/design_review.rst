@@ -983,7 +983,7 @@ found 23 mismatching segments. It ran the model's sweeps with valid and
 failing trailers of header form and of small values, 3,000 random streams
 with a reset and a corrupted count, 600 streams of 32-bit values, and its
 own cases. It did not run the other sweeps, the testbench, a netlist or the
-scan chains, and it did not review the final version, commit 81f9a2c. Its
+scan chains, and it did not review commit 81f9a2c, which section 9 reviews. Its
 findings and their fixes follow; the fixes were checked on the model's
 sweeps and by the Icarus comparison of RTL and model on 900 more streams
 (specification, section 19.2).
@@ -1066,4 +1066,79 @@ sweeps and by the Icarus comparison of RTL and model on 900 more streams
      - minor
      - Replacement holds again in the final version; the model's comment
        is mended.
+     - none needed
+
+9 Framer recovery, review of commit 81f9a2c
+============================================
+
+Commit 81f9a2c holds the fixes of section 8. It was reviewed against the
+requirements, the specification, the RTL and the reference model. The
+review ran its own cases on the model at every entry word for payloads of
+8, 20, 40 and 62 words, compared the RTL with the model in the Icarus bench
+on those cases with a core reset and random gaps and back-pressure (no
+difference) and on 120 random streams of 56,693 words (no difference), and
+checked the draw register (period 65,535 at seven places a word, bits 5:0
+zero on 1.561% of words, at most 425 words without a draw). It did not run
+the project's sweeps, the testbench, a netlist or the scan chains, and it
+did not review commit f7bf60b, which mends S3. After the mend, the review's
+cases were run again on the model of f7bf60b: the stream of S3 stores again
+at every entry, at worst 8,815 words after it (payloads of 40 words), and
+S2 at worst 11,959 words after it (62 words).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Payloads of values 0 to 64, the cut fragment's last payload words
+       chosen so that its CRC has bits 31:16 zero and bits 15:0 above 64:
+       the next true header is weak and cannot replace the qualified
+       checker's weak candidate, so the fragment after it is lost too; the
+       first stored header came up to 189 words after the release (payloads
+       of 64 words) against the bound of 131.
+     - moderate
+     - Section 3.2 states that the first bound needs the true headers after
+       the event to be strong, gives the rate (one fragment in 65,536) and
+       the figure of 189 words.
+     - none (open item)
+   * - S2
+     - Every trailer forced to the header-like value 9, payload word 8 with
+       bits 63:32 zero and bits 31:16 not zero, payload word 2 a header of
+       count 9: each trailer is a strong false candidate, the true headers
+       are weak, and only the plain checker finds one (2,725 words after
+       the entry with 20-word payloads, 11,959 with 62).
+     - moderate
+     - Section 3.2's condition for the first bound now counts every word
+       that reads as a header, trailers of header form included; such
+       streams fall under the bound for every payload.
+     - the review's cases (outside the repository)
+   * - S3
+     - Every trailer forced to 0x1234, payload word 2 a header of count 9,
+       payload word 5 a strong candidate of count 4 after a word with bits
+       63:32 zero and bits 31:16 not zero: the qualified checker takes each
+       true header on its own failing trailer word and loses it to the next
+       word 5, and the plain checker, which took only candidates that the
+       qualified one left, never sees one. Nothing was stored in 400
+       fragments at any entry, in the RTL and the model.
+     - serious
+     - Commit f7bf60b: the plain checker takes any candidate on its draw,
+       also one that the qualified checker takes, so the probability
+       argument of section 3.2 holds.
+     - ``test=review2`` (the forced-trailer stream), the review's cases
+   * - S4
+     - Section 19.2 named commit 81f9a2c's model for figures that the
+       sweep script of a later commit gave.
+     - minor
+     - Section 19.2 names the model and sweep script of its run.
+     - none needed
+   * - S5
+     - "A candidate on a failing trailer's own word" could be read as the
+       framer's trailer.
+     - minor
+     - Section 3.2 says "on the word of its own failing trailer".
      - none needed

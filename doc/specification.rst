@@ -121,12 +121,13 @@ every word that leaves the skid buffer.
   its second failing trailer on a strong candidate since both checkers were
   last freed, and after every later one, it takes one only when bit 6 of a
   16-bit shift register is set, which is one word in two, until it has
-  taken one; a candidate on a failing trailer's own word is taken without a
-  draw and ends the drawing. A busy qualified checker that holds a weak
+  taken one; a candidate on the word of its own failing trailer is taken
+  without a draw and ends the drawing. A busy qualified checker that holds a weak
   candidate drops it for a strong one, whatever the draw.
-- A free plain checker takes a candidate that the qualified checker does not
-  take on the same word when bits 5:0 of the shift register are all zero,
-  which is one word in 64. No other rule replaces a checker's candidate.
+- A free plain checker takes any candidate, also one that the qualified
+  checker takes on the same word, when bits 5:0 of the shift register are
+  all zero, which is one word in 64. No other rule replaces a checker's
+  candidate.
 - A busy checker counts every word as its payload, whatever the framer does
   with it, until its count is reached. The next word is its trailer, after
   which the checker is free, and on that word it is already free to take a
@@ -162,17 +163,23 @@ payload in step, and the framer leaves step only on its false trailer.
 Two bounds follow, and they come from the reference model's sweeps (section
 19.2) and from the plain checker's draws.
 
-Where no header-like payload word follows a word with bits 63:32 zero and
-bits 31:16 not zero, no false candidate is strong. The qualified checker
-then takes the first true header that the framer takes as payload, whether
-it is free or holds a weak candidate, and never fails on a strong one, so it
-makes no draw. The losses in the table then hold however many payload words
-read as headers, whatever their bits 63:32 hold. Payloads of small values,
-such as counts of 0 to 64 or 16-bit samples in 64-bit words, fall in this
-case, since their bits 31:16 are zero and every candidate after them is
-weak. They hold too where a trailer reads as a header, which makes the true
-header after it weak, as long as no payload word reads as a header after a
-word with bits 63:32 zero.
+The first bound holds where no word other than a true header reads as a
+header after a word with bits 63:32 zero and bits 31:16 not zero, trailers
+of header form included, and where the true headers after the event are
+strong. No false candidate is then strong, and the qualified checker takes
+the first true header that the framer takes as payload, whether it is free
+or holds a weak candidate, and never fails on a strong one, so it makes no
+draw. The losses in the table then hold however many payload words read as
+headers, whatever their bits 63:32 hold. Payloads of small values, such as
+counts of 0 to 64 or 16-bit samples in 64-bit words, fall in this case,
+since their bits 31:16 are zero and every candidate after them is weak. A
+true header is weak after a trailer whose CRC has its upper half zero, one
+fragment in 65,536; with small payload values the cut fragment's trailer
+being such a one costs the next fragment too, and the first stored header
+came up to 189 words after the release in the review's cases (design
+review, S1). Where no word other than a true header reads as a header after
+any word with bits 63:32 zero, a weak true header is the only qualified
+candidate and the bound holds for it as well.
 
 =====================================  ======================================
 Event, port still sending              Loss
@@ -1993,15 +2000,14 @@ checker's bound applies (strong false candidates: ``--zero-upper``,
 stored by then, again on the same stream drawn on to 323,200 words, the
 words within which that bound leaves one entry in a million without a
 stored fragment; it fails if it stores nothing there. The figures are those
-of the final model of release 1.4 (commit 81f9a2c's model, run on 7
-processes).
+of the model and sweep script of commit f7bf60b, run on 5 processes.
 
 ====================================  ========================================
 Sweep                                 Result
 ====================================  ========================================
 one header-like payload word, every   0 failures, first stored header at most
 position and count                    131 words after a reset and 132 after
-                                      a corrupted header (28 minutes)
+                                      a corrupted header (@DEFAULT_MIN@ minutes)
 valid trailer of header form, every   0 failures, 131 and 132 words
 count (its CRC forced by the last
 payload word)
@@ -2024,14 +2030,14 @@ lengths, reset and corrupted count    fragment and the next one, first
                                       stored header at most 195 words after
                                       a corrupted one
 one marked word and the word before   0 streams without a stored fragment;
-it with bits 63:32 zero (a strong     the worst first stored header 17,567
+it with bits 63:32 zero (a strong     the worst first stored header 27,484
 false candidate in every fragment)    words after a reset and 9,486 after a
                                       corrupted count
 every payload word with bits 63:32    0 streams without a stored fragment;
-zero, two or three marked words       the worst 18,954 and 9,486 words
+zero, two or three marked words       the worst 27,484 and 9,486 words
 every second payload word a strong    0 of 8,576 entries without a stored
 false candidate, counts fixed or new  fragment; first stored header after a
-in each fragment                      median of 209 words, 8,596 at the
+in each fragment                      median of 209 words, 8,599 at the
                                       99th percentile, 21,406 at the 99.9th
                                       and 34,118 at most
 ====================================  ========================================

@@ -205,6 +205,15 @@ module tsa_tb;
     return value;
   endfunction
 
+  // One byte step undone. The top byte of a table entry tells the entry,
+  // since it differs for all 256 of them.
+  function automatic logic [31:0] crc_unstep(input logic [31:0] crc, input logic [7:0] data);
+    for (int index = 0; index < 256; index++)
+      if (crc_table[index][31:24] == crc[31:24])
+        return {crc[23:0] ^ crc_table[index][23:0], 8'(index) ^ data};
+    return 32'd0;
+  endfunction
+
   // ==========================================================================
   // Ingress sources
   // ==========================================================================
@@ -639,7 +648,8 @@ module tsa_tb;
     // candidates, out of step only
     // A busy qualified checker drops a weak candidate for a strong one
     // without a draw. A checker freed by a failing trailer on this word can
-    // take the word.
+    // take the word. The plain checker draws on every candidate, also one
+    // that the qualified checker takes on the same word.
     if (!was_in_step && taken_payload && header_like) begin
       if (checker_busy[port][QUALIFIED])
         taken_qualified = qualified && strong_candidate && !qualified_strong[port];
@@ -650,7 +660,7 @@ module tsa_tb;
         qualified_strong[port] = strong_candidate;
         qualified_draws[port]  = 1'b0;
       end
-      if (!taken_qualified && !checker_busy[port][PLAIN] && draw[5:0] == 6'd0)
+      if (!checker_busy[port][PLAIN] && draw[5:0] == 6'd0)
         start_checker(port, PLAIN, word);
     end
 
@@ -3193,6 +3203,102 @@ module tsa_tb;
                   plain_word(1'b1), header, payload, {32'd0, trailer_crc('{header, payload})}}, 12, -1, 0);
   endfunction
 
+  // Low half of words[position] that gives the header and payload in
+  // "words" the trailer value "trailer". Four data bytes from state S leave
+  // the state that four zero bytes leave from S XOR those bytes, so the later
+  // bytes and then four zero bytes are undone from the final state.
+  function automatic logic [31:0] low_half_for_trailer(input logic [63:0] words[$], input int position,
+                                                       input logic [31:0] trailer);
+    logic [31:0] leading;
+    logic [31:0] state;
+
+    leading = 32'hFFFF_FFFF;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < position; index++)
+      leading = crc_word(leading, words[index]);
+    state = ~trailer;
+    /*verilator unroll_disable*/
+    for (int index = words.size() - 1; index > position; index--) begin
+      /*verilator unroll_disable*/
+      for (int byte_index = 7; byte_index >= 0; byte_index--)
+        state = crc_unstep(state, words[index][8 * byte_index +: 8]);
+    end
+    /*verilator unroll_disable*/
+    for (int byte_index = 7; byte_index >= 4; byte_index--)
+      state = crc_unstep(state, words[position][8 * byte_index +: 8]);
+    repeat (4) state = crc_unstep(state, 8'd0);
+    return state ^ leading;
+  endfunction
+
+  // Fragments of 8 payload words whose trailers all read 0x1234, set by the
+  // low half of payload word 7. Word 2 reads as a header of 9 words, word 4
+  // has bits 63:32 zero and bits 31:16 set, and word 5 is 4, a strong
+  // candidate whose checker trailer falls on the next true header. Entered
+  // at word 2 behind a failing trailer, the framer takes word 2 of every
+  // fragment for a header, and the qualified checker takes each true header
+  // on its own failing trailer word and then drops it for the next word 5.
+  // Only a draw of the plain checker on a true header finds the boundary,
+  // and every fragment after the one it finds must leave. The draws on true
+  // headers fall 70 register places apart, and from any register value the
+  // longest run of them without a plain checker take is 421 fragments.
+  task automatic forced_trailer_stream();
+    localparam int FRAGMENTS = 430;
+
+    logic [31:0] slices[4][$];
+    logic [63:0] words[$];
+    logic [31:0] slice;
+    logic [31:0] low;
+    int          first;
+    int          stored;
+
+    resync_ports();
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++) begin
+      slices[port].delete();
+      send_bad_trailer(port, 64);
+      /*verilator unroll_disable*/
+      for (int index = 0; index < FRAGMENTS; index++) begin
+        slice = fresh_slice(port, random_range(0, 63));
+        /*verilator unroll_disable*/
+        do begin
+          words = '{{slice, 16'd0, 16'd8}, plain_word(1'b0), {random32() | 32'h8000_0000, 16'd0, 16'd9},
+                    plain_word(1'b0), plain_word(1'b1), 64'd4, plain_word(1'b0), plain_word(1'b0), plain_word(1'b0)};
+          low = low_half_for_trailer(words, 7, 32'h0000_1234);
+          words[7][31:0] = low;
+        end while (looks_like_header(words[7]));
+        if (trailer_crc(words) != 32'h0000_1234)
+          fail($sformatf("bench: trailer %08h, not 00001234, for slice %08h", trailer_crc(words), slice));
+        words.pop_front();
+        send_marked(port, slice, 8, '{1, 2, 3, 4, 5, 6, 7, 8}, words, 8, -1, index == 0 ? 2 : 0);
+        slices[port].push_back(slice);
+      end
+    end
+    drain(20000);
+
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 4; port++) begin
+      first  = -1;
+      stored = 0;
+      /*verilator unroll_disable*/
+      for (int index = 0; index < FRAGMENTS; index++) begin
+        if (delivered.exists({2'(port), slices[port][index]})) begin
+          if (first < 0)
+            first = index;
+          stored++;
+        end
+        else if (first >= 0)
+          require_delivered(port, slices[port][index], "fragment after the first one stored with trailers 0x1234");
+      end
+      if (first < 0)
+        fail($sformatf("ig%0d stored none of %0d fragments with trailers 0x1234 entered at payload word 2", port,
+                       FRAGMENTS));
+      $display("cycle %0d: ig%0d trailers 0x1234 entered at payload word 2: %0d of %0d fragments delivered, first %0d",
+               cycle, port, stored, FRAGMENTS, first);
+    end
+    resync_ports();
+    check_registers("fragments with trailers 0x1234");
+  endtask
+
   task automatic test_pass_over();
     logic [15:0] register_before[4];
     logic [31:0] dropped_before[4];
@@ -3238,6 +3344,8 @@ module tsa_tb;
       $display("cycle %0d: ig%0d draw probes from register %04h, %0d of 24 outer fragments dropped", cycle, port,
                register_before[port], model_crc[port] - dropped_before[port] - 24);
     check_registers("draw probes");
+
+    forced_trailer_stream();
   endtask
 
   // ==========================================================================

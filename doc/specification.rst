@@ -2007,7 +2007,7 @@ Sweep                                 Result
 ====================================  ========================================
 one header-like payload word, every   0 failures, first stored header at most
 position and count                    131 words after a reset and 132 after
-                                      a corrupted header (@DEFAULT_MIN@ minutes)
+                                      a corrupted header (45 minutes)
 valid trailer of header form, every   0 failures, 131 and 132 words
 count (its CRC forced by the last
 payload word)

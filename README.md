@@ -15,55 +15,57 @@ macros each), and the top `canary_tsa`.
 
 ![canary_tsa, routed top with the four partitions, run 31](runs/31_canary_tsa_route.png)
 
-## Release 1.3 and the release 1.4 candidate
+## Release 1.4
 
-The current release is 1.3, commit 1ab403b, built and judged by run 31:
-both levels end in **SIGNOFF PASS** with `--record` and with the release
-bars, and flat timing and every own check pass (run record 31). Its figures
-are in the table below.
+@RELEASE_STATUS@
 
-Commit 3081b3f is the candidate for release 1.4, and run 33 is its
-release build (`make signoff SIGNOFF_FLAGS=--record` from a clean clone with
-an empty build folder, beside the locked limits), which had not ended when
-this was written: its partition ended in **SIGNOFF PASS** (29 checks, with `--record`;
-setup +0.513 ns, hold +0.010 ns, cell area 503,882 um2, 18.49 mW on the
-workload, IR drop 0.105%, port register skew 0.323 ns, clock slew 119 ps),
-and its top was in detailed routing. The partition's 18.49 mW, 0.32 mW above
-release 1.3's, puts the block's power at about 105.0 mW by release 1.3's
-top figure (31.06 mW), over the goal of 104.9 mW, so the candidate's top is
-expected to miss that goal (open item). Release 1.4 gives the framer of each ingress
-port two checkers in place of one, so that a port that keeps sending after
-a lost fragment boundary stores again within the bounds of the
-specification, section 3.2, however many of its payload words read as
-headers (where none follows a word with bits 63:32 zero), and so that a
-fragment in step is stored whatever its payload holds. Ports, outline, pin
-positions, port budgets, bus latencies and goals are those of release 1.3.
+Release 1.4 changes the framer of each ingress port (specification, section
+3.2) so that a port that keeps sending after a lost fragment boundary (a
+core reset in mid-fragment, a corrupted count) stores again within a bound
+that the specification states for every payload, and so that a fragment in
+step is stored whatever its payload holds. Ports, outline, pin positions,
+port budgets, bus latencies and goals are those of release 1.3.
 
-What the candidate changes:
+What release 1.4 changes:
 
-- Framer (specification, section 3.2): a header-like payload word after a
-  word with bits 63:32 zero, as a true header follows a trailer, goes to the
-  qualified checker, and any other to the plain checker. Both are idle while
-  the framer is in step, a failing trailer in step is its fragment's
-  trailer, and a failing checker may pass over its next candidate on a bit
-  of a 16-bit shift register. On the reference model a core reset loses the
-  cut fragment and at most the next one (first stored header at most 131
-  words after the release), a corrupted count the fragments that begin less
-  than 196 words after its header (132 with fragments of one length), and
-  mixed runs of failing trailers at most 10 good fragments of 24 beyond the
-  failing ones (release 1.3: 21). Whole fragments inside payloads are
-  stored in step. The sweeps are listed in the specification, section 19.2.
-- Testbench: `test=reset_core` and `test=review2` hold the cases of two
-  header-like payload words (core reset at payload word 1 or 2, entry at
-  payload words 1 to 4, a count 3 too high) and of whole fragments in
-  payloads, each of which fails on release 1.3's RTL, and directed cases
-  for the checkers' trailer check, pass-over register and reset, which
-  four mutants that the first bench left alive each fail.
+- Framer: two checkers beside it, each a CRC register that follows one
+  header-like payload word (a candidate) and checks the word after its
+  count as a trailer. Both are idle while the framer is in step. The
+  qualified checker takes candidates after a word with bits 63:32 zero, as
+  a true header follows a trailer; a strong one (that word's bits 31:16 not
+  zero, as in a trailer's CRC) replaces a weak one, so small payload values
+  such as counts or 16-bit samples cannot keep the true header out. From
+  its second failing trailer on strong candidates it takes one on a draw of
+  one in two. The plain checker takes any candidate on a draw of one in 64
+  from a 16-bit shift register that moves only out of step.
+- Bounds on the reference model: where no header-like payload word follows
+  a word with bits 63:32 zero and bits 31:16 not zero, a core reset loses
+  the cut fragment and at most the next one (first stored header at most
+  131 words after the release) and a corrupted count the fragments that
+  begin less than 196 words after its header (132 with fragments of one
+  length), payloads of small values included. With any payload, each true
+  header after the framer leaves step is found with probability at least
+  1/178.1 whatever came before (the plain checker's draws taken as fair
+  coins): half of all cases store again within 16,300 words and all but
+  one in a million within 323,200. The model's sweeps of streams made to
+  defeat the qualified checker stored again within 34,118 words (section
+  19.2).
+- Power: the checkers' word inputs are held at zero in step, which took
+  0.27 mW out of the partition's framer (run record 34).
+- Testbench: `test=review2` and `test=reset_core` hold the cases of payloads
+  1, 26, 53, 60, 41 cut by core resets on each port and entered at payload
+  words 1 to 3, of small values new in each fragment and of 16-bit values,
+  of two header-like payload words, of whole fragments in payloads and of
+  one failing fragment after a core reset; each fails on an RTL without the
+  mend that it covers (release 1.3, commit 18a1efb, or a copy that draws
+  after the first failing trailer).
+- Clock tree stage (flow/cts.tcl): a late gated group behind a delay buffer
+  that an SRAM clock path keeps takes its gate's clock from ahead of that
+  buffer only where that lands it within one pad of the window, and the
+  pads aim higher only if they converge to a spread within 20 ps of the
+  stage's stop (run record 34). Flow stages run on 8 threads.
 - Floorplan check: the outline is judged with the cell area of RTL freeze
-  that fixed it (0.516 of the free core); the present RTL fills 0.540.
-- Clock tree stage: a gated group too late for the spread stop takes its
-  gate's clock from ahead of a delay buffer that the SRAM clock paths keep,
-  and spare flops stay out of that stop (run record 32).
+  that fixed it (0.516 of the free core); the present RTL's is reported.
 
 ## Earlier releases
 
@@ -109,12 +111,7 @@ partition's framer and antenna diodes.
 
 ## Open items and known weaknesses
 
-- Release 1.4 is not released: run 33 of the candidate 3081b3f had signed
-  off the partition but not the top when this checkout was written, and
-  the block's power on the workload is expected at about 105.0 mW against
-  the goal of 104.9 mW (the partition takes 0.32 mW more with the two
-  checkers, their clock gates and compares). The partition's sign-off hold
-  at fast is +0.010 ns.
+@OPEN_RELEASE@
 - The partition's and the top's hold slack at sign-off are thin in release
   1.3: +0.019 and +0.010 ns at fast (run 31; release 1.2: +0.049 and
   +0.043 ns), and flat hold at fast +0.010 ns. Three snapshot flops drive
@@ -126,13 +123,22 @@ partition's framer and antenna diodes.
   performed while it ends with PSLVERR. A return-to-zero arming handshake
   would lift the rule and was not built, and the testbench runs `pclk`
   freely.
-- The framer's bounds (specification, section 3.2) hold where no
-  header-like payload word follows a word with bits 63:32 zero. With such
-  words, such as 64-bit words of value 1 to 64, the model's sweeps find
-  streams that recover only after hundreds of words or not while the
-  pattern lasts (section 19.2; design review, N4). Out of step, a whole
-  fragment with a good CRC inside a payload can be stored as a fragment of
-  its own, and the fragment that holds it dropped (N1, N2).
+- The framer's bound for every payload is a probability: the plain
+  checker's draws are a fixed sequence from each core reset, so a given
+  stream entered at a given word always gives the same result, and a
+  payload built to match that sequence can keep a port from storing while
+  it lasts (design review, R3: 3,000 fragments built so stored nothing).
+  Where header-like payload words follow words with bits 63:32 zero and
+  bits 31:16 not zero (32-bit values in 64-bit words), recovery took up to
+  34,118 words in the model's sweeps (specification, section 19.2). No
+  fixed bound can hold for every payload with a fixed number of CRC
+  registers (section 3.2). Out of step, a whole fragment with a good CRC
+  inside a payload can be stored as a fragment of its own, and the
+  fragment that holds it dropped (design review, N1 and N2).
+- The final framer (commit 81f9a2c) was not reviewed as a whole: the
+  review of section 8 of the design review was made on the intermediate
+  commit 020fa33, and its findings were mended and checked on the model's
+  sweeps, the Icarus comparison of RTL and model and the testbench.
 - The short core resets of `test=reset_core` start 0.05 ns after a `pclk`
   edge: in the time step of a `pclk` edge Verilator missed the
   asynchronous reset of the flattened design that mutants and gate runs
@@ -227,7 +233,9 @@ off the partition ports for release 1.1, for the reason of their `[[allow]]`
 entries: no partition reads them. Commits a08e8b9, e1abe97 and 44dc3bf mend
 the framer and the APB bridge for the faults that the testbench's cases
 show, and commit efc44ed keeps the frozen outline while the cell area
-moves.
+moves. For release 1.4, commits c89a852, df5f158, 31f0703, fab5499,
+020fa33, 81f9a2c and f7bf60b change the framer for the recovery cases of
+the testbench and the design review (sections 7 to 9).
 
 ## Building and testing
 

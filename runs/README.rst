@@ -79,6 +79,8 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``33_release_candidate.rst`` (d)        sign-off      +0.513    0         +0.010  0         0    503,882
 ``34_release_candidate_pads.rst`` (d)   clock tree    +0.026    0         +0.050  n/a       n/a  n/a
 ``34_release_candidate_pads.rst`` (i)   clock tree    +0.072    0         +0.052  n/a       n/a  n/a
+``35_release_candidate.rst`` (d)        clock tree    -0.022    -0.022    +0.048  n/a       n/a  n/a
+``35_release_candidate.rst`` (d)        touch-up      +0.240    0         +0.048  n/a       0    n/a
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

@@ -17,7 +17,20 @@ macros each), and the top `canary_tsa`.
 
 ## Release 1.4
 
-@RELEASE_STATUS@
+Release 1.3 (commit 1ab403b, run 31) stays the current release: both
+levels end in **SIGNOFF PASS** with `--record` and with the release bars,
+and flat timing and every own check pass (run record 31). Its figures are in
+the table below. Release 1.4 is not released. Its RTL, model, testbench and
+documents are complete at commit 368f29f (flow inputs of f7bf60b), but the
+release build of that commit (run 35) found two misses at the partition's
+clock tree, and the top was not built: the partition's sign-off failed `electrical` (two clock delay
+buffers drive 11 and 9 loads against the kit's 8, after gated groups were
+lifted onto their nets) and `clocks` (one spare flop's clock pin at 168 ps
+of slew at typical against 150 ps), and passed every other check that ran,
+with 18.18 mW on the workload (run 33: 18.49 mW), which puts the block at
+about 103.8 mW by release 1.3's top figure, within the goal of 104.9 mW.
+The rest of this section describes release 1.4 as it stands in this
+checkout.
 
 Release 1.4 changes the framer of each ingress port (specification, section
 3.2) so that a port that keeps sending after a lost fragment boundary (a
@@ -111,7 +124,17 @@ partition's framer and antenna diodes.
 
 ## Open items and known weaknesses
 
-@OPEN_RELEASE@
+- Release 1.4 is not released (run record 35). The clock tree stage of
+  commit 8161352 lifts late gated groups onto the net ahead of an
+  SRAM-kept delay buffer without a fanout limit, which left two such
+  buffers driving 11 and 9 loads in the partition (sign-off `electrical`
+  fails, limit 8); capping the lifts at the fanout limit in a trial on the
+  same placement left fewer groups lifted and stopped the stage at a
+  0.514 ns spread against its 0.50 ns stop. The touch-up does not mend a
+  spare flop's clock pin at 168 ps of slew (sign-off `clocks`, limit 150
+  ps). Both are open; the next step is a lift through a new leaf buffer
+  where the net ahead is full, and a slew repair for spare flops' leaves,
+  judged at the clock tree stage, then one release build.
 - The partition's and the top's hold slack at sign-off are thin in release
   1.3: +0.019 and +0.010 ns at fast (run 31; release 1.2: +0.049 and
   +0.043 ns), and flat hold at fast +0.010 ns. Three snapshot flops drive
@@ -135,10 +158,14 @@ partition's framer and antenna diodes.
   registers (section 3.2). Out of step, a whole fragment with a good CRC
   inside a payload can be stored as a fragment of its own, and the
   fragment that holds it dropped (design review, N1 and N2).
-- The final framer (commit 81f9a2c) was not reviewed as a whole: the
-  review of section 8 of the design review was made on the intermediate
-  commit 020fa33, and its findings were mended and checked on the model's
-  sweeps, the Icarus comparison of RTL and model and the testbench.
+- The framer's last change, commit f7bf60b (the plain checker draws on
+  every candidate), was not reviewed by itself: the reviews of the design
+  review's sections 8 and 9 covered commits 020fa33 and 81f9a2c, and the
+  mend was checked on the model's sweeps, the Icarus comparison of RTL and
+  model, the review's own cases and the testbench. Section 3.2's first
+  bound needs strong true headers: after a trailer whose CRC has its upper
+  half zero (one fragment in 65,536), small payload values can cost one
+  fragment more (design review, S1).
 - The short core resets of `test=reset_core` start 0.05 ns after a `pclk`
   edge: in the time step of a `pclk` edge Verilator missed the
   asynchronous reset of the flattened design that mutants and gate runs

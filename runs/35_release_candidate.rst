@@ -47,8 +47,12 @@ Partition sign-off
          parasitics, corners, slack, bench, macros, crossings, routing, lvs,
          coverage, exceptions, constrained, sdc, power, rtl, gatesim, ir, mutants
 
-The check ``drc`` was still running when this record was written, so the
-partition's verdict and its recorded figures are not here. The mutation
+   PASS  drc          3 of 3 items passed, 2644 s
+   SIGNOFF FAIL tsa_ingress (not signed off): 27 passed; failed: clocks, electrical;
+         not applicable: frozen, rebuilt, levels, faults, record
+
+With the partition not signed off, ``--record`` wrote no figures, and
+``runs/signoff.csv`` keeps release 1.3's. The mutation
 check passed with every mutant killed but two set aside by the sign-off
 command's own rule (RAM idle pins, unused reads, word order or scan mode).
 

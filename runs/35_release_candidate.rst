@@ -51,7 +51,10 @@ Partition sign-off
    SIGNOFF FAIL tsa_ingress (not signed off): 27 passed; failed: clocks, electrical;
          not applicable: frozen, rebuilt, levels, faults, record
 
-With the partition not signed off, ``--record`` wrote no figures, and
+``--record`` wrote the partition's figures into the clone's
+``runs/signoff.csv``: cell area 505,583 um2 (goal 508,000), setup +0.248 ns
+at slow, hold +0.048 ns at fast, 18.183 mW, 18,144 synthesized cells. They
+are not committed, since the partition was not signed off, and
 ``runs/signoff.csv`` keeps release 1.3's. The mutation
 check passed with every mutant killed but two set aside by the sign-off
 command's own rule (RAM idle pins, unused reads, word order or scan mode).

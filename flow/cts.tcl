@@ -450,9 +450,13 @@ if {[info exists clock_leaf_buffer]} {
 
     # Where the largest size still leaves a clock pin over clock_leaf_slew,
     # the wire itself is too long: the pin moves to the nearest buffer that
-    # hangs from the same net and drives fewer than clock_cluster_size
-    # register or gate clock pins, which passes the same edge one buffer
-    # later, or else takes a leaf buffer of its own beside its cell.
+    # hangs from the same net, lies within clock_cluster_diameter of it and
+    # drives fewer than clock_cluster_size register or gate clock pins,
+    # which passes the same edge one buffer later, or else takes a leaf
+    # buffer of its own beside its cell. A sibling further away would leave
+    # the pin at the end of a longer wire than before: a spare flop that a
+    # branch buffer drove 242 um away went to a leaf 934 um away and came
+    # out at 168 ps at typical after routing.
     estimate_parasitics -placement
     set moved 0
     set own 0
@@ -481,11 +485,16 @@ if {[info exists clock_leaf_buffer]} {
                 if {!$sinks_only} continue
                 lassign [$buffer getLocation] x y
                 set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+                if {$distance > $clock_cluster_diameter * $dbu} continue
                 if {$best eq "" || $distance < $best_distance} {
                     set best $buffer
                     set best_distance $distance
                 }
             }
+            lassign [$inst getLocation] driver_x driver_y
+            puts [format "  slew %s %.3f ns on %s at %.0f um, nearest sibling %s at %.0f um" [$sink getName] \
+                [get_property $pin slew_max] [$inst getName] [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / double($dbu)}] \
+                [expr {$best eq "" ? "none" : [$best getName]}] [expr {$best_distance / double($dbu)}]]
             $iterm disconnect
             if {$best ne ""} {
                 $iterm connect [[$best findITerm X] getNet]
@@ -670,6 +679,83 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# The input pins on a net
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Liberty's fanout limit of clock_cluster_size binds every clock net. Where
+# a net holds more loads, the given ones (first) and then others leave it in
+# groups of the cluster size, each group behind a copy of the net's driver
+# that hangs from the driver's own input net and sits at the group's centre,
+# so that they keep the arrival of the net they leave. The driver's input
+# net is split in turn where the copies fill it. Only a buffer's net is
+# split; any other driver stops the stage.
+set fanout_copies 0
+proc split_clock_net {net movers} {
+    global block clock_cluster_size fanout_copies
+    set loads [net_loads $net]
+    if {[llength $loads] <= $clock_cluster_size} {
+        return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        error "clock net [$net getName] has [llength $loads] loads and no buffer to copy"
+    }
+    set driver [$driver getInst]
+    set input [[$driver findITerm A] getNet]
+    set order {}
+    foreach iterm $movers {
+        if {$iterm in $loads} {
+            lappend order $iterm
+        }
+    }
+    foreach iterm $loads {
+        if {$iterm ni $order} {
+            lappend order $iterm
+        }
+    }
+    set excess [expr {[llength $loads] - $clock_cluster_size}]
+    set count [expr {max($excess, [llength [lmap iterm $movers {expr {$iterm in $loads ? 1 : [continue]}}]])}]
+    set moving [lrange $order 0 [expr {$count - 1}]]
+    set located {}
+    foreach iterm $moving {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend located [list $x $y $iterm]
+    }
+    set located [lsort -integer -index 0 $located]
+    set copies {}
+    for {set first 0} {$first < [llength $located]} {incr first $clock_cluster_size} {
+        set group [lrange $located $first [expr {$first + $clock_cluster_size - 1}]]
+        set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_fanout_$fanout_copies"]
+        set copy_net [odb::dbNet_create $block "clknet_fanout_$fanout_copies"]
+        incr fanout_copies
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load x y iterm
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        lappend copies [$copy findITerm A]
+        puts "  [$net getName]: [llength $group] loads to a copy of [$driver getName]"
+    }
+    split_clock_net $input $copies
+}
+
 if {[info exists clock_balance_window]} {
     set balance_pads 0
     set removed 0
@@ -764,6 +850,7 @@ if {[info exists clock_balance_window]} {
         # the spread instead.
         if {!$padding} {
             set lifts 0
+            set lifted_onto {}
             dict for {key group} $groups {
                 if {[dict exists $group block] || [dict exists $lifted_gates $key]} continue
                 set balance [dict get $group balance]
@@ -781,9 +868,13 @@ if {[info exists clock_balance_window]} {
                 dict set lifted_gates $key 1
                 $balance disconnect
                 $balance connect [$input getNet]
+                dict lappend lifted_onto [[$input getNet] getName] $balance
                 puts [format "  gate %s lifted past %s, latest register %+.3f ns, %.3f ns saved" $key \
                     [[lindex $held 0] getName] [expr {($group_latest - $target) * 1e9}] [expr {$saved * 1e9}]]
                 incr lifts
+            }
+            dict for {name movers} $lifted_onto {
+                split_clock_net [$block findNet $name] $movers
             }
             if {$lifts} continue
         }
@@ -807,24 +898,30 @@ if {[info exists clock_balance_window]} {
                     }
                 }
                 if {$shared} continue
+                # Its loads join the net ahead of it, which must stay within
+                # the fanout limit or have a buffer to copy
+                set buffer [$block findInst $name]
+                set upstream [[$buffer findITerm A] getNet]
+                set output [[$buffer findITerm X] getNet]
+                set moving [net_loads $output]
+                set upstream_driver [$upstream getFirstOutput]
+                if {[llength [net_loads $upstream]] - 1 + [llength $moving] > $clock_cluster_size
+                    && ($upstream_driver eq "NULL"
+                        || ![string match sg13g2_buf_* [[[$upstream_driver getInst] getMaster] getName]])} continue
                 foreach key [dict get $reaches $name] {
                     dict set touched $key 1
                     if {$padding} {
                         dict set settled $key 1
                     }
                 }
-                set buffer [$block findInst $name]
-                set upstream [[$buffer findITerm A] getNet]
-                set output [[$buffer findITerm X] getNet]
-                foreach iterm [$output getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        $iterm disconnect
-                        $iterm connect $upstream
-                    }
+                foreach iterm $moving {
+                    $iterm disconnect
+                    $iterm connect $upstream
                 }
                 [$buffer findITerm A] disconnect
                 odb::dbInst_destroy $buffer
                 odb::dbNet_destroy $output
+                split_clock_net $upstream $moving
                 incr removed
             }
             continue
@@ -1020,6 +1117,17 @@ if {[info exists clock_balance_window]} {
         }
     }
     set spread [expr {[tcl::mathfunc::max {*}$functional] - [tcl::mathfunc::min {*}$functional]}]
+
+    # Every clock net within the fanout limit
+    set full {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads [llength [net_loads $net]]
+        if {$loads > $clock_cluster_size && [$net getFirstOutput] ne "NULL"} {
+            lappend full "[$net getName] ($loads)"
+        }
+    }
+    puts "Clock nets over $clock_cluster_size loads after the balance: [llength $full]; driver copies $fanout_copies"
     set report [open $report_dir/cts_balance.txt w]
     puts $report [format "registers %d  spread %.3f ns without spare flops  mean of all %.3f ns  mean of own %.3f ns  delay buffers removed %d  pads %d" \
         [llength $own] [expr {$spread * 1e9}] [expr {$target * 1e9}] [expr {[mean $own] * 1e9}] $removed $balance_pads]
@@ -1046,12 +1154,16 @@ if {[info exists clock_balance_window]} {
             }
         }
     }
+    puts $report "clock nets over $clock_cluster_size loads: [llength $full] [join $full {, }]; driver copies $fanout_copies"
     close $report
     if {$spread > $clock_balance_spread} {
         error [format "functional registers spread over %.3f ns at slow after the balance" [expr {$spread * 1e9}]]
     }
     if {[llength $off]} {
         error "block registers off the mean by more than the window: $off"
+    }
+    if {[llength $full]} {
+        error "clock nets over the fanout limit of $clock_cluster_size after the balance: $full"
     }
 }
 

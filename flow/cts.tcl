@@ -454,9 +454,7 @@ if {[info exists clock_leaf_buffer]} {
     # drives fewer than clock_cluster_size register or gate clock pins,
     # which passes the same edge one buffer later, or else takes a leaf
     # buffer of its own beside its cell. A sibling further away would leave
-    # the pin at the end of a longer wire than before: a spare flop that a
-    # branch buffer drove 242 um away went to a leaf 934 um away and came
-    # out at 168 ps at typical after routing.
+    # the pin at the end of a wire as long as before or longer.
     estimate_parasitics -placement
     set moved 0
     set own 0

@@ -454,60 +454,70 @@ if {[info exists clock_leaf_buffer]} {
     # drives fewer than clock_cluster_size register or gate clock pins,
     # which passes the same edge one buffer later, or else takes a leaf
     # buffer of its own beside its cell. A sibling further away would leave
-    # the pin at the end of a wire as long as before or longer.
+    # the pin at the end of a wire as long as before or longer. Every pin is
+    # judged before any moves, since a move leaves the estimate of its net
+    # stale.
     estimate_parasitics -placement
     set moved 0
     set own 0
+    set over_pins {}
     foreach inst [clock_network_buffers] {
         foreach iterm [clock_loads $inst] {
             set sink [$iterm getInst]
             set sink_master [[$sink getMaster] getName]
             if {![string match sg13g2_*df* $sink_master] && ![string match *lgcp* $sink_master]} continue
             set pin [sta::find_pin [$sink getName]/[[$iterm getMTerm] getName]]
-            if {[get_property $pin slew_max] <= $clock_leaf_slew} continue
-            lassign [$sink getLocation] sink_x sink_y
-            set best ""
-            set best_distance 0
-            foreach sibling [clock_loads $inst] {
-                set buffer [$sibling getInst]
-                if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
-                set loads [clock_loads $buffer]
-                if {[llength $loads] >= $clock_cluster_size} continue
-                set sinks_only 1
-                foreach load $loads {
-                    set name [[[$load getInst] getMaster] getName]
-                    if {![string match sg13g2_*df* $name] && ![string match *lgcp* $name]} {
-                        set sinks_only 0
-                    }
-                }
-                if {!$sinks_only} continue
-                lassign [$buffer getLocation] x y
-                set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
-                if {$distance > $clock_cluster_diameter * $dbu} continue
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $buffer
-                    set best_distance $distance
+            set slew [get_property $pin slew_max]
+            if {$slew > $clock_leaf_slew} {
+                lappend over_pins [list $inst $iterm $slew]
+            }
+        }
+    }
+    foreach entry $over_pins {
+        lassign $entry inst iterm slew
+        set sink [$iterm getInst]
+        lassign [$sink getLocation] sink_x sink_y
+        set best ""
+        set best_distance 0
+        foreach sibling [clock_loads $inst] {
+            set buffer [$sibling getInst]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+            set loads [clock_loads $buffer]
+            if {[llength $loads] >= $clock_cluster_size} continue
+            set sinks_only 1
+            foreach load $loads {
+                set name [[[$load getInst] getMaster] getName]
+                if {![string match sg13g2_*df* $name] && ![string match *lgcp* $name]} {
+                    set sinks_only 0
                 }
             }
-            lassign [$inst getLocation] driver_x driver_y
-            puts [format "  slew %s %.3f ns on %s at %.0f um, nearest sibling %s at %.0f um" [$sink getName] \
-                [get_property $pin slew_max] [$inst getName] [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / double($dbu)}] \
-                [expr {$best eq "" ? "none" : [$best getName]}] [expr {$best_distance / double($dbu)}]]
-            $iterm disconnect
-            if {$best ne ""} {
-                $iterm connect [[$best findITerm X] getNet]
-                incr moved
-            } else {
-                set leaf [odb::dbInst_create $block $leaf_master "clkbuf_slew_$own"]
-                set leaf_net [odb::dbNet_create $block "clknet_slew_$own"]
-                $leaf_net setSigType CLOCK
-                [$leaf findITerm A] connect [[$inst findITerm X] getNet]
-                [$leaf findITerm X] connect $leaf_net
-                $iterm connect $leaf_net
-                $leaf setLocation $sink_x $sink_y
-                $leaf setPlacementStatus PLACED
-                incr own
+            if {!$sinks_only} continue
+            lassign [$buffer getLocation] x y
+            set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+            if {$distance > $clock_cluster_diameter * $dbu} continue
+            if {$best eq "" || $distance < $best_distance} {
+                set best $buffer
+                set best_distance $distance
             }
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        puts [format "  slew %s %.3f ns on %s at %.0f um, nearest sibling %s at %.0f um" [$sink getName] \
+            $slew [$inst getName] [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / double($dbu)}] \
+            [expr {$best eq "" ? "none" : [$best getName]}] [expr {$best_distance / double($dbu)}]]
+        $iterm disconnect
+        if {$best ne ""} {
+            $iterm connect [[$best findITerm X] getNet]
+            incr moved
+        } else {
+            set leaf [odb::dbInst_create $block $leaf_master "clkbuf_slew_$own"]
+            set leaf_net [odb::dbNet_create $block "clknet_slew_$own"]
+            $leaf_net setSigType CLOCK
+            [$leaf findITerm A] connect [[$inst findITerm X] getNet]
+            [$leaf findITerm X] connect $leaf_net
+            $iterm connect $leaf_net
+            $leaf setLocation $sink_x $sink_y
+            $leaf setPlacementStatus PLACED
+            incr own
         }
     }
     estimate_parasitics -placement
@@ -911,6 +921,17 @@ if {[info exists clock_balance_window]} {
                     if {$padding} {
                         dict set settled $key 1
                     }
+                }
+                set far 0
+                if {$upstream_driver ne "NULL"} {
+                    lassign [[$upstream_driver getInst] getLocation] ux uy
+                    foreach iterm $moving {
+                        lassign [[$iterm getInst] getLocation] lx ly
+                        set far [expr {max($far, abs($lx - $ux) + abs($ly - $uy))}]
+                    }
+                    lassign [$buffer getLocation] bx by
+                    puts [format "  bypass %s at %.0f um from %s, its loads up to %.0f um from it" $name \
+                        [expr {(abs($bx - $ux) + abs($by - $uy)) / double($dbu)}] [[$upstream_driver getInst] getName] [expr {$far / double($dbu)}]]
                 }
                 foreach iterm $moving {
                     $iterm disconnect

@@ -158,6 +158,7 @@ close $channel
 unset text
 read_spef -corner slow $margin_spef
 set near_pins [violating_pins -max_capacitance]
+set near_slew_pins [violating_pins -max_slew]
 read_spef -corner slow $build_dir/8_eco_slow.spef
 file delete $margin_spef
 if {[violating_pins -max_capacitance] ne $cap_misses
@@ -184,6 +185,52 @@ puts $summary [format "%-16s %d drivers within %.0f%% of their capacitance limit
 if {[dict size $cap_drivers] > $eco_touchup_limit} {
     puts $summary "touch-up         more drivers near their capacitance limit than $eco_touchup_limit, left to the next ECO"
     set cap_drivers {}
+}
+
+# Signal nets with a pin within eco_cap_margin of its Liberty slew limit at
+# slow on the same scaled extraction: a driver with a larger size steps up
+# one, and any other takes a buffer beside its output that drives the net's
+# loads, since a weak driver's slew on a long wire is the wire's and a
+# buffer beside the load would see the same edge.
+set slew_buffer_nets {}
+set slew_nets {}
+foreach pin_name $near_slew_pins {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+        error "slew check names an unknown pin $pin_name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts $summary [format "%-16s %s within %.0f%% of its slew limit, not a cell pin, left" \
+            "touch-up" $pin_name [expr {$eco_cap_margin * 100}]]
+        continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [dict exists $slew_nets [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        puts $summary [format "%-16s %s within %.0f%% of its slew limit, its net has no cell driver, left" \
+            "touch-up" $pin_name [expr {$eco_cap_margin * 100}]]
+        continue
+    }
+    dict set slew_nets [$net getName] 1
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $drive_step $master]} {
+        dict set cap_drivers [$inst getName] 1
+        puts $summary [format "%-16s %s within %.0f%% of its slew limit, %s steps up" \
+            "touch-up" $pin_name [expr {$eco_cap_margin * 100}] [$inst getName]]
+    } else {
+        lappend slew_buffer_nets [$net getName]
+        puts $summary [format "%-16s %s within %.0f%% of its slew limit, %s (%s) takes a buffer" \
+            "touch-up" $pin_name [expr {$eco_cap_margin * 100}] [$inst getName] $master]
+    }
+}
+puts $summary [format "%-16s %d nets within %.0f%% of a slew limit" "touch-up" \
+    [dict size $slew_nets] [expr {$eco_cap_margin * 100}]]
+if {[dict size $slew_nets] > $eco_touchup_limit} {
+    puts $summary "touch-up         more nets near their slew limit than $eco_touchup_limit, left to the next ECO"
+    set slew_buffer_nets {}
 }
 
 # Input ports whose first cell takes a delay cell ahead of it, where flat
@@ -552,7 +599,8 @@ foreach pin_name $budget_loads {
     dict set counts $pin_name 1
 }
 set misses [concat $misses $delayed $slew_misses $budget_loads]
-if {![llength $misses] && ![dict size $clock_slew_leaves] && ![dict size $cap_drivers]} {
+if {![llength $misses] && ![dict size $clock_slew_leaves] && ![dict size $cap_drivers]
+    && ![llength $slew_buffer_nets]} {
     close $summary
     keep_eco_files
     exit
@@ -607,14 +655,36 @@ foreach pin_name $misses {
     }
 }
 
+# Buffers beside weak drivers near their slew limit
+set index 0
+foreach name $slew_buffer_nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    lappend touched $name
+    set x [[$driver getBBox] xCenter]
+    set y [[$driver getBBox] yCenter]
+    insert_buffer -buffer_cell $eco_slew_cell -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name slew_touchup_$index -net_name slew_touchup_net_$index
+    puts $summary [format "%-16s %s beside %s, driving %d loads of %s" "touch-up" $eco_slew_cell \
+        [[$driver getInst] getName] [llength $loads] $name]
+    incr index
+}
+
 # insert_buffer appends a number to the names that it is given.
 foreach inst [$block getInsts] {
-    if {[string match hold_touchup_* [$inst getName]]} {
+    if {[string match hold_touchup_* [$inst getName]] || [string match slew_touchup_* [$inst getName]]} {
         lappend new_insts $inst
     }
 }
 foreach net [$block getNets] {
-    if {[string match hold_touchup_net_* [$net getName]]} {
+    if {[string match hold_touchup_net_* [$net getName]] || [string match slew_touchup_net_* [$net getName]]} {
         lappend touched [$net getName]
     }
 }

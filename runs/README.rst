@@ -81,6 +81,13 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``34_release_candidate_pads.rst`` (i)   clock tree    +0.072    0         +0.052  n/a       n/a  n/a
 ``35_release_candidate.rst`` (d)        clock tree    -0.022    -0.022    +0.048  n/a       n/a  n/a
 ``35_release_candidate.rst`` (d)        touch-up      +0.240    0         +0.048  n/a       0    n/a
+``36_release_candidate.rst`` (d)        clock tree    +0.083    0         +0.048  n/a       n/a  n/a
+``36_release_candidate.rst`` (d)        touch-up      +0.117    0         +0.042  n/a       0    n/a
+``37_release_candidate.rst`` (d)        clock tree    -0.013    -0.013    +0.049  n/a       n/a  n/a
+``37_release_candidate.rst`` (d)        sign-off      +0.380    0         +0.048  0         0    507,052
+``38_release_1_4.rst`` (d)              sign-off      +0.380    0         +0.048  0         0    507,052
+``38_release_1_4.rst``                  touch-up      +0.502    0         +0.029  n/a       0    n/a
+``38_release_1_4.rst``                  sign-off      +0.502    0         +0.029  0         0    485,305
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

@@ -13,24 +13,22 @@ The design has two levels: the hardened ingress partition `tsa_ingress`,
 placed four times (`u_ingress0` to `u_ingress3`, four 512x32 two-port SRAM
 macros each), and the top `canary_tsa`.
 
-![canary_tsa, routed top with the four partitions, run 31](runs/31_canary_tsa_route.png)
+![canary_tsa, routed top with the four partitions, run 38](runs/38_canary_tsa_route.png)
 
 ## Release 1.4
 
-Release 1.3 (commit 1ab403b, run 31) stays the current release: both
-levels end in **SIGNOFF PASS** with `--record` and with the release bars,
-and flat timing and every own check pass (run record 31). Its figures are in
-the table below. Release 1.4 is not released. Its RTL, model, testbench and
-documents are complete at commit 368f29f (flow inputs of f7bf60b), but the
-release build of that commit (run 35) found two misses at the partition's
-clock tree, and the top was not built: the partition's sign-off failed `electrical` (two clock delay
-buffers drive 11 and 9 loads against the kit's 8, after gated groups were
-lifted onto their nets) and `clocks` (one spare flop's clock pin at 168 ps
-of slew at typical against 150 ps), and passed every other check that ran,
-with 18.18 mW on the workload (run 33: 18.49 mW), which puts the block at
-about 103.8 mW by release 1.3's top figure, within the goal of 104.9 mW.
-The rest of this section describes release 1.4 as it stands in this
-checkout.
+Release 1.4 is the commit that records run 38's figures in
+`runs/signoff.csv` (run record 38); its flow, RTL and constraints are those
+of commit 068e6f2, which run 38 built with `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder,
+beside the locked limits, and then judged with `signoff run --release` at
+each level. Both levels end in **SIGNOFF PASS** in both runs (partition 29
+and 30 checks passed, top 30 and 31), nothing pending, and flat timing, the
+scan flush, the latency bench, the four-state check and the floorplan
+check pass on the final databases and netlists. `make signoff` itself ended
+with exit status 2 from one own check: the strict antenna probe finds one
+gate of the top at an antenna ratio of 200.6 against 200 (open items).
+Its figures are in the table below and in `runs/signoff.csv`.
 
 Release 1.4 changes the framer of each ingress port (specification, section
 3.2) so that a port that keeps sending after a lost fragment boundary (a
@@ -76,7 +74,17 @@ What release 1.4 changes:
   that an SRAM clock path keeps takes its gate's clock from ahead of that
   buffer only where that lands it within one pad of the window, and the
   pads aim higher only if they converge to a spread within 20 ps of the
-  stage's stop (run record 34). Flow stages run on 8 threads.
+  stage's stop (run record 34). Where lifted gates or a removed delay
+  buffer's loads would put more than 8 loads on a clock net, they move
+  behind copies of the net's driver, and the stage stops if any clock net
+  holds more than 8 loads after the balance. Every register and gate clock
+  pin over the leaf slew is found before any moves, and goes to a sibling
+  leaf within the cluster diameter or to a leaf of its own (run records 36
+  and 38). Flow stages run on 8 threads.
+- Touch-up (flow/touchup.tcl): a signal net within 5% of a Liberty slew
+  limit on the ECO's extraction scaled by 1.05 steps its driver up one size
+  or, where the kit has no larger size, takes a buffer beside the driver
+  (run record 36).
 - Floorplan check: the outline is judged with the cell area of RTL freeze
   that fixed it (0.516 of the free core); the present RTL's is reported.
 
@@ -87,6 +95,7 @@ records hold their figures and the runs that came before them.
 
 | Release | Commit | Run | Content |
 |---|---|---|---|
+| 1.4 | record of run 38 (flow of 068e6f2) | 38 | framer recovery with two checkers and draws, clock tree fanout copies and slew moves, touch-up slew margin |
 | 1.3 | 1ab403b | 31 | framer checker and APB bridge arming, antenna diodes at SRAM inputs |
 | 1.2 | 741032e | 27 | clock balance, partition-edge antenna diodes, spare cells, budgets of mode `shift`, hand-off views per mode |
 | 1.1 | 7d23515 | 23 | power and area recovery: clock tree sizes, snapshot trunks, fewer partition ports |
@@ -94,50 +103,45 @@ records hold their figures and the runs that came before them.
 
 ## Targets and results
 
-The table gives the measured results of release 1.3, the release that this
-checkout hands over, from run 31 (commit 1ab403b) and its recorded figures
-in `runs/signoff.csv`. Where run 31 did not record a figure, the table says
-so and gives release 1.2's (run 27), whose layout differs only in the
-partition's framer and antenna diodes.
+The table gives the measured results of release 1.4, the release that this
+checkout hands over, from run 38 (flow of commit 068e6f2) and its recorded
+figures in `runs/signoff.csv`.
 
-| Target | Limit | Release 1.3, run 31 |
+| Target | Limit | Release 1.4, run 38 |
 |---|---|---|
-| Block power, workload, typical | at most 104.9 mW | **103.73 mW**, partition 18.17 mW each |
-| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 484,510 um2, partition 497,240 um2 |
-| Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.901 ns, partition +0.489 ns at sign-off; flat +0.731 ns |
-| Hold at fast (50 ps uncertainty) | >= 0 | top +0.010 ns, partition +0.019 ns at sign-off; flat +0.010 ns |
-| Hold, flat across both levels, slow and typical | >= 0 | +0.051 ns at slow, +0.034 ns at typical |
-| Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; flat timing passes in both; the partition's 4 chains (1,122 flops each) and the top's 20 flushed, 3,378 scan flops at the top |
+| Block power, workload, typical | at most 104.9 mW | **103.72 mW**, partition 18.20 mW each |
+| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 485,305 um2, partition 507,052 um2 |
+| Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.502 ns, partition +0.380 ns at sign-off; flat +0.503 ns |
+| Hold at fast (50 ps uncertainty) | >= 0 | top +0.029 ns, partition +0.048 ns at sign-off; flat +0.029 ns |
+| Hold, flat across both levels, slow and typical | >= 0 | +0.057 ns at slow, +0.037 ns at typical |
+| Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; flat timing passes in both; the partition's 4 chains (1,137 to 1,138 flops, 4,549 scan flops) and the top's 20 (3,378 scan flops) flushed |
 | Port delays: ingress and egress 3.5 ns, snapshot 3.9 ns, APB 10 ns | met | in the SDC of each mode; slack, sdc and constrained pass |
-| Port register skew, every corner | 0.5 ns | passes at sign-off (`clocks`); figure not recorded in run 31 (run 27: top 0.137 ns, partition 0.168 ns) |
-| Clock slew at typical | 150 ps | passes at sign-off (`clocks`); figure not recorded in run 31 (run 27: 87 ps top, 137 ps partition) |
+| Port register skew, every corner | 0.5 ns | top 0.205 ns, partition 0.178 ns |
+| Clock slew at typical | 150 ps | top 80.0 ps, partition 130.4 ps |
 | Aggregate throughput, workload | >= 3.6 words/cycle | 3.833 (bench at both levels) |
 | Uncontended grant loop | <= 8 cycles | 4 to 5 on RTL and final netlists |
 | Data path, grant to egress | <= 10 cycles | 7, and 8 with a start delay, on RTL and final netlists |
 | Snapshot bus | exactly 3 cycles | 3 on RTL and final netlists |
-| Partition starting utilization | 52% | 51.6% of the free core at RTL freeze, which fixed the outline |
+| Partition starting utilization | 52% | 51.6% of the free core at RTL freeze, which fixed the outline (54.1% with the present RTL) |
 | Channels between partitions | <= 60 um | 49.14 um |
 | Outline | about 1.6 : 1, frozen | 3,544.32 x 2,109.24 um (1.68 : 1) |
-| Static IR drop per rail | 3%, 1.5% a level | passes at sign-off (`ir`); figure not recorded in run 31 (run 27: partition 0.111%, top 0.418%) |
-| Size | about 79,000 placed cells, 16 SRAMs | 16 macros; synthesized cells 23,107 at the top and 17,517 a partition |
+| Static IR drop per rail | 3%, 1.5% a level | partition 0.107%, top 0.434% |
+| Size | about 79,000 placed cells, 16 SRAMs | 16 macros; synthesized cells 23,107 at the top and 18,144 a partition |
 | DRC and LVS | clean | clean at both levels |
 
 ## Open items and known weaknesses
 
-- Release 1.4 is not released (run record 35). The clock tree stage of
-  commit 8161352 lifts late gated groups onto the net ahead of an
-  SRAM-kept delay buffer without a fanout limit, which left two such
-  buffers driving 11 and 9 loads in the partition (sign-off `electrical`
-  fails, limit 8); capping the lifts at the fanout limit in a trial on the
-  same placement left fewer groups lifted and stopped the stage at a
-  0.514 ns spread against its 0.50 ns stop. The touch-up does not mend a
-  spare flop's clock pin at 168 ps of slew (sign-off `clocks`, limit 150
-  ps). Both are open; the next step is a lift through a new leaf buffer
-  where the net ahead is full, and a slew repair for spare flops' leaves,
-  judged at the clock tree stage, then one release build.
-- The partition's and the top's hold slack at sign-off are thin in release
-  1.3: +0.019 and +0.010 ns at fast (run 31; release 1.2: +0.049 and
-  +0.043 ns), and flat hold at fast +0.010 ns. Three snapshot flops drive
+- The project's strict antenna probe (`make antenna-probe`, part of `make
+  signoff`) fails on release 1.4's top layout: one gate, the input of
+  `place7732` (an `sg13g2_buf_1` on the select of the matcher's entry
+  muxes), reads an antenna ratio of 200.6 against 200 on Metal4 to
+  TopMetal2 (run record 38), so `make signoff` ends with exit status 2.
+  Sign-off's `antenna` and `drc` checks pass at both levels. No stage runs
+  the strict deck before the probe, and the touch-up repairs only what
+  OpenROAD's antenna check reports; the miss is not mended.
+- The top's hold slack at sign-off is thin: +0.029 ns at fast in release
+  1.4 (run 38; release 1.3: +0.010 ns), partition +0.048 ns, flat hold at
+  fast +0.029 ns. Three snapshot flops drive
   95 to 100% of their capacitance limit, which the touch-up reports and
   leaves (run record 30).
 - The bridge relies on `pclk` running at 50 MHz while `rst_n` can change
@@ -195,12 +199,14 @@ partition's framer and antenna diodes.
   gives 0.164 to 0.168 ns; no stage compares the two (design review, W3).
 - Flat hold of the snapshot inputs rests on their touch-up delay cells
   (about +0.005 ns without them at fast, run 24).
-- The top's electrical margins are thin on long crossbar nets: the slew at
-  `u_egress0.in_data[52]_reg/D` is 2.367 ns at slow against the register's
-  limit of 2.507 ns in run 27 (2.503 ns in run 26), and a reroute around
-  more budget cells put `in_data[51]` at 2.567 ns in a trial (run record
-  27). The touch-up repairs slew misses only where it finds them before it
-  reroutes.
+- The top's electrical margins are thin on the crossbar bus: several
+  `bus_data` nets are driven by an `sg13g2_nand4_1`, the kit's only size,
+  over up to 300 um to one egress register. Sign-off read 6.2% more slew
+  than the ECO's extraction on such a net in run 37 (2.564 against 2.415
+  ns at slow, limit 2.507 ns). The touch-up buffers nets that come within
+  5% of the limit on that extraction scaled by 1.05 (two in run 38); the
+  next net of run 38 read 2.305 ns there, and a net between about 2.36 and
+  2.39 ns would escape that margin and still fail at sign-off.
 - The top's timing models give a rising `max_clock_tree_path` of `clk`
   that stops at the partition clock pins at slow (run 27; at slow and
   typical in run 26), and the cause in the model writer is not found; the
@@ -226,9 +232,10 @@ partition's framer and antenna diodes.
 - `scan_out` is unknown after reset on chain 16, which ends on a register
   without a functional reset; the four-state check counts it but does not
   judge it.
-- The partition's spare flops are clocked and on the scan chains, and one
-  of them has the partition's slowest clock pin (137 ps at typical, run 27,
-  against 150 ps).
+- The partition's spare flops are clocked and on the scan chains. Where the
+  clock tree builder leaves a spare flop or register far from its buffer,
+  the clock tree stage gives it a leaf of its own; the partition's slowest
+  clock pin is 130.4 ps at typical in run 38, against 150 ps.
 
 ## Hand-off views
 
@@ -244,9 +251,10 @@ of mode `shift` (`LEVEL_shift_CORNER.lib`) at slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C), the final netlist, SPEF at the same
 three corners, the SDC of modes `func` and `shift`, the mean clock
 insertion of each corner (`LEVEL_CORNER_clock.txt`) and `checksums.md5`.
-Run 27 wrote release 1.2's sets, run 23 those of release 1.1, which have no
+Run 38 wrote release 1.4's sets, run 31 those of release 1.3, run 27 those of release 1.2, run 23 those of release 1.1, which have no
 `shift` Liberty, and run 17 those of release 1.0. The integration notes are
-in `doc/integration.rst`.
+in `doc/integration.rst`; their figures are release 1.2's (run 27) and were
+not renewed for releases 1.3 and 1.4.
 
 ## RTL freeze
 
@@ -275,7 +283,7 @@ sign-off and judges every level. `build/` holds all results.
 | `make test` | the CI checks (`.ci/run` calls it, about 9 minutes): bench, mutants and coverage at both levels, the partition flow through placement with its gate, `signoff --early` on both levels, the floorplan and scan check, the latency bench and the four-state reset check on the RTL, the assertion bench, the long counter run and the APB reset bench |
 | `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `views`; the top also `touchup`) |
 | `make canary_tsa` | the top with its views, after the partition |
-| `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table, the power breakdown of each level and the hand-off views; 1 hour 45 minutes on 15 cores for release 1.2 (run 27) |
+| `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table, the power breakdown of each level and the hand-off views; 1 hour 54 minutes on 15 cores for release 1.4 (run 38) |
 | `make handoff` | the hand-off views of both levels from their signed-off databases |
 | `python3 model/throughput.py` | the reference model's throughput figures |
 

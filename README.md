@@ -17,7 +17,7 @@ macros each), and the top `canary_tsa`.
 
 ## Release 1.4
 
-Release 1.4 is the commit that records run 38's figures in
+Release 1.4 is commit 50b8df0, which records run 38's figures in
 `runs/signoff.csv` (run record 38); its flow, RTL and constraints are those
 of commit 068e6f2, which run 38 built with `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder,
@@ -95,7 +95,7 @@ records hold their figures and the runs that came before them.
 
 | Release | Commit | Run | Content |
 |---|---|---|---|
-| 1.4 | record of run 38 (flow of 068e6f2) | 38 | framer recovery with two checkers and draws, clock tree fanout copies and slew moves, touch-up slew margin |
+| 1.4 | 50b8df0 (flow of 068e6f2) | 38 | framer recovery with two checkers and draws, clock tree fanout copies and slew moves, touch-up slew margin |
 | 1.3 | 1ab403b | 31 | framer checker and APB bridge arming, antenna diodes at SRAM inputs |
 | 1.2 | 741032e | 27 | clock balance, partition-edge antenna diodes, spare cells, budgets of mode `shift`, hand-off views per mode |
 | 1.1 | 7d23515 | 23 | power and area recovery: clock tree sizes, snapshot trunks, fewer partition ports |

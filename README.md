@@ -22,13 +22,14 @@ Release 1.4 is commit 50b8df0, which records run 38's figures in
 of commit 068e6f2, which run 38 built with `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder,
 beside the locked limits, and then judged with `signoff run --release` at
-each level. Both levels end in **SIGNOFF PASS** in both runs (partition 29
-and 30 checks passed, top 30 and 31), nothing pending, and flat timing, the
-scan flush, the latency bench, the four-state check and the floorplan
-check pass on the final databases and netlists. `make signoff` itself ended
-with exit status 2 from one own check: the strict antenna probe finds one
-gate of the top at an antenna ratio of 200.6 against 200 (open items).
-Its figures are in the table below and in `runs/signoff.csv`.
+each level. **Release 1.4 is not signed off**: `make signoff` ended with
+exit status 2 from one own check, the strict antenna probe, which finds one
+gate of the top at an antenna ratio of 200.6 against 200 (`signoff/pending`,
+open items). The sign-off command's verdict is SIGNOFF PASS at both levels
+in both runs (partition 29 and 30 checks passed, top 30 and 31), and flat
+timing, the scan flush, the latency bench, the four-state check and the
+floorplan check pass on the final databases and netlists. Its figures are
+in the table below and in `runs/signoff.csv`.
 
 Release 1.4 changes the framer of each ingress port (specification, section
 3.2) so that a port that keeps sending after a lost fragment boundary (a

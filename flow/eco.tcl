@@ -12,6 +12,7 @@ set report_dir $build_dir/reports
 set eco_start  [clock seconds]
 
 read_db $build_dir/7_final.odb
+set_antenna_check_margin
 read_timing_views
 set ::clock_tree_built 1
 read_constraints

@@ -42,6 +42,12 @@ set port_driver    sg13g2_buf_4
 set fill_cells     {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set antenna_cell   sg13g2_antennanp
 
+# Routed nets are judged against the kit's antenna ratios less this share.
+# OpenROAD's checker and the kit's deck measure a gate's metal slightly
+# differently: one gate that OpenROAD put at 199.8 of 200 on Metal4 read
+# 200.6 in the deck, so a margin keeps the repair ahead of the deck.
+set antenna_check_margin 0.10
+
 # The kit has no clock buffers of its own, so the tree uses the plain ones.
 # Branches take sg13g2_buf_8 and leaves sg13g2_buf_4, which drives a cluster
 # of 8 register clock pins within the slew limit. With sg13g2_buf_16 at every
@@ -173,6 +179,44 @@ proc guard_block_loads {insts prefix} {
         }
     }
     return $diodes
+}
+
+# The antenna ratios of each layer (ANTENNACUMAREARATIO and ANTENNAAREARATIO
+# of the kit's technology view) less antenna_check_margin, for check_antennas
+# and repair_antennas on routed nets. The values are taken from the view
+# each time, so a database written after this call does not tighten them
+# twice.
+proc set_antenna_check_margin {} {
+    global tech_lef antenna_check_margin
+    set channel [open $tech_lef]
+    set layer ""
+    set ratios {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*(ANTENNACUMAREARATIO|ANTENNAAREARATIO)\s+([0-9.]+)\s*;} $line -> key value]} {
+            dict set ratios $layer $key $value
+        }
+    }
+    close $channel
+    if {[dict size $ratios] == 0} {
+        error "no antenna ratios in $tech_lef"
+    }
+    set tech [[ord::get_db] getTech]
+    set scale [expr {1.0 - $antenna_check_margin}]
+    dict for {name keys} $ratios {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || ![$layer hasDefaultAntennaRule]} {
+            error "antenna ratios of $name in $tech_lef but no rule in the database"
+        }
+        set rule [$layer getDefaultAntennaRule]
+        if {[dict exists $keys ANTENNACUMAREARATIO]} {
+            $rule setCAR [expr {[dict get $keys ANTENNACUMAREARATIO] * $scale}]
+        }
+        if {[dict exists $keys ANTENNAAREARATIO]} {
+            $rule setPAR [expr {[dict get $keys ANTENNAAREARATIO] * $scale}]
+        }
+    }
 }
 
 proc set_session_defaults {} {

@@ -8,6 +8,7 @@ set build_dir  $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 
 read_db $build_dir/6_groute.odb
+set_antenna_check_margin
 read_timing_views
 set ::clock_tree_built 1
 read_constraints

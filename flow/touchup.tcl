@@ -35,6 +35,7 @@ if {![info exists eco_delayed_cell]} {
 }
 
 read_db $build_dir/8_eco.odb
+set_antenna_check_margin
 read_timing_views
 set ::clock_tree_built 1
 read_constraints

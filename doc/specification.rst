@@ -945,6 +945,14 @@ Metal4 and 8 only through Metal5. ``scripts/antenna_probe.sh`` runs that
 stricter reading of the deck on the top's merged layout, and ``make signoff``
 fails when it finds a gate over the ratio.
 
+The routed stages of both levels (route, finish, ECO and touch-up) judge
+every net against the kit's antenna ratios less 10% (``antenna_check_margin``
+in the flow's kit settings), so their antenna rounds put a diode on each
+gate within 10% of a limit on OpenROAD's reading. OpenROAD and the kit's
+deck measure a gate's metal a little apart: release 1.4's layout left the
+input of ``place7732`` at 199.83 on OpenROAD's reading and 200.6 on the
+strict deck's, against 200.
+
 13 Bus plan
 ===========
 

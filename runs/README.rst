@@ -88,6 +88,9 @@ Record                                  Stage         WNS (ns)  TNS (ns)  Hold  
 ``38_release_1_4.rst`` (d)              sign-off      +0.380    0         +0.048  0         0    507,052
 ``38_release_1_4.rst``                  touch-up      +0.502    0         +0.029  n/a       0    n/a
 ``38_release_1_4.rst``                  sign-off      +0.502    0         +0.029  0         0    485,305
+``39_release_1_5.rst`` (d)              sign-off      +0.379    0         +0.048  0         0    507,096
+``39_release_1_5.rst``                  touch-up      +0.344    0         +0.029  n/a       0    n/a
+``39_release_1_5.rst``                  sign-off      +0.344    0         +0.029  0         0    486,012
 ======================================  ============  ========  ========  ======  ========  ===  ===============
 
 (a) The top placed again with the committed flow of commit 44e38c4, which

@@ -13,32 +13,44 @@ The design has two levels: the hardened ingress partition `tsa_ingress`,
 placed four times (`u_ingress0` to `u_ingress3`, four 512x32 two-port SRAM
 macros each), and the top `canary_tsa`.
 
-![canary_tsa, routed top with the four partitions, run 38](runs/38_canary_tsa_route.png)
+![canary_tsa, routed top with the four partitions, run 39](runs/39_canary_tsa_route.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 50b8df0, which records run 38's figures in
-`runs/signoff.csv` (run record 38); its flow, RTL and constraints are those
-of commit 068e6f2, which run 38 built with `make signoff
+Release 1.5 is the commit that records run 39's figures in
+`runs/signoff.csv` (run record 39); its flow, RTL and constraints are those
+of commit b20724c, which run 39 built with `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder,
 beside the locked limits, and then judged with `signoff run --release` at
-each level. **Release 1.4 is not signed off**: `make signoff` ended with
-exit status 2 from one own check, the strict antenna probe, which finds one
-gate of the top at an antenna ratio of 200.6 against 200 (`signoff/pending`,
-open items). The sign-off command's verdict is SIGNOFF PASS at both levels
-in both runs (partition 29 and 30 checks passed, top 30 and 31), and flat
-timing, the scan flush, the latency bench, the four-state check and the
-floorplan check pass on the final databases and netlists. Its figures are
-in the table below and in `runs/signoff.csv`.
+each level. `make signoff` ended with exit status 0. Both levels end in
+**SIGNOFF PASS** in both runs (partition 29 and 30 checks passed, top 30
+and 31), nothing pending, and flat timing, the scan flush, the latency
+bench, the four-state check, the floorplan check and the strict antenna
+probe pass on the final databases, layouts and netlists. Its figures are in
+the table below and in `runs/signoff.csv`.
 
-Release 1.4 changes the framer of each ingress port (specification, section
+Release 1.5 is release 1.4's RTL, constraints and floorplan with one change
+to the layout flow:
+
+- Antenna repair (flow/kit.tcl, `set_antenna_check_margin`): the route,
+  finish, ECO and touch-up stages judge routed nets against the antenna
+  ratios of the kit's technology view less 10%, so their antenna rounds
+  add a diode wherever a gate comes within 10% of a limit on OpenROAD's
+  reading. OpenROAD's checker and the kit's antenna deck measure a gate's
+  metal a little apart (0.4% on the gate that release 1.4's layout left at
+  200.6 against 200 in the strict deck). `scripts/trials/antenna_margin.tcl`
+  runs these rounds by hand on a routed top database outside the build
+  and CI; run record 39 gives its trial at commit 3ad1d3f on release 1.4's
+  top.
+
+Release 1.4 changed the framer of each ingress port (specification, section
 3.2) so that a port that keeps sending after a lost fragment boundary (a
 core reset in mid-fragment, a corrupted count) stores again within a bound
 that the specification states for every payload, and so that a fragment in
 step is stored whatever its payload holds. Ports, outline, pin positions,
 port budgets, bus latencies and goals are those of release 1.3.
 
-What release 1.4 changes:
+What release 1.4 changed, and release 1.5 holds:
 
 - Framer: two checkers beside it, each a CRC register that follows one
   header-like payload word (a candidate) and checks the word after its
@@ -96,7 +108,7 @@ records hold their figures and the runs that came before them.
 
 | Release | Commit | Run | Content |
 |---|---|---|---|
-| 1.4 | 50b8df0 (flow of 068e6f2) | 38 | framer recovery with two checkers and draws, clock tree fanout copies and slew moves, touch-up slew margin |
+| 1.4 | 50b8df0 (flow of 068e6f2) | 38 | framer recovery with two checkers and draws, clock tree fanout copies and slew moves, touch-up slew margin; not signed off: `make signoff` failed the strict antenna probe (one top gate at 200.6 against 200) |
 | 1.3 | 1ab403b | 31 | framer checker and APB bridge arming, antenna diodes at SRAM inputs |
 | 1.2 | 741032e | 27 | clock balance, partition-edge antenna diodes, spare cells, budgets of mode `shift`, hand-off views per mode |
 | 1.1 | 7d23515 | 23 | power and area recovery: clock tree sizes, snapshot trunks, fewer partition ports |
@@ -104,21 +116,21 @@ records hold their figures and the runs that came before them.
 
 ## Targets and results
 
-The table gives the measured results of release 1.4, the release that this
-checkout hands over, from run 38 (flow of commit 068e6f2) and its recorded
+The table gives the measured results of release 1.5, the release that this
+checkout hands over, from run 39 (flow of commit b20724c) and its recorded
 figures in `runs/signoff.csv`.
 
-| Target | Limit | Release 1.4, run 38 |
+| Target | Limit | Release 1.5, run 39 |
 |---|---|---|
-| Block power, workload, typical | at most 104.9 mW | **103.72 mW**, partition 18.20 mW each |
-| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 485,305 um2, partition 507,052 um2 |
-| Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.502 ns, partition +0.380 ns at sign-off; flat +0.503 ns |
+| Block power, workload, typical | at most 104.9 mW | **103.78 mW**, partition 18.20 mW each |
+| Cell area | top at most 506,900 um2, partition at most 508,000 um2 | top 486,012 um2, partition 507,096 um2 |
+| Core clock 115 MHz, setup at slow (0.3 ns uncertainty) | WNS >= 0 | top +0.344 ns, partition +0.379 ns at sign-off; flat +0.345 ns |
 | Hold at fast (50 ps uncertainty) | >= 0 | top +0.029 ns, partition +0.048 ns at sign-off; flat +0.029 ns |
-| Hold, flat across both levels, slow and typical | >= 0 | +0.057 ns at slow, +0.037 ns at typical |
+| Hold, flat across both levels, slow and typical | >= 0 | +0.046 ns at slow, +0.033 ns at typical |
 | Modes `func` and `shift`, APB 50 MHz asynchronous, shift 25 MHz, full scan and clock gating | met | every sign-off timing, crossing and constraint check passes in both modes; flat timing passes in both; the partition's 4 chains (1,137 to 1,138 flops, 4,549 scan flops) and the top's 20 (3,378 scan flops) flushed |
 | Port delays: ingress and egress 3.5 ns, snapshot 3.9 ns, APB 10 ns | met | in the SDC of each mode; slack, sdc and constrained pass |
-| Port register skew, every corner | 0.5 ns | top 0.205 ns, partition 0.178 ns |
-| Clock slew at typical | 150 ps | top 80.0 ps, partition 130.4 ps |
+| Port register skew, every corner | 0.5 ns | top 0.195 ns, partition 0.177 ns |
+| Clock slew at typical | 150 ps | top 81.1 ps, partition 130.4 ps |
 | Aggregate throughput, workload | >= 3.6 words/cycle | 3.833 (bench at both levels) |
 | Uncontended grant loop | <= 8 cycles | 4 to 5 on RTL and final netlists |
 | Data path, grant to egress | <= 10 cycles | 7, and 8 with a start delay, on RTL and final netlists |
@@ -129,19 +141,17 @@ figures in `runs/signoff.csv`.
 | Static IR drop per rail | 3%, 1.5% a level | partition 0.107%, top 0.434% |
 | Size | about 79,000 placed cells, 16 SRAMs | 16 macros; synthesized cells 23,107 at the top and 18,144 a partition |
 | DRC and LVS | clean | clean at both levels |
+| Antennas | kit's rules | sign-off's antenna check passes at both levels; the project's strict probe finds 0 violations in the top's merged layout |
 
 ## Open items and known weaknesses
 
-- The project's strict antenna probe (`make antenna-probe`, part of `make
-  signoff`) fails on release 1.4's top layout: one gate, the input of
-  `place7732` (an `sg13g2_buf_1` on the select of the matcher's entry
-  muxes), reads an antenna ratio of 200.6 against 200 on Metal4 to
-  TopMetal2 (run record 38), so `make signoff` ends with exit status 2.
-  Sign-off's `antenna` and `drc` checks pass at both levels. No stage runs
-  the strict deck before the probe, and the touch-up repairs only what
-  OpenROAD's antenna check reports; the miss is not mended.
+- The antenna repair follows OpenROAD's checker with a 10% margin on the
+  kit's ratios; the kit's deck and OpenROAD measured one gate 0.4% apart
+  (run 38). A gate whose two readings differed by more than the margin
+  would be left to the strict antenna probe in `make signoff`, which
+  judges the top's merged layout only after the last stage.
 - The top's hold slack at sign-off is thin: +0.029 ns at fast in release
-  1.4 (run 38; release 1.3: +0.010 ns), partition +0.048 ns, flat hold at
+  1.5 (run 39; release 1.3: +0.010 ns), partition +0.048 ns, flat hold at
   fast +0.029 ns. Three snapshot flops drive
   95 to 100% of their capacitance limit, which the touch-up reports and
   leaves (run record 30).
@@ -205,9 +215,10 @@ figures in `runs/signoff.csv`.
   over up to 300 um to one egress register. Sign-off read 6.2% more slew
   than the ECO's extraction on such a net in run 37 (2.564 against 2.415
   ns at slow, limit 2.507 ns). The touch-up buffers nets that come within
-  5% of the limit on that extraction scaled by 1.05 (two in run 38); the
-  next net of run 38 read 2.305 ns there, and a net between about 2.36 and
-  2.39 ns would escape that margin and still fail at sign-off.
+  5% of the limit on that extraction scaled by 1.05 (none in run 39, whose
+  slowest signal pin at sign-off is `u_egress0.in_data[42]_reg/D` at 2.335
+  ns); a net between about 2.36 and 2.39 ns on that extraction would escape
+  that margin and still fail at sign-off.
 - The top's timing models give a rising `max_clock_tree_path` of `clk`
   that stops at the partition clock pins at slow (run 27; at slow and
   typical in run 26), and the cause in the model writer is not found; the
@@ -236,7 +247,7 @@ figures in `runs/signoff.csv`.
 - The partition's spare flops are clocked and on the scan chains. Where the
   clock tree builder leaves a spare flop or register far from its buffer,
   the clock tree stage gives it a leaf of its own; the partition's slowest
-  clock pin is 130.4 ps at typical in run 38, against 150 ps.
+  clock pin is 130.4 ps at typical in run 39, against 150 ps.
 
 ## Hand-off views
 
@@ -252,10 +263,10 @@ of mode `shift` (`LEVEL_shift_CORNER.lib`) at slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C), the final netlist, SPEF at the same
 three corners, the SDC of modes `func` and `shift`, the mean clock
 insertion of each corner (`LEVEL_CORNER_clock.txt`) and `checksums.md5`.
-Run 38 wrote release 1.4's sets, run 31 those of release 1.3, run 27 those of release 1.2, run 23 those of release 1.1, which have no
+Run 39 wrote release 1.5's sets, run 38 those of release 1.4, run 31 those of release 1.3, run 27 those of release 1.2, run 23 those of release 1.1, which have no
 `shift` Liberty, and run 17 those of release 1.0. The integration notes are
 in `doc/integration.rst`; their figures are release 1.2's (run 27) and were
-not renewed for releases 1.3 and 1.4.
+not renewed for releases 1.3 to 1.5.
 
 ## RTL freeze
 
@@ -284,7 +295,7 @@ sign-off and judges every level. `build/` holds all results.
 | `make test` | the CI checks (`.ci/run` calls it, about 9 minutes): bench, mutants and coverage at both levels, the partition flow through placement with its gate, `signoff --early` on both levels, the floorplan and scan check, the latency bench and the four-state reset check on the RTL, the assertion bench, the long counter run and the APB reset bench |
 | `make tsa_ingress-place` | one stage of one level (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `final`, `eco`, `views`; the top also `touchup`) |
 | `make canary_tsa` | the top with its views, after the partition |
-| `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table, the power breakdown of each level and the hand-off views; 1 hour 54 minutes on 15 cores for release 1.4 (run 38) |
+| `make signoff` | every level from a clean checkout to GDS with its closing ECO and touch-up, `signoff run` on each (the partition's while the top is built; `SIGNOFF_FLAGS=--record` records the figures), the project's own checks on the final databases and netlists (scan flush, latency bench, four-state check, flat timing, floorplan check), the clock arrival table, the power breakdown of each level and the hand-off views; 2 hours 10 minutes on 15 cores for release 1.5 (run 39) |
 | `make handoff` | the hand-off views of both levels from their signed-off databases |
 | `python3 model/throughput.py` | the reference model's throughput figures |
 
@@ -299,6 +310,6 @@ sign-off and judges every level. `build/` holds all results.
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | floorplan and scan check, flat timing, clock arrival table, power breakdown, IR feed points |
+| `scripts/` | floorplan and scan check, flat timing, clock arrival table, power breakdown, IR feed points, strict antenna probe; `scripts/trials/` holds trials run by hand, outside the build and CI |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |

@@ -17,7 +17,7 @@ macros each), and the top `canary_tsa`.
 
 ## Release 1.5
 
-Release 1.5 is the commit that records run 39's figures in
+Release 1.5 is commit c32790d, which records run 39's figures in
 `runs/signoff.csv` (run record 39); its flow, RTL and constraints are those
 of commit b20724c, which run 39 built with `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder,
